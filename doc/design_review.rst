@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from the
+same documents. Each row gives the failing case, its severity, the fix taken into
+the specification, and the testbench run or flow run that covers it. Runs of the
+testbench are named by their ``+test=`` argument.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A DSP that loads the next symbol's replicas at its strobe overwrites
+       them before all 12 passes of the current symbol, or leaves a pass with
+       a mix of old and new words, and nothing flags it
+     - Serious
+     - Loaded bit per cell, set by a complete packet and cleared by that cell's
+       pass start. A packet to a loaded or running cell waits. A pass with the
+       bit clear is skipped, flagged and counted
+     - ``test=replica``, ``test=workload``
+   * - R2
+     - The clock gate of the lane array closed after pass 11 with 63 of cell
+       11's 64 final sums still in the shift chain
+     - Serious
+     - The shift chain's gate stays open during a pass and for 3 x ``LANES``
+       cycles after each segment end
+     - ``test=workload`` (cell 11's report in every symbol)
+   * - R3
+     - A configuration write between symbols put one path into two lane
+       indices, and the report came out 16 samples early or with a false
+       later path
+     - Serious
+     - Cell registers are copied to an active set at measurement start, and
+       each report carries the window start used and a measurement number
+     - ``test=config``
+   * - R4
+     - Flops behind a closed clock gate never saw the synchronous reset, so the
+       four-state reset simulation must fail
+     - Serious
+     - Every clock gate's enable includes the domain reset
+     - Four-state reset simulation; ``test=core_reset``
+   * - R5
+     - A replica packet still arriving at its cell's pass start gave a mixed
+       replica with no error
+     - Serious
+     - Covered by R1, since a pass needs a complete packet; a two-beat skid
+       buffer lets the registered TREADY refuse by TDEST
+     - ``test=replica``
+   * - R6
+     - A stream port completed a transfer at the edge that reset the logic
+       behind it, and a report cut by a reset was joined to the next one
+     - Serious
+     - Port handshake registers enter reset one cycle before the logic and
+       leave it one cycle after; ``rpt_tuser`` marks each report's first word
+     - ``test=core_reset``
+   * - R7
+     - The outline could not hold the multipath revision at 56%
+     - Serious
+     - The second revision is designed lean, its increment measured by trial
+       synthesis before the outline is frozen, and the outline fixed from the
+       first full pass
+     - Outline derivation in the specification, section Area, outline and
+       utilization; trial synthesis of the second revision
+   * - R8
+     - The utilization figure was measured by nothing, and the sign-off
+       report's figure counts the macros
+     - Serious
+     - Utilization is defined exactly and measured by a project script; CI holds
+       the placed stage to a threshold derived from it
+     - Floorplan check in CI
+   * - R9
+     - A 10 um channel between facing macros got no taps, so placement and the
+       early sign-off check fail
+     - Serious
+     - Facing macro edges at least 18 um apart
+     - Floorplan check in CI; early sign-off run on the placed design
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - Memory maps divide ``LANES`` by 4
+     - ``LANES`` moves in steps of 4
+     - Package constant; synthesis
+   * - The peak search could read words before their last update
+     - The search starts after the cell's last noncoherent write
+     - ``test=workload``
+   * - Windows counted from the start of the long cyclic prefix move
+     - ``smp_tuser`` marks the first sample after the prefix
+     - ``test=workload``
+   * - Dropped reports cannot be matched to measurements
+     - Measurement number and absolute delay in each report
+     - ``test=backpressure``
+   * - A skipped first symbol left old powers to be added to
+     - A cell's first completed pass in a measurement writes
+     - ``test=replica``
+   * - A mean noise floor rises with a strong path and hides a weaker
+       earliest one
+     - The floor excludes lanes above twice the mean
+     - ``test=workload``
+   * - Pins on M4 cannot pass over macros
+     - West and east pins on M6, north pins on M5 and M7
+     - Floorplan check in CI
+   * - I = Q = -128 under a constant replica wraps a 17-bit sum
+     - The sample port clamps -128 to -127
+     - ``test=edges``
+   * - The APB bridge needs the core reset state, a second crossing
+     - Listed as a crossing
+     - Sign-off crossings check
+   * - Flat tops and peaks at the window edge break the interpolation
+     - Defined in the specification and flagged
+     - ``test=edges``
+   * - A window late in a symbol is still pending after the next strobe
+     - The sequencer holds two symbol bases
+     - ``test=workload``
+   * - Hold into 1,102 macro inputs at FF costs 2 to 5 buffers each
+     - Early clock tap for the macros, and the area budgeted
+     - Clock tree and hold repair of the first full pass
+   * - A ripple adder misses the lane loop at SS
+     - A prefix adder, counted before ``LANES`` is set
+     - Placed timing at the slow corner
+   * - A three-high replica column covered most of the east edge
+     - Two in a column and one beside them
+     - Floorplan check in CI
+   * - The ring orientation was stated two ways
+     - Outer column mirrored, inner not
+     - Floorplan check in CI
+   * - The lane array sits near 66% local density
+     - Its region is sized for about 65%
+     - Placement of the trial netlist
+   * - The throughput figure cannot be seen from the ports
+     - A pass-cycle counter read over APB
+     - ``test=workload`` (``FIGURE symbol_cycles``)
+   * - Test enables held at 1 hide shift paths from repair
+     - The flow's own constraints leave ``scan_en`` free
+     - Flow constraints; ``shift`` mode timing
+   * - M8 and M9 have no resistance in the platform
+     - Set in the flow
+     - Power grid stage
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One late replica packet leaves every later pass correlating against the
+       previous symbol's replica, with nothing skipped or counted
+     - Serious
+     - Each packet carries a symbol tag on ``rep_tuser``. A pass uses only a
+       replica with its symbol's tag, a packet for a symbol already passed is
+       dropped and counted, and a stale replica can be overwritten
+     - ``test=replica``
+   * - S2
+     - The asynchronously asserted reset reached synchronous reset inputs and
+       clock gate enables mid-cycle, so an APB reset could load a request with
+       a corrupted address
+     - Serious
+     - Three plain flops follow each reset synchronizer, and every synchronous
+       reset and clock gate enable takes its reset from them; the bridge's
+       address and data holding registers are not cleared by reset
+     - ``test=apb_reset``; sign-off crossings check
+   * - S3
+     - A cell with all passes skipped or no path had no defined report, and old
+       powers could be reported as new
+     - Serious
+     - One report per enabled cell and measurement, with a ``no_path`` flag when
+       no pass completed or no peak exceeded the threshold
+     - ``test=replica``, ``test=edges``
+   * - S4
+     - After a short core reset, an APB write that returned PSLVERR was still
+       carried out
+     - Serious
+     - After leaving reset the core refuses the request until it has seen it
+       low once, and acknowledges it with an error without carrying it out
+     - ``test=core_reset``
+   * - S5
+     - Starting the next measurement changed the windows and thresholds under
+       the previous one's last passes and searches
+     - Serious
+     - Two active sets, chosen by bit 0 of the measurement number
+     - ``test=config``

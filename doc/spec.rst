@@ -1,0 +1,415 @@
+Handari-CORR specification
+==========================
+
+Handari-CORR is the positioning reference signal correlator bank of a 5G
+handset modem. It correlates the received sample stream against the
+sign-quantized time-domain replicas of up to 12 cells. For each cell it searches
+a window of ``LANES`` delays, 64 in this revision, under three frequency
+hypotheses, and reports the earliest path to 1/16 sample. The network's
+assistance data predicts each cell's delay to within that window.
+
+The block is one flat level, ``handari_corr``, in ASAP7 at 1.125 GHz, with 13
+SRAM macros. Its ports, registers and reports are in the interface
+description. This page covers the function exactly, then the architecture,
+clocking, budgets and floorplan.
+
+The approach follows the time-domain synchronization correlator of *A
+Low-Power Low-Cost Design of Primary Synchronization Signal Detection* (IEEE
+Transactions on VLSI Systems, 2012), sections III and IV: coarse quantization
+of one operand turns the multiplications of the matched filter into additions,
+and frequency-offset hypotheses are tested on partial correlations. Here the
+replica, not the sample, is quantized to its signs, and the hypotheses rotate
+segment sums in a time-shared complex multiplier.
+
+Function
+--------
+
+The function below is exact: the reference model computes it bit for bit, and
+every report field follows from it. All divisions are floor divisions and all
+right shifts are arithmetic.
+
+Correlation
+~~~~~~~~~~~
+
+A pass of cell ``c`` in a symbol with base sample ``B`` and window start ``W``
+correlates sample ``x[B + W + d + n]`` with replica sample ``r[n]`` for every
+lane ``d`` from 0 to ``LANES`` - 1 and every ``n`` from 0 to 2,047. With the
+clamped sample ``x = I + jQ`` and the replica ``r = a + jb`` (``a`` and ``b``
+are +1, or -1 where the sign bit is 1), the product with the conjugate replica
+is::
+
+    x * conj(r) = (a*I + b*Q) + j*(a*Q - b*I)
+
+Each term is plus or minus ``s = I + Q`` or ``t = I - Q``, so a lane only adds
+or subtracts. The 2,048 samples form 8 segments of 256. Segment ``k`` of lane
+``d`` sums its products into ``S[d][k]``, whose real and imaginary parts are at
+most 256 x 254 = 65,024 in magnitude and fit 17 bits.
+
+Frequency hypotheses
+~~~~~~~~~~~~~~~~~~~~
+
+Hypothesis ``h`` (0, 1 or 2) stands for a frequency offset of ``(h - 1)``
+steps. With the cell's STEP in 1/1024 turn per segment, segment ``k`` is
+rotated by the phase::
+
+    p = ((h - 1) * k * STEP) mod 1024
+
+The phasor comes from two tables of 1,024 entries, each 12 bits signed::
+
+    COS[p] = floor(2047 * cos(2*pi*p/1024) + 0.5)
+    SIN[p] = floor(2047 * sin(2*pi*p/1024) + 0.5)
+
+The rotated segment sum is::
+
+    R_re = (S_re * COS[p] + S_im * SIN[p]) >> 11
+    R_im = (S_im * COS[p] - S_re * SIN[p]) >> 11
+
+The coherent sum of lane ``d`` under hypothesis ``h`` is the sum of ``R`` over
+the 8 segments. Each part is at most 8 x 129,985 in magnitude, so 24 bits hold
+it with room.
+
+Power and noncoherent sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of a coherent sum ``C`` is::
+
+    P = min((C_re^2 + C_im^2) >> PSHIFT, 2^21 - 1)
+
+The first pass of a cell to complete in a measurement stores ``N = P`` for each
+lane and hypothesis. Each later pass of that measurement stores
+``N = min(N + P, 2^21 - 1)``. A power or a sum that reaches the limit sets the
+cell's saturated flag. PSHIFT comes from the measurement's active set.
+
+Noise floor and earliest peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search of a cell takes, for each lane ``d``, the largest of its three sums,
+``M[d]``, and its hypothesis, the lowest ``h`` with that value. Then::
+
+    total = sum of M[d] over all lanes
+    low   = lanes with LANES * M[d] <= 2 * total
+    floor = (sum of M[d] over low) / (number of lanes in low)
+    level = (floor * THRESHOLD) >> 4
+
+A strong path lies above twice the mean, so it does not raise the floor. The
+set ``low`` is never empty, since the smallest ``M[d]`` is at most the mean.
+
+The earliest peak is the smallest ``d`` with ``M[d] > level`` that is a local
+maximum: ``d`` is 0 or ``M[d] > M[d - 1]``, and ``d`` is ``LANES`` - 1 or
+``M[d] >= M[d + 1]``. On a flat top the first lane of the top is taken. If no
+lane qualifies, the report has ``no_path`` set and carries the floor.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A peak at lane 0 or ``LANES`` - 1 has no neighbour on one side. It is reported
+at offset 0 with the ``edge`` flag. Otherwise, with ``A = M[d] - M[d - 1]``
+(greater than 0) and ``Bn = M[d] - M[d + 1]`` (0 or more), the parabola through
+the three points peaks at ``(A - Bn) / (2 (A + Bn))`` samples. In 1/16 sample,
+rounded half away from zero::
+
+    offset = sign(A - Bn) * ((16 * |A - Bn| + (A + Bn)) / (2 * (A + Bn)))
+    delay  = 16 * (W + d) + offset
+
+The offset lies between -7 and 8. The denominator is never 0, because ``A`` is
+greater than 0 at every peak the search can choose.
+
+Architecture
+------------
+
+Data flows from the sample ring on the west edge through the lane array in the
+centre to the Doppler combiner, the noncoherent store and the peak search on
+the east side. The pass sequencer and the APB bridge sit under the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``sample_ring``
+     - Registers the sample port, clamps, counts samples and strobes, gathers 4
+       samples into a word, writes the ring, reads one word every 4 cycles
+       during a pass, forms ``s`` and ``t``
+   * - ``replica_store``
+     - Takes the replica stream through a two-beat skid buffer, keeps the slots'
+       loaded bits and tags, reads one word every 32 cycles during a pass
+   * - ``lane_array``
+     - Broadcast register tree for the replica bits and lane control, the
+       ``s``/``t`` delay line, ``LANES`` correlator lanes, the segment-sum
+       shift chain
+   * - ``correlator_lane``
+     - Two 17-bit accumulators that add or subtract ``s`` or ``t`` as the
+       replica bits select. Every 256th sample the sums move to a shadow pair,
+       and the accumulators restart without a bubble
+   * - ``doppler_combiner``
+     - Phasor generator, one pipelined complex multiplier used three times for
+       each lane sum, read-modify-write of the coherent sums, power of the
+       final sums
+   * - ``noncoherent_store``
+     - Saturating add of the powers over the symbols of a measurement, and the
+       search's reads
+   * - ``peak_search``
+     - Noise floor, earliest local maximum, interpolation by a sequential
+       divider, report FIFO and report stream
+   * - ``pass_sequencer``
+     - Cell registers, the two active sets, measurement and symbol scheduling,
+       status, counters and the pass-cycle counter
+   * - ``apb_bridge``
+     - APB slave on ``apb_pclk``, four-phase request and acknowledge into the
+       core domain
+   * - Wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sram_256x64``,
+       ``regfile_128x64``
+
+Pass timing
+~~~~~~~~~~~
+
+A pass is ``LANES`` preload cycles and 2,048 compute cycles, 2,112 in all. The
+lane array sees one sample (9 bits each of ``s`` and ``t``) and one replica
+sample per cycle. Both reach the lanes through register stages of equal depth,
+so every lane sees its sample and its replica sample in the same cycle. The
+reads for the next pass are issued as the current pass's last reads leave, so
+passes run back to back, and 12 passes take 12 x 2,112 = 25,344 of the about
+40,140 cycles of a 30 kHz symbol (2,192 samples at 61.44 Msps).
+
+The shadow chain moves one lane's segment sum toward the combiner every 3
+cycles, so a segment's 3 x ``LANES`` = 192 rotations finish well within the
+next segment's 256 cycles. After the eighth segment the combiner computes the
+power straight from the final coherent sum. A cell's search starts after its
+last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
+
+Memories
+~~~~~~~~
+
+All memories are ASAP7 example macros with one typical timing view. Read data
+is valid only in the cycle after an enabled read, so every wrapper registers it
+at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Group
+     - Macro
+     - Count
+     - Address map
+   * - Sample ring
+     - ``fakeram_256x64``
+     - 4
+     - Ring word ``w`` (samples ``4w`` to ``4w + 3``, sample ``4w + i`` in bits
+       ``16i + 15`` to ``16i``) is in macro ``w mod 4`` at address ``w / 4``
+   * - Replica store
+     - ``fakeram_256x64``
+     - 3
+     - Word ``v`` of cell ``c`` is in macro ``c / 4`` at address
+       ``64 (c mod 4) + v``
+   * - Coherent sums
+     - ``fakeregfile_128x64``
+     - 2
+     - Lane ``d`` under hypothesis ``h`` is in register file ``d mod 2`` at
+       address ``h LANES / 2 + d / 2``, real part in bits 23:0 and imaginary
+       part in bits 47:24; 96 of 128 words used
+   * - Noncoherent sums
+     - ``fakeram_256x64``
+     - 4
+     - Lane ``d`` of cell ``c`` is in macro ``d mod 4`` at address
+       ``c LANES / 4 + d / 4``, hypothesis ``h`` in bits ``21h + 20`` to ``21h``;
+       192 of 256 words used
+
+Each macro is modelled by the project's own model of its pins, and is a black
+box for DRC and LVS.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.888889 ns (1.125 GHz)
+     - Everything but the APB slave
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 5.0 ns (200 MHz)
+     - ``apb_bridge``, asynchronous to ``core_clk``
+
+Each reset port feeds a ``reset_sync`` of two flops that assert asynchronously
+and release on the clock. These are the only flops with an asynchronous reset.
+Three plain flops follow it, so that every synchronous reset and every clock
+gate enable sees a reset that changes only at a clock edge. The logic takes its
+reset from the second of them. The port handshake registers take theirs from
+the first or the third, whichever is asserted, so they enter reset one cycle
+before the logic behind them and leave it one cycle after. In ``scan_mode`` the
+reset port drives the domain reset directly.
+
+Every other flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Every clock gate's enable includes the domain reset, so
+gated flops see it.
+
+The crossings are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - APB request, ``apb_pclk`` to ``core_clk``
+     - Level, two-flop synchronizer; address, data and direction are held
+       stable from before the request rises until the acknowledge is seen
+   * - Acknowledge, ``core_clk`` to ``apb_pclk``
+     - Level, two-flop synchronizer; read data and error are held stable from
+       before the acknowledge rises until the request falls
+   * - Core reset state, ``core_clk`` to ``apb_pclk``
+     - Two-flop synchronizer
+   * - ``core_rst_n``, ``apb_presetn``
+     - ``reset_sync``
+
+After the core domain leaves reset it keeps a flag that refuses the APB request
+until it has seen the request low once. A request that was in flight across a
+core reset is then acknowledged with an error and not carried out, so the
+access cannot both fail and take effect.
+
+Scan and clock gating
+---------------------
+
+Scan is full: every flop but the reset synchronizer's is replaced by a scan
+flop after the floorplan. There are 16 chains, 15 on ``core_clk`` of about
+equal length and one on ``apb_pclk``, stitched by location after a first global
+placement. No chain mixes clocks or ends on a synchronizer's first stage. The
+scan ports stand in the RTL, ``scan_out`` tied low, and are listed as inserted.
+ASAP7's scan flop has only an inverted output, which the stitching allows for.
+
+Clock gates (ICG cells with the test enable on ``scan_en``) gate the lane
+accumulators and the delay line while no pass runs, the shift chain while
+neither a pass nor its drain runs, each SRAM group while idle, and the cell
+registers between writes.
+
+Modes
+~~~~~
+
+The mode ``func`` times both clocks at their periods. In ``shift``, both clocks
+run at 10 ns, ``scan_en`` and ``scan_mode`` are 1, and only chain paths are
+timed. The flow's own constraints leave ``scan_en`` free, so that repair sees
+the shift paths that the clock gates' test enable would otherwise hide.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets, 10% on the macros, whose only view is typical, and an
+uncertainty of 27 ps for setup and 8 ps for hold. A register-to-register path
+therefore has::
+
+    (888.9 - 27) / 1.05 = 821 ps
+
+for clock-to-output, logic and setup. A 17-bit prefix adder with its select
+takes about 520 ps of that in RVT, and a ripple adder about 1,000 ps, so the
+lane loop uses a prefix adder.
+
+Port budgets count from the mean clock arrival at the registers. Every input
+is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Interface
+     - Outside delay
+     - Left inside, setup
+     - Edge
+   * - ``smp_``
+     - 320 ps
+     - 501 ps
+     - West
+   * - ``rep_``, ``rpt_``
+     - 445 ps
+     - 376 ps
+     - East
+   * - ``apb_``
+     - 2.0 ns of 5.0 ns
+     - 2,830 ps
+     - North
+   * - ``scan_`` (``shift``)
+     - 40% of 10 ns
+     - 5,690 ps
+     - North
+
+The inside figure is ``(period - 27) / 1.05 - outside delay``. Every port is
+registered next to its pin, so the inside path is one buffer and the wire to
+the pin.
+
+The SRAMs need about 50 ps of input hold at every corner. Their clock pins are
+tapped early from the tree, and what remains is repaired with buffers, for
+which 300 to 500 um2 of cell area is set aside.
+
+Area, outline and utilization
+-----------------------------
+
+Utilization is the area of the standard cells in the routed DEF (logic,
+sequential, buffers, clock tree, tie and tap cells; not filler or decap) over
+the core area less the macros' footprints. A project script measures it. It is
+not the sign-off report's utilisation figure, which counts the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Macro area
+     - 11 x 702.2 + 2 x 280.9 = 8,286 um2
+   * - Standard-cell area, routed, base
+     - about 6,900 um2 at 64 lanes (estimate before the first layout)
+   * - Core
+     - about 8,286 + 6,900 / 0.52 = 21,550 um2, 161 x 134 um at 1.2:1
+   * - Utilization, base
+     - 52% (51.5 to 52.4)
+   * - Utilization, multipath revision
+     - 56.0% at most, in the same outline
+
+At 8.5% more cells, 52% and 56% meet only if the second revision's area grows
+by 7.7% or less, so its increment is measured by a trial synthesis before the
+outline is frozen. The outline is then fixed from the first full pass's routed
+area.
+
+Floorplan
+---------
+
+The four sample-ring macros sit on the west edge in two columns that face each
+other. The outer column is mirrored so that its pins face east, the inner one
+is not, so its pins face west, and the ring controller sits between them. The
+three replica macros sit on the east edge, two in a column and the third beside
+them, pins facing west, leaving room on the edge for the ``rep_`` and ``rpt_``
+pins. The lane array fills the centre as one placement region sized for about
+65% local density, with the delay-line head on its west side and the shift-chain
+end on its east side beside the combiner. The coherent register files sit east
+of the lane array beside the combiner. The noncoherent macros sit along the
+south edge toward the east, with the peak search between them and the ``rpt_``
+pins. The sequencer and APB bridge sit under the north edge.
+
+Macros sit flush with the core edge, because rows under 14 um beside a macro
+get no tap and sign-off wants a tap within 30 um. Facing macro edges are at
+least 18 um apart, so that every channel row is long enough for taps.
+
+Pins are grouped by interface: ``smp_`` on the west edge, ``rep_`` and ``rpt_``
+on the east edge, and APB, clocks, resets and scan on the north edge. The
+macros block M1 to M4, so west and east pins are on M6, and north pins on M5
+and M7.
+
+Power grid
+----------
+
+The rails are M1 and M2 followpins. Straps run on M8 (horizontal) and M9
+(vertical), and M3 to M7 carry only the via stacks between them, so that M1 to
+M7 stay free for signals. The macros' M4 supply stripes are strapped up to M8
+and M9. The platform gives M8 and M9 no resistance, so the flow sets them to
+the extraction rules' values. The static drop is held to 3% per rail with every
+macro taken at 1.5 mW.

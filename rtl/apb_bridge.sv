@@ -1,0 +1,195 @@
+// APB bridge
+
+module apb_bridge (
+  input  logic        apb_clk,
+  input  logic        apb_rst,
+  input  logic        apb_rst_port,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        reg_request,
+  output logic        reg_write,
+  output logic [9:0]  reg_address,
+  output logic [31:0] reg_write_data,
+  input  logic        reg_response,
+  input  logic [31:0] reg_read_data,
+  input  logic        reg_error
+);
+
+  // Crossing levels
+  logic        request;
+  logic        request_seen;
+  logic        acknowledge;
+  logic        acknowledge_seen;
+  logic        core_running;
+  logic        core_running_seen;
+  logic [31:0] response_data;
+  logic        response_error;
+
+  // Access decisions
+  logic       access_seen;
+  logic       access_start;
+  logic       access_refused;
+  logic       access_done;
+  logic [1:0] recover;
+
+  // Register the APB control pins
+  logic select_pin;
+  logic enable_pin;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      select_pin <= 1'b0;
+      enable_pin <= 1'b0;
+    end else begin
+      select_pin <= apb_psel;
+      enable_pin <= apb_penable;
+    end
+  end
+
+  // Bring the core state into the APB domain
+  sync_2ff u_acknowledge_sync (
+    .clk (apb_clk),
+    .rst (apb_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  sync_2ff u_running_sync (
+    .clk (apb_clk),
+    .rst (apb_rst),
+    .d   (core_running),
+    .q   (core_running_seen)
+  );
+
+  // Wait for the synchronizers after an APB reset
+  logic [1:0] apb_settle;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      apb_settle <= '0;
+    end else begin
+      apb_settle <= {apb_settle[0], 1'b1};
+    end
+  end
+
+  // Hold the access for the core
+  // These registers load only when an access starts and have no reset, so an APB reset
+  // never changes the address, data or direction under a core access still in flight.
+  always_ff @(posedge apb_clk) begin
+    if (access_start) begin
+      reg_write <= apb_pwrite;
+      reg_address <= apb_paddr[11:2];
+      reg_write_data <= apb_pwdata;
+    end
+  end
+
+  // Run the APB access
+  // Skip the two cycles in which the registered pins still show the finished access
+  assign access_seen = select_pin & enable_pin & ~(|recover) & ~request & apb_settle[1];
+  assign access_refused = access_seen & ~core_running_seen;
+  assign access_start = access_seen & core_running_seen & ~acknowledge_seen;
+  assign access_done = request & acknowledge_seen;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      request <= 1'b0;
+      recover <= '0;
+    end else begin
+      recover <= {recover[0], access_refused | access_done};
+      if (access_start) begin
+        request <= 1'b1;
+      end else if (acknowledge_seen) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst_port) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= access_refused | access_done;
+      apb_pslverr <= access_refused | (access_done & response_error);
+      if (access_done) begin
+        apb_prdata <= response_data;
+      end else begin
+        apb_prdata <= '0;
+      end
+    end
+  end
+
+  // Bring the request into the core domain
+  sync_2ff u_request_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  // Refuse a request left over from before the core reset
+  // The flag clears only once the request is seen low, after the synchronizer has settled.
+  logic [1:0] core_settle;
+  logic       refuse;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_settle <= '0;
+      refuse <= 1'b1;
+      core_running <= 1'b0;
+    end else begin
+      core_settle <= {core_settle[0], 1'b1};
+      core_running <= 1'b1;
+      if (core_settle[1] & ~request_seen) begin
+        refuse <= 1'b0;
+      end
+    end
+  end
+
+  // Carry out the request and hold the response
+  logic pending;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reg_request <= 1'b0;
+      pending <= 1'b0;
+      acknowledge <= 1'b0;
+      response_data <= '0;
+      response_error <= 1'b0;
+    end else begin
+      reg_request <= 1'b0;
+      if (!acknowledge & !pending & request_seen & core_settle[1]) begin
+        if (refuse) begin
+          acknowledge <= 1'b1;
+          response_data <= '0;
+          response_error <= 1'b1;
+        end else begin
+          reg_request <= 1'b1;
+          pending <= 1'b1;
+        end
+      end
+      if (pending & reg_response) begin
+        pending <= 1'b0;
+        acknowledge <= 1'b1;
+        response_data <= reg_read_data;
+        response_error <= reg_error;
+      end
+      if (acknowledge & ~request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,910 @@
+// Pass sequencer
+
+module pass_sequencer
+  import handari_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        reg_request,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_response,
+  output logic [31:0] reg_read_data,
+  output logic        reg_error,
+
+  input  logic [19:0] sample_count,
+  input  logic [19:0] readable_count,
+  input  logic        symbol_strobe,
+  input  logic [19:0] symbol_base,
+  input  logic [15:0] symbol_count,
+  output logic        stream_start,
+  output logic [11:0] stream_sample,
+
+  input  logic [11:0] slot_loaded,
+  input  logic [47:0] slot_tags,
+  input  logic        replica_error,
+  input  logic        replica_late,
+  output logic [47:0] next_tags,
+  output logic [11:0] cell_busy,
+  output logic        slot_clear,
+  output logic [3:0]  slot_clear_cell,
+  output logic        replica_start,
+  output logic [3:0]  replica_cell,
+
+  input  logic        report_lost,
+  output logic        search_request,
+  output logic [3:0]  search_cell,
+  output logic [7:0]  search_measurement,
+  output logic [11:0] search_window,
+  output logic [7:0]  search_threshold,
+  output logic [7:0]  search_symbols,
+  output logic        search_skipped,
+  output logic        search_overrun,
+  output logic        search_has_data,
+
+  output logic        lane_accumulate,
+  output logic        lane_segment_end,
+  output logic [3:0]  pass_cell,
+  output logic [9:0]  pass_step,
+  output logic [4:0]  pass_pshift,
+  output logic        pass_first,
+  output logic        pass_set
+);
+
+  localparam int PASS_LENGTH = LANES + PASS_SAMPLES;
+  localparam int READY_OFFSET = LANES + PASS_SAMPLES - 1;
+  localparam int OVERRUN_OFFSET = RING_SAMPLES - 7;
+  localparam int PASS_COUNT_BITS = 12;
+  localparam int TOKENS_MAX = 4;
+
+  // Register map, word addresses
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CTRL = 10'h001;
+  localparam logic [9:0] ADDRESS_CONFIG = 10'h002;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h003;
+  localparam logic [9:0] ADDRESS_PASS_CYCLES = 10'h004;
+  localparam logic [9:0] ADDRESS_LOADED = 10'h005;
+  localparam logic [9:0] ADDRESS_SYMBOLS = 10'h006;
+  localparam logic [9:0] ADDRESS_REPLICA_ERRORS = 10'h008;
+  localparam logic [9:0] ADDRESS_REPLICA_LATE = 10'h009;
+  localparam logic [9:0] ADDRESS_SKIPPED = 10'h00A;
+  localparam logic [9:0] ADDRESS_OVERRUNS = 10'h00B;
+  localparam logic [9:0] ADDRESS_REPORTS_LOST = 10'h00C;
+  localparam logic [9:0] ADDRESS_CELL_BASE = 10'h040;
+
+  // Decode the register request
+  logic       cell_address;
+  logic [3:0] address_cell;
+  logic [1:0] address_field;
+  logic       address_mapped;
+  logic       write_request;
+  logic       cell_write;
+
+  assign address_cell = reg_address[5:2];
+  assign address_field = reg_address[1:0];
+  assign cell_address = (reg_address[9:6] == 4'h1) & (address_cell < 4'(CELLS));
+  assign write_request = reg_request & reg_write;
+
+  always_comb begin
+    case (reg_address)
+      ADDRESS_ID,
+      ADDRESS_CTRL,
+      ADDRESS_CONFIG,
+      ADDRESS_STATUS,
+      ADDRESS_PASS_CYCLES,
+      ADDRESS_LOADED,
+      ADDRESS_SYMBOLS,
+      ADDRESS_REPLICA_ERRORS,
+      ADDRESS_REPLICA_LATE,
+      ADDRESS_SKIPPED,
+      ADDRESS_OVERRUNS,
+      ADDRESS_REPORTS_LOST: address_mapped = 1'b1;
+      default: address_mapped = cell_address;
+    endcase
+  end
+
+  assign cell_write = write_request & cell_address;
+
+  // Gate the cell registers between writes
+  logic cell_clock;
+
+  clock_gate u_cell_gate (
+    .clk         (clk),
+    .enable      (rst | cell_write),
+    .test_enable (scan_en),
+    .gated_clk   (cell_clock)
+  );
+
+  // Hold the cell registers
+  logic [11:0]      cell_window [CELLS];
+  logic [9:0]       cell_step [CELLS];
+  logic [7:0]       cell_threshold [CELLS];
+  logic [CELLS-1:0] cell_enable;
+
+  always_ff @(posedge cell_clock) begin
+    if (rst) begin
+      for (int c = 0; c < CELLS; c++) begin
+        cell_window[c] <= '0;
+        cell_step[c] <= '0;
+        cell_threshold[c] <= 8'h40;
+        cell_enable[c] <= 1'b0;
+      end
+    end else if (cell_write) begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (address_cell == 4'(c)) begin
+          case (address_field)
+            2'd0: cell_window[c] <= reg_write_data[11:0];
+            2'd1: cell_step[c] <= reg_write_data[9:0];
+            2'd2: cell_threshold[c] <= reg_write_data[7:0];
+            default: cell_enable[c] <= reg_write_data[0];
+          endcase
+        end
+      end
+    end
+  end
+
+  // Hold CTRL and CONFIG
+  logic       ctrl_queued;
+  logic       ctrl_continuous;
+  logic [3:0] config_nsym;
+  logic [4:0] config_pshift;
+  logic       start_write;
+  logic       measurement_start;
+
+  assign start_write = write_request & (reg_address == ADDRESS_CTRL) & reg_write_data[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_continuous <= 1'b0;
+      config_nsym <= '0;
+      config_pshift <= 5'd12;
+    end else if (write_request) begin
+      if (reg_address == ADDRESS_CTRL) begin
+        ctrl_continuous <= reg_write_data[1];
+      end
+      if (reg_address == ADDRESS_CONFIG) begin
+        config_nsym <= reg_write_data[3:0];
+        config_pshift <= reg_write_data[12:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl_queued <= 1'b0;
+    end else if (start_write) begin
+      ctrl_queued <= 1'b1;
+    end else if (measurement_start) begin
+      ctrl_queued <= ctrl_continuous;
+    end
+  end
+
+  // Claim each strobe for a measurement
+  logic       claim_active;
+  logic [3:0] claim_left;
+  logic       claim_set;
+  logic [7:0] measurement_next;
+  logic [7:0] measurement_latest;
+  logic       strobe_claimed;
+  logic       strobe_set;
+  logic       strobe_final;
+  logic [1:0] strobe_measurement;
+
+  assign measurement_start = symbol_strobe & ~claim_active & ctrl_queued;
+
+  always_comb begin
+    strobe_claimed = 1'b0;
+    strobe_set = claim_set;
+    strobe_final = 1'b0;
+    strobe_measurement = measurement_latest[1:0];
+    if (symbol_strobe & claim_active) begin
+      strobe_claimed = 1'b1;
+      strobe_final = (claim_left == 4'd0);
+    end else if (measurement_start) begin
+      strobe_claimed = 1'b1;
+      strobe_set = measurement_next[0];
+      strobe_final = (config_nsym == 4'd0);
+      strobe_measurement = measurement_next[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_active <= 1'b0;
+      claim_left <= '0;
+      claim_set <= 1'b0;
+      measurement_next <= '0;
+      measurement_latest <= '0;
+    end else if (symbol_strobe & claim_active) begin
+      claim_active <= (claim_left != 4'd0);
+      claim_left <= claim_left - 4'd1;
+    end else if (measurement_start) begin
+      claim_active <= (config_nsym != 4'd0);
+      claim_left <= config_nsym - 4'd1;
+      claim_set <= measurement_next[0];
+      measurement_next <= measurement_next + 8'd1;
+      measurement_latest <= measurement_next;
+    end
+  end
+
+  // Copy the active sets at measurement start
+  logic [1:0]       set_copy;
+  logic             set_clock;
+  logic [11:0]      active_window [2][CELLS];
+  logic [9:0]       active_step [2][CELLS];
+  logic [7:0]       active_threshold [2][CELLS];
+  logic [CELLS-1:0] active_enable [2];
+  logic [4:0]       active_pshift [2];
+  logic [7:0]       active_measurement [2];
+
+  assign set_copy[0] = measurement_start & ~measurement_next[0];
+  assign set_copy[1] = measurement_start & measurement_next[0];
+
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (rst | measurement_start),
+    .test_enable (scan_en),
+    .gated_clk   (set_clock)
+  );
+
+  always_ff @(posedge set_clock) begin
+    if (rst) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < CELLS; c++) begin
+          active_window[s][c] <= '0;
+          active_step[s][c] <= '0;
+          active_threshold[s][c] <= '0;
+        end
+        active_enable[s] <= '0;
+        active_pshift[s] <= '0;
+        active_measurement[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (set_copy[s]) begin
+          for (int c = 0; c < CELLS; c++) begin
+            active_window[s][c] <= cell_window[c];
+            active_step[s][c] <= cell_step[c];
+            active_threshold[s][c] <= cell_threshold[c];
+          end
+          active_enable[s] <= cell_enable;
+          active_pshift[s] <= config_pshift;
+          active_measurement[s] <= measurement_next;
+        end
+      end
+    end
+  end
+
+  // Queue of symbols to process
+  logic        head_valid;
+  logic [19:0] head_base;
+  logic [3:0]  head_tag;
+  logic        head_set;
+  logic        head_final;
+  logic        head_id;
+  logic        next_valid;
+  logic [19:0] next_base;
+  logic [3:0]  next_tag;
+  logic        next_set;
+  logic        next_final;
+  logic [1:0]  next_measurement;
+  logic        head_release;
+  logic        strobe_dropped;
+  logic        strobe_queued;
+  logic        drop_marks_next;
+
+  logic        head_valid_new;
+  logic [19:0] head_base_new;
+  logic [3:0]  head_tag_new;
+  logic        head_set_new;
+  logic        head_final_new;
+  logic        next_valid_new;
+  logic [19:0] next_base_new;
+  logic [3:0]  next_tag_new;
+  logic        next_set_new;
+  logic        next_final_new;
+  logic [1:0]  next_measurement_new;
+
+  assign strobe_dropped = strobe_claimed & head_valid & next_valid;
+  assign strobe_queued = strobe_claimed & ~strobe_dropped;
+  assign drop_marks_next = strobe_dropped & strobe_final & (next_measurement == strobe_measurement);
+
+  // Advance the queue
+  always_comb begin
+    head_valid_new = head_valid;
+    head_base_new = head_base;
+    head_tag_new = head_tag;
+    head_set_new = head_set;
+    head_final_new = head_final;
+    next_valid_new = next_valid;
+    next_base_new = next_base;
+    next_tag_new = next_tag;
+    next_set_new = next_set;
+    next_final_new = next_final | drop_marks_next;
+    next_measurement_new = next_measurement;
+    if (head_release) begin
+      head_valid_new = next_valid;
+      head_base_new = next_base;
+      head_tag_new = next_tag;
+      head_set_new = next_set;
+      head_final_new = next_final | drop_marks_next;
+      next_valid_new = 1'b0;
+    end
+    if (strobe_queued & ~head_valid_new) begin
+      head_valid_new = 1'b1;
+      head_base_new = symbol_base;
+      head_tag_new = symbol_count[3:0];
+      head_set_new = strobe_set;
+      head_final_new = strobe_final;
+    end else if (strobe_queued) begin
+      next_valid_new = 1'b1;
+      next_base_new = symbol_base;
+      next_tag_new = symbol_count[3:0];
+      next_set_new = strobe_set;
+      next_final_new = strobe_final;
+      next_measurement_new = strobe_measurement;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_base <= '0;
+      head_tag <= '0;
+      head_set <= 1'b0;
+      head_final <= 1'b0;
+      head_id <= 1'b0;
+      next_valid <= 1'b0;
+      next_base <= '0;
+      next_tag <= '0;
+      next_set <= 1'b0;
+      next_final <= 1'b0;
+      next_measurement <= '0;
+    end else begin
+      head_valid <= head_valid_new;
+      head_base <= head_base_new;
+      head_tag <= head_tag_new;
+      head_set <= head_set_new;
+      head_final <= head_final_new;
+      head_id <= head_id ^ (head_release | (strobe_queued & ~head_valid));
+      next_valid <= next_valid_new;
+      next_base <= next_base_new;
+      next_tag <= next_tag_new;
+      next_set <= next_set_new;
+      next_final <= next_final_new;
+      next_measurement <= next_measurement_new;
+    end
+  end
+
+  // Look up the window of the cell in turn
+  logic [3:0]  cell_pointer;
+  logic [11:0] lookup_window;
+  logic [4:0]  lookup_key;
+  logic [19:0] ready_target;
+  logic [19:0] overrun_target;
+  logic [11:0] start_target;
+  logic [4:0]  target_key;
+  logic        samples_ready;
+  logic        samples_overrun;
+  logic [11:0] start_sample;
+  logic [4:0]  ready_key;
+
+  // Compare sample numbers modulo the counter width
+  function automatic logic reached(logic [19:0] count, logic [19:0] target);
+    return (20'(count - target) < 20'h80000);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_window <= '0;
+      lookup_key <= '0;
+      ready_target <= '0;
+      overrun_target <= '0;
+      start_target <= '0;
+      target_key <= '0;
+      samples_ready <= 1'b0;
+      samples_overrun <= 1'b0;
+      start_sample <= '0;
+      ready_key <= '0;
+    end else begin
+      lookup_window <= active_window[head_set][cell_pointer];
+      lookup_key <= {head_id, cell_pointer};
+      ready_target <= head_base + 20'(lookup_window) + 20'(READY_OFFSET);
+      overrun_target <= head_base + 20'(lookup_window) + 20'(OVERRUN_OFFSET);
+      start_target <= head_base[11:0] + lookup_window;
+      target_key <= lookup_key;
+      samples_ready <= reached(readable_count, ready_target);
+      samples_overrun <= reached(sample_count, overrun_target);
+      start_sample <= start_target;
+      ready_key <= target_key;
+    end
+  end
+
+  // Per-measurement bookkeeping of each cell
+  logic [4:0]       cell_passes [2][CELLS];
+  logic [CELLS-1:0] cell_skipped [2];
+  logic [CELLS-1:0] cell_overrun [2];
+  logic [CELLS-1:0] cell_final_done [2];
+
+  // Schedule passes in cell order
+  logic                       checking;
+  logic                       pass_running;
+  logic [PASS_COUNT_BITS-1:0] pass_countdown;
+  logic                       pass_ending;
+  logic                       cell_in_turn;
+  logic                       slot_ready;
+  logic                       slot_usable;
+  logic                       pass_launch;
+  logic                       pass_skip;
+  logic                       head_started;
+  logic [3:0]                 seq_cell;
+  logic                       seq_set;
+  logic                       seq_final;
+  logic [9:0]                 seq_step;
+  logic [4:0]                 seq_pshift;
+  logic                       seq_first;
+
+  assign pass_ending = pass_running & (pass_countdown == '0);
+  assign cell_in_turn = head_valid & (cell_pointer < 4'(CELLS));
+  assign slot_ready = ~pass_running | (pass_countdown <= PASS_COUNT_BITS'(1));
+  assign slot_usable = slot_loaded[cell_pointer] & (4'(slot_tags >> (4 * cell_pointer)) == head_tag);
+  assign pass_launch = checking & slot_usable;
+  assign pass_skip = checking & ~slot_usable;
+  assign head_release = head_valid & ~checking & (cell_pointer == 4'(CELLS));
+
+  logic [3:0] cell_pointer_new;
+  logic       select_go;
+
+  assign select_go = ~checking & cell_in_turn & active_enable[head_set][cell_pointer] & samples_ready &
+                     slot_ready & (ready_key == {head_id, cell_pointer});
+
+  always_comb begin
+    if (head_release) begin
+      cell_pointer_new = '0;
+    end else if (checking | (cell_in_turn & ~active_enable[head_set][cell_pointer])) begin
+      cell_pointer_new = cell_pointer + 4'd1;
+    end else begin
+      cell_pointer_new = cell_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_pointer <= '0;
+      checking <= 1'b0;
+    end else begin
+      cell_pointer <= cell_pointer_new;
+      checking <= select_go;
+    end
+  end
+
+  // Run the pass in sequencer time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_running <= 1'b0;
+      pass_countdown <= '0;
+      stream_start <= 1'b0;
+      stream_sample <= '0;
+      slot_clear <= 1'b0;
+      slot_clear_cell <= '0;
+      replica_start <= 1'b0;
+      replica_cell <= '0;
+      seq_cell <= '0;
+      seq_set <= 1'b0;
+      seq_final <= 1'b0;
+      seq_step <= '0;
+      seq_pshift <= '0;
+      seq_first <= 1'b0;
+    end else begin
+      stream_start <= pass_launch;
+      slot_clear <= pass_launch;
+      replica_start <= pass_running & (pass_countdown == PASS_COUNT_BITS'(PASS_SAMPLES));
+      if (pass_launch) begin
+        pass_running <= 1'b1;
+        pass_countdown <= PASS_COUNT_BITS'(PASS_LENGTH - 1);
+        stream_sample <= start_sample;
+        slot_clear_cell <= cell_pointer;
+        replica_cell <= cell_pointer;
+        seq_cell <= cell_pointer;
+        seq_set <= head_set;
+        seq_final <= head_final;
+        seq_step <= active_step[head_set][cell_pointer];
+        seq_pshift <= active_pshift[head_set];
+        seq_first <= (cell_passes[head_set][cell_pointer] == 5'd0);
+      end else if (pass_running) begin
+        pass_running <= ~pass_ending;
+        pass_countdown <= pass_countdown - PASS_COUNT_BITS'(1);
+      end
+    end
+  end
+
+  // Mark the cells that can no longer take a packet
+  // A cell is busy from the cycle its slot is checked, and one cycle after a skip, so that
+  // no first beat meets a stale loaded bit or next-symbol tag.
+  logic [CELLS-1:0] busy_next;
+
+  always_comb begin
+    for (int c = 0; c < CELLS; c++) begin
+      busy_next[c] = (pass_running & ~pass_ending & (seq_cell == 4'(c))) |
+                     ((checking | select_go) & (cell_pointer == 4'(c)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_busy <= '0;
+    end else begin
+      cell_busy <= busy_next;
+    end
+  end
+
+  // Tell the replica store each cell's next symbol
+  logic [3:0] count_tag_new;
+  logic [3:0] following_tag_new;
+
+  assign count_tag_new = symbol_count[3:0] + 4'(symbol_strobe);
+  assign following_tag_new = next_valid_new ? next_tag_new : count_tag_new;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_tags <= '0;
+    end else begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (head_valid_new & (4'(c) >= cell_pointer_new)) begin
+          next_tags[4 * c +: 4] <= head_tag_new;
+        end else begin
+          next_tags[4 * c +: 4] <= following_tag_new;
+        end
+      end
+    end
+  end
+
+  // Drive the lanes four cycles after the stream start
+  logic [3:0]                 lane_delay;
+  logic                       lane_active;
+  logic [PASS_COUNT_BITS-1:0] lane_step;
+  logic [PASS_COUNT_BITS-1:0] lane_step_next;
+  logic                       lane_final;
+  logic                       lane_pass_end;
+
+  assign lane_step_next = lane_step + PASS_COUNT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_delay <= '0;
+      lane_active <= 1'b0;
+      lane_step <= '0;
+      lane_accumulate <= 1'b0;
+      lane_segment_end <= 1'b0;
+      lane_pass_end <= 1'b0;
+      lane_final <= 1'b0;
+      pass_cell <= '0;
+      pass_step <= '0;
+      pass_pshift <= '0;
+      pass_first <= 1'b0;
+      pass_set <= 1'b0;
+    end else begin
+      lane_delay <= {lane_delay[2:0], stream_start};
+      if (lane_delay[3]) begin
+        lane_active <= 1'b1;
+        lane_step <= '0;
+        lane_accumulate <= 1'b0;
+        lane_segment_end <= 1'b0;
+        lane_pass_end <= 1'b0;
+        lane_final <= seq_final;
+        pass_cell <= seq_cell;
+        pass_step <= seq_step;
+        pass_pshift <= seq_pshift;
+        pass_first <= seq_first;
+        pass_set <= seq_set;
+      end else if (lane_active) begin
+        lane_active <= (lane_step_next != PASS_COUNT_BITS'(PASS_LENGTH));
+        lane_step <= lane_step_next;
+        lane_accumulate <= (lane_step_next >= PASS_COUNT_BITS'(LANES)) &
+                           (lane_step_next < PASS_COUNT_BITS'(PASS_LENGTH));
+        lane_segment_end <= (lane_step_next[7:0] == 8'(LANES + SEGMENT_SAMPLES - 1)) &
+                            (lane_step_next >= PASS_COUNT_BITS'(LANES)) &
+                            (lane_step_next < PASS_COUNT_BITS'(PASS_LENGTH));
+        lane_pass_end <= (lane_step_next == PASS_COUNT_BITS'(PASS_LENGTH - 1));
+      end else begin
+        lane_accumulate <= 1'b0;
+        lane_segment_end <= 1'b0;
+        lane_pass_end <= 1'b0;
+      end
+    end
+  end
+
+  // Count the enabled cells of a dropped symbol
+  logic [CELLS-1:0] drop_enables;
+  logic [3:0]       drop_count;
+
+  assign drop_enables = measurement_start ? cell_enable : active_enable[strobe_set];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= '0;
+      if (strobe_dropped) begin
+        drop_count <= 4'($countones(drop_enables));
+      end
+    end
+  end
+
+  // Keep the bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < CELLS; c++) begin
+          cell_passes[s][c] <= '0;
+        end
+        cell_skipped[s] <= '0;
+        cell_overrun[s] <= '0;
+        cell_final_done[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic [CELLS-1:0] skipped;
+        logic [CELLS-1:0] overrun;
+        logic [CELLS-1:0] final_done;
+        skipped = set_copy[s] ? '0 : cell_skipped[s];
+        overrun = set_copy[s] ? '0 : cell_overrun[s];
+        final_done = set_copy[s] ? '0 : cell_final_done[s];
+        if (strobe_dropped & (strobe_set == 1'(s))) begin
+          skipped = skipped | drop_enables;
+          if (strobe_final & ~drop_marks_next) begin
+            final_done = '1;
+          end
+        end
+        for (int c = 0; c < CELLS; c++) begin
+          if (set_copy[s]) begin
+            cell_passes[s][c] <= '0;
+          end
+          if (checking & (head_set == 1'(s)) & (cell_pointer == 4'(c))) begin
+            if (slot_usable) begin
+              cell_passes[s][c] <= cell_passes[s][c] + 5'd1;
+              overrun[c] = overrun[c] | samples_overrun;
+            end else begin
+              skipped[c] = 1'b1;
+              final_done[c] = final_done[c] | head_final;
+            end
+          end
+          if (lane_pass_end & lane_final & (pass_set == 1'(s)) & (pass_cell == 4'(c))) begin
+            final_done[c] = 1'b1;
+          end
+        end
+        cell_skipped[s] <= skipped;
+        cell_overrun[s] <= overrun;
+        cell_final_done[s] <= final_done;
+      end
+    end
+  end
+
+  // Measure the symbol's pass cycles
+  logic [31:0] cycle_counter;
+  logic [31:0] cycles_held;
+  logic        cycles_held_valid;
+  logic        pass_symbol_released;
+  logic [31:0] pass_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_counter <= '0;
+      cycles_held <= '0;
+      cycles_held_valid <= 1'b0;
+      pass_symbol_released <= 1'b0;
+      pass_cycles <= '0;
+      head_started <= 1'b0;
+    end else begin
+      if (pass_launch & ~head_started) begin
+        cycle_counter <= 32'd1;
+      end else begin
+        cycle_counter <= cycle_counter + 32'd1;
+      end
+      if (pass_launch) begin
+        head_started <= 1'b1;
+        pass_symbol_released <= 1'b0;
+      end
+      if (pass_ending) begin
+        if (pass_symbol_released) begin
+          pass_cycles <= cycle_counter;
+        end else begin
+          cycles_held <= cycle_counter;
+          cycles_held_valid <= 1'b1;
+        end
+      end
+      if (head_release) begin
+        head_started <= 1'b0;
+        cycles_held_valid <= 1'b0;
+        if (pass_ending) begin
+          pass_cycles <= cycle_counter;
+        end else if (pass_running) begin
+          pass_symbol_released <= 1'b1;
+        end else if (cycles_held_valid) begin
+          pass_cycles <= cycles_held;
+        end
+      end
+    end
+  end
+
+  // Issue searches in measurement and cell order
+  // Tokens keep to one request per pass length on average, with bursts of four.
+  logic [1:0]                 search_pending;
+  logic                       search_set;
+  logic [3:0]                 search_pointer;
+  logic [2:0]                 search_tokens;
+  logic [PASS_COUNT_BITS-1:0] token_timer;
+  logic                       token_refill;
+  logic                       search_cell_ready;
+  logic                       search_issue;
+  logic                       search_advance;
+  logic                       search_set_done;
+
+  assign token_refill = (token_timer == '0);
+  assign search_cell_ready = cell_final_done[search_set][search_pointer] & (search_tokens != 3'd0);
+  assign search_advance = (search_pending != 2'd0) &
+                          (~active_enable[search_set][search_pointer] | search_cell_ready);
+  assign search_issue = search_advance & active_enable[search_set][search_pointer];
+  assign search_set_done = search_advance & (search_pointer == 4'(CELLS - 1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_pending <= '0;
+      search_set <= 1'b0;
+      search_pointer <= '0;
+      search_tokens <= 3'(TOKENS_MAX);
+      token_timer <= PASS_COUNT_BITS'(PASS_LENGTH - 1);
+    end else begin
+      if (measurement_start & ~search_set_done & (search_pending != 2'd3)) begin
+        search_pending <= search_pending + 2'd1;
+      end else if (search_set_done & ~measurement_start) begin
+        search_pending <= search_pending - 2'd1;
+      end
+      if (search_set_done) begin
+        search_pointer <= '0;
+        search_set <= ~search_set;
+      end else if (search_advance) begin
+        search_pointer <= search_pointer + 4'd1;
+      end
+      token_timer <= token_refill ? PASS_COUNT_BITS'(PASS_LENGTH - 1) : token_timer - PASS_COUNT_BITS'(1);
+      if (search_issue & ~(token_refill & (search_tokens != 3'(TOKENS_MAX)))) begin
+        search_tokens <= search_tokens - 3'd1;
+      end else if (~search_issue & token_refill & (search_tokens != 3'(TOKENS_MAX))) begin
+        search_tokens <= search_tokens + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_request <= 1'b0;
+      search_cell <= '0;
+      search_measurement <= '0;
+      search_window <= '0;
+      search_threshold <= '0;
+      search_symbols <= '0;
+      search_skipped <= 1'b0;
+      search_overrun <= 1'b0;
+      search_has_data <= 1'b0;
+    end else begin
+      search_request <= search_issue;
+      if (search_issue) begin
+        search_cell <= search_pointer;
+        search_measurement <= active_measurement[search_set];
+        search_window <= active_window[search_set][search_pointer];
+        search_threshold <= active_threshold[search_set][search_pointer];
+        search_symbols <= 8'(cell_passes[search_set][search_pointer]);
+        search_skipped <= cell_skipped[search_set][search_pointer];
+        search_overrun <= cell_overrun[search_set][search_pointer];
+        search_has_data <= (cell_passes[search_set][search_pointer] != 5'd0);
+      end
+    end
+  end
+
+  // Count events into the saturating counters
+  logic [15:0] count_replica_errors;
+  logic [15:0] count_replica_late;
+  logic [15:0] count_skipped;
+  logic [15:0] count_overruns;
+  logic [15:0] count_reports_lost;
+  logic [4:0]  skip_increment;
+  logic        overrun_event;
+
+  assign skip_increment = 5'(pass_skip) + 5'(drop_count);
+  assign overrun_event = pass_launch & samples_overrun;
+
+  function automatic logic [15:0] counter_next(logic [15:0] value, logic [4:0] increment, logic clear);
+    logic [16:0] sum;
+    sum = 17'(value) + 17'(increment);
+    if (clear) begin
+      return '0;
+    end else if (sum[16]) begin
+      return 16'hFFFF;
+    end else begin
+      return sum[15:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_replica_errors <= '0;
+      count_replica_late <= '0;
+      count_skipped <= '0;
+      count_overruns <= '0;
+      count_reports_lost <= '0;
+    end else begin
+      count_replica_errors <= counter_next(count_replica_errors, 5'(replica_error),
+                                           write_request & (reg_address == ADDRESS_REPLICA_ERRORS));
+      count_replica_late <= counter_next(count_replica_late, 5'(replica_late),
+                                         write_request & (reg_address == ADDRESS_REPLICA_LATE));
+      count_skipped <= counter_next(count_skipped, skip_increment,
+                                    write_request & (reg_address == ADDRESS_SKIPPED));
+      count_overruns <= counter_next(count_overruns, 5'(overrun_event),
+                                     write_request & (reg_address == ADDRESS_OVERRUNS));
+      count_reports_lost <= counter_next(count_reports_lost, 5'(report_lost),
+                                         write_request & (reg_address == ADDRESS_REPORTS_LOST));
+    end
+  end
+
+  // Report the status
+  logic status_running;
+
+  assign status_running = claim_active | head_valid | (search_pending != 2'd0);
+
+  // Read the addressed register
+  logic [31:0] cell_read_data;
+  logic [31:0] read_data;
+
+  always_comb begin
+    cell_read_data = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      if (address_cell == 4'(c)) begin
+        case (address_field)
+          2'd0: cell_read_data = 32'(cell_window[c]);
+          2'd1: cell_read_data = 32'(cell_step[c]);
+          2'd2: cell_read_data = 32'(cell_threshold[c]);
+          default: cell_read_data = 32'(cell_enable[c]);
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    case (reg_address)
+      ADDRESS_ID: read_data = {8'h48, 8'h43, 8'(LANES), 8'h01};
+      ADDRESS_CTRL: read_data = {30'd0, ctrl_continuous, ctrl_queued};
+      ADDRESS_CONFIG: read_data = {19'd0, config_pshift, 4'd0, config_nsym};
+      ADDRESS_STATUS: read_data = {16'd0, measurement_latest, 6'd0, ctrl_queued, status_running};
+      ADDRESS_PASS_CYCLES: read_data = pass_cycles;
+      ADDRESS_LOADED: read_data = {20'd0, slot_loaded};
+      ADDRESS_SYMBOLS: read_data = {16'd0, symbol_count};
+      ADDRESS_REPLICA_ERRORS: read_data = {16'd0, count_replica_errors};
+      ADDRESS_REPLICA_LATE: read_data = {16'd0, count_replica_late};
+      ADDRESS_SKIPPED: read_data = {16'd0, count_skipped};
+      ADDRESS_OVERRUNS: read_data = {16'd0, count_overruns};
+      ADDRESS_REPORTS_LOST: read_data = {16'd0, count_reports_lost};
+      default: read_data = cell_address ? cell_read_data : 32'd0;
+    endcase
+  end
+
+  // Answer the request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_response <= 1'b0;
+      reg_read_data <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      reg_response <= reg_request;
+      if (reg_request) begin
+        reg_read_data <= (address_mapped & ~reg_write) ? read_data : 32'd0;
+        reg_error <= ~address_mapped;
+      end
+    end
+  end
+
+endmodule

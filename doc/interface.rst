@@ -9,7 +9,7 @@ verify against. The computation behind the reports is in the specification,
 section Function.
 
 ``LANES`` is the number of correlator lanes, and so the width of the search
-window in samples. It is 64 in this revision and reads back from the ID
+window in samples. It is 56 in this revision and reads back from the ID
 register.
 
 Ports
@@ -187,7 +187,10 @@ counts as processed when its strobe arrives. For a packet to cell ``c`` with tag
      - Outcome
    * - Cell ``c``'s pass runs, or the slot is loaded with the tag of the next
        symbol
-     - The packet waits: its first beat is not accepted
+     - The packet waits. Its first beat may already be taken into the port's
+       two-beat skid buffer, because ``rep_tready`` is registered and cannot
+       refuse by ``rep_tdest`` in the same cycle. No further beat is accepted
+       until the wait ends
    * - ``d`` is 8 to 15 (a symbol that cell ``c`` has already passed)
      - Accepted and dropped; REPLICA_LATE counts it
    * - ``rep_tdest`` is 12 to 15
@@ -420,7 +423,7 @@ overrun.
 The first pass of a cell to complete in a measurement writes its noncoherent
 sums, and each later pass adds to them. A cell's search starts after its last
 pass or skip in the measurement. PASS_CYCLES is 12 x (2,048 + ``LANES``) =
-25,344 for a symbol whose twelve passes run back to back.
+25,248 for a symbol whose twelve passes run back to back.
 
 Resets
 ------
@@ -444,9 +447,10 @@ domain goes on running.
        is lost, and the receiver must drop it: the next report starts with
        ``rpt_tuser`` high
    * - ``core_rst_n`` rises
-     - The core logic leaves reset on the fourth ``core_clk`` rising edge after
-       the rise, and the stream ports one edge later, so the first beat that can
-       be accepted is at the fifth edge. Sample and symbol numbers restart at 0
+     - The core logic runs from the fifth ``core_clk`` rising edge after the
+       rise. ``smp_tready`` and ``rep_tready`` rise after the sixth edge, so the
+       first beat that can be accepted is at the seventh edge. Sample and symbol
+       numbers restart at 0
    * - APB access while the bridge sees the core in reset
      - Completes with ``apb_pslverr`` high, reads 0 and writes nothing
    * - APB access in flight when the core reset starts

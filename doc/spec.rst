@@ -4,7 +4,7 @@ Handari-CORR specification
 Handari-CORR is the positioning reference signal correlator bank of a 5G
 handset modem. It correlates the received sample stream against the
 sign-quantized time-domain replicas of up to 12 cells. For each cell it searches
-a window of ``LANES`` delays, 64 in this revision, under three frequency
+a window of ``LANES`` delays, 56 in this revision, under three frequency
 hypotheses, and reports the earliest path to 1/16 sample. The network's
 assistance data predicts each cell's delay to within that window.
 
@@ -165,16 +165,16 @@ the east side. The pass sequencer and the APB bridge sit under the north edge.
 Pass timing
 ~~~~~~~~~~~
 
-A pass is ``LANES`` preload cycles and 2,048 compute cycles, 2,112 in all. The
+A pass is ``LANES`` preload cycles and 2,048 compute cycles, 2,104 in all. The
 lane array sees one sample (9 bits each of ``s`` and ``t``) and one replica
 sample per cycle. Both reach the lanes through register stages of equal depth,
 so every lane sees its sample and its replica sample in the same cycle. The
 reads for the next pass are issued as the current pass's last reads leave, so
-passes run back to back, and 12 passes take 12 x 2,112 = 25,344 of the about
+passes run back to back, and 12 passes take 12 x 2,104 = 25,248 of the about
 40,140 cycles of a 30 kHz symbol (2,192 samples at 61.44 Msps).
 
 The shadow chain moves one lane's segment sum toward the combiner every 3
-cycles, so a segment's 3 x ``LANES`` = 192 rotations finish well within the
+cycles, so a segment's 3 x ``LANES`` = 168 rotations finish well within the
 next segment's 256 cycles. After the eighth segment the combiner computes the
 power straight from the final coherent sum. A cell's search starts after its
 last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
@@ -209,13 +209,13 @@ at once.
      - 2
      - Lane ``d`` under hypothesis ``h`` is in register file ``d mod 2`` at
        address ``h LANES / 2 + d / 2``, real part in bits 23:0 and imaginary
-       part in bits 47:24; 96 of 128 words used
+       part in bits 47:24; 84 of 128 words used
    * - Noncoherent sums
      - ``fakeram_256x64``
      - 4
      - Lane ``d`` of cell ``c`` is in macro ``d mod 4`` at address
        ``c LANES / 4 + d / 4``, hypothesis ``h`` in bits ``21h + 20`` to ``21h``;
-       192 of 256 words used
+       168 of 256 words used
 
 Each macro is modelled by the project's own model of its pins, and is a black
 box for DRC and LVS.
@@ -349,6 +349,40 @@ the pin.
 The SRAMs need about 50 ps of input hold at every corner. Their clock pins are
 tapped early from the tree, and what remains is repaired with buffers, for
 which 300 to 500 um2 of cell area is set aside.
+
+Lane count
+----------
+
+``LANES`` sets the window width, the preload and the memory depths, and it
+moves the block's size most. It is a multiple of 4 from 48 to 80, because the
+noncoherent map divides it by 4, and it was set once, from the first synthesis
+at the specification's clock, to come nearest the planned 47,000 cells. The
+synthesis used the flow's own script at SS with LVT and RVT cells and every
+register kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Standard-cell area
+   * - 52
+     - 46,301
+     - 11,144
+     - 15,023 um2
+   * - 56
+     - 47,292
+     - 11,508
+     - 15,218 um2
+   * - 64
+     - 50,533
+     - 12,245
+     - 15,649 um2
+
+``LANES`` is 56. A symbol's twelve passes then take 12 x 2,104 = 25,248
+cycles, inside the throughput goal of 25,344.
 
 Area, outline and utilization
 -----------------------------

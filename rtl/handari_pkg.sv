@@ -3,7 +3,7 @@
 package handari_pkg;
 
   // Window and lanes
-  localparam int LANES = 64;
+  localparam int LANES = 56;
   localparam int LANE_INDEX_BITS = 7;
 
   // Pass shape

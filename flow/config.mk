@@ -1,0 +1,53 @@
+# Layout settings
+
+# Design
+export DESIGN_NAME = handari_corr
+export DESIGN_NICKNAME = handari_corr
+export PLATFORM = asap7
+export FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# Bar DFFHQx4, which has no scan twin; the platform's own list is kept
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*
+
+# Floorplan: outline from the synthesized area, macros, taps and grid
+export CORE_TARGET_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.2
+export CORE_CELL_GROWTH = 1.12
+export CORE_PIN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_CHANNEL = 18
+export RING_CHANNEL = 20
+export LANE_REGION_DENSITY = 0.65
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement: scan chains after the first global placement, pins, checks
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl

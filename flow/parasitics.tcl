@@ -1,0 +1,8 @@
+# Layer parasitics
+
+# Read the platform's values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the strap layers the extraction rules' resistance, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -187,10 +187,10 @@ counts as processed when its strobe arrives. For a packet to cell ``c`` with tag
      - Outcome
    * - Cell ``c``'s pass runs, or the slot is loaded with the tag of the next
        symbol
-     - The packet waits. Its first beat may already be taken into the port's
-       two-beat skid buffer, because ``rep_tready`` is registered and cannot
-       refuse by ``rep_tdest`` in the same cycle. No further beat is accepted
-       until the wait ends
+     - The packet waits. Its first two beats may already be taken into the
+       port's two-beat skid buffer, because ``rep_tready`` is registered and
+       cannot refuse by ``rep_tdest`` in the same cycle. No further beat is
+       accepted until the wait ends
    * - ``d`` is 8 to 15 (a symbol that cell ``c`` has already passed)
      - Accepted and dropped; REPLICA_LATE counts it
    * - ``rep_tdest`` is 12 to 15

@@ -1,0 +1,1076 @@
+# Testbench case generator
+
+import argparse
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import handari_model as hm  # noqa: E402
+from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRUNS, PACE_NOMINAL,  # noqa: E402
+                        PASS_CYCLES_ONE, PASS_TRIGGER, REPLICA_ERRORS, REPLICA_LATE, REPORTS_LOST, SKIPPED,
+                        STATUS, SYMBOL_SAMPLES, SYMBOLS, PASS_CYCLES, Case, Epoch, Schedule, check_waiting,
+                        enable_reg, random_paths, random_replica, step_reg, threshold_reg, window_reg)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+NOMINAL_PERIOD = PACE_NOMINAL[1] / PACE_NOMINAL[0]
+
+
+def prologue(case, watchdog_us, title):
+    case.cmd("watchdog", watchdog_us)
+    case.say(title)
+    case.cmd("apb_rst_release")
+    case.cmd("core_rst_release")
+    case.cmd("wait_apb", 8)
+
+
+def all_run(symbols):
+    return [["run"] * hm.CELLS for _ in range(symbols)]
+
+
+def expect_measurement(case, epoch, number, active, bases, outcomes, replicas, label):
+    reports, details = hm.measure(epoch.words, bases, number, active, outcomes, replicas)
+    case.expect(reports)
+    for c, found, result in details:
+        if found is None:
+            text = "no pass"
+        elif found["no_path"]:
+            text = f"no path floor {found['floor']}"
+        else:
+            text = (f"lane {found['index']} offset {found['offset']} hyp {found['hypothesis']} "
+                    f"power {found['power']} floor {found['floor']}")
+        flags = "".join(f for f, on in (("S", result.saturated), ("K", result.skipped),
+                                        ("O", result.overrun)) if on)
+        case.notes.append(f"{label} cell {c}: passes {result.completed} {text} {flags}")
+    return reports
+
+
+def replica_set(case, symbols, cells):
+    return {(m, c): random_replica(case.rng) for m in symbols for c in cells}
+
+
+def pass_replicas(replicas, symbols):
+    return [[replicas.get((m, c)) for c in range(hm.CELLS)] for m in symbols]
+
+
+def load_tag(case, replicas, symbol, cells):
+    last = None
+    for c in cells:
+        last = case.packet(replicas[(symbol, c)], c, symbol)
+    return last
+
+
+# Sustained traffic at the nominal rate
+def workload(seed=101):
+    case = Case("workload", seed)
+    rng = case.rng
+    lead = 64
+    bases = [lead + SYMBOL_SAMPLES * m for m in range(4)]
+    length = bases[3] + 3900
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    cells = list(range(hm.CELLS))
+    windows = [40 + 90 * c for c in cells]
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x70)) for _ in cells]
+    active = hm.ActiveSet(windows, steps, thresholds, [1] * hm.CELLS, nsym=1, pshift=12)
+    replicas = replica_set(case, range(4), cells)
+    for measurement in range(2):
+        for c in cells:
+            paths = random_paths(rng, int(rng.integers(1, 4)))
+            for m in (2 * measurement, 2 * measurement + 1):
+                epoch.add_paths(bases[m], windows[c], replicas[(m, c)], paths, steps[c])
+    epoch.render()
+
+    # Check the pass timing
+    schedule = Schedule(NOMINAL_PERIOD)
+    for m in range(4):
+        schedule.symbol(f"symbol {m}", bases[m], windows, cells)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    readings = []
+    for m in range(4):
+        at = bases[m] + 3800
+        end = schedule.symbols[m][3]
+        assert schedule.arrival(at) > end + 2000
+        if m < 3:
+            assert schedule.arrival(at) < schedule.symbols[m + 1][2] - 2000
+        readings.append(at)
+
+    for measurement in range(2):
+        symbols = [2 * measurement, 2 * measurement + 1]
+        expect_measurement(case, epoch, measurement, active, [bases[m] for m in symbols], all_run(2),
+                           pass_replicas(replicas, symbols), f"measurement {measurement}")
+
+    prologue(case, 260, "workload: 12 cells, 4 symbols, 61.44 Msps")
+    case.configure(active)
+    last = load_tag(case, replicas, 0, cells)
+    case.cmd("wait_pkt", last)
+    case.rd(LOADED, 0xFFF, 0xFFF)
+    case.wr(CTRL, 3)
+    case.rd(STATUS, 0x2, 0x3)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 200)
+    case.rd(STATUS, 0x0003, 0xFF03)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[1])
+    for m in range(1, 4):
+        load_tag(case, replicas, m, cells)
+    for m in range(4):
+        case.cmd("wait_smp", readings[m])
+        case.cmd("pass_cycles", 12 * PASS_CYCLES_ONE)
+        case.say(f"symbol {m} processed")
+    case.cmd("wait_rpt", 24)
+    case.cmd("figure")
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0100, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes), 0xFFFF)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# Core reset in mid-traffic
+def core_reset(seed=202):
+    case = Case("core_reset", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+
+    # Epoch 0: two cells, the second report cut by the reset
+    length0 = 4000
+    epoch0 = Epoch(case, length0)
+    epoch0.strobes = [lead, lead + SYMBOL_SAMPLES]
+    windows0 = [0, 300] + [0] * 10
+    steps0 = [33, 51] + [0] * 10
+    active0 = hm.ActiveSet(windows0, steps0, None, [1, 1] + [0] * 10, nsym=0, pshift=12)
+    replicas0 = replica_set(case, [0, 1], [0, 1])
+    for c in (0, 1):
+        epoch0.add_paths(lead, windows0[c], replicas0[(0, c)], random_paths(rng, 2), steps0[c])
+    epoch0.render()
+    schedule = Schedule(period)
+    first, end = schedule.symbol("symbol 0", lead, windows0, [0, 1])
+    reports0, _ = hm.measure(epoch0.words, [lead], 0, active0, all_run(1), pass_replicas(replicas0, [0]))
+    case.expect(reports0[:1])
+
+    # Epoch 1: sample 0 and the first replica beat wait through the reset
+    lead1 = 700
+    length1 = lead1 + SYMBOL_SAMPLES + 500 + 2110 + 3 * 528 + 200
+    epoch1 = Epoch(case, length1)
+    bases1 = [lead1, lead1 + SYMBOL_SAMPLES]
+    epoch1.strobes = list(bases1)
+    windows1 = [100, 0, 500] + [0] * 9
+    steps1 = [20, 0, 70] + [0] * 9
+    thresholds1 = [0x50, 0x40, 0x38] + [0x40] * 9
+    active1 = hm.ActiveSet(windows1, steps1, thresholds1, [1, 0, 1] + [0] * 9, nsym=1, pshift=11)
+    replicas1 = replica_set(case, [0, 1], [0, 2])
+    for c in (0, 2):
+        paths = random_paths(rng, 2)
+        for m in (0, 1):
+            epoch1.add_paths(bases1[m], windows1[c], replicas1[(m, c)], paths, steps1[c])
+    epoch1.render()
+    schedule1 = Schedule(period)
+    schedule1.symbol("symbol 0", bases1[0], windows1, [0, 2])
+    schedule1.symbol("symbol 1", bases1[1], windows1, [0, 2])
+    for strobe in epoch1.strobes:
+        check_waiting(schedule1, strobe)
+    expect_measurement(case, epoch1, 0, active1, bases1, all_run(2), pass_replicas(replicas1, [0, 1]),
+                       "epoch 1")
+
+    prologue(case, 80, "core_reset: reset in mid-traffic on every port")
+    case.configure(active0)
+    case.cmd("wait_pkt", load_tag(case, replicas0, 0, [0, 1]))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch0.start)
+    case.cmd("stream", length0)
+    case.cmd("wait_rpt", 1)
+    case.say("hold the second report after its first word")
+    case.cmd("rpt", 3, 0)
+    case.cmd("wait_rpt_word0")
+    case.cmd("rep_gap", 75)
+    case.packet(random_replica(rng), 0, 1)
+    case.cmd("wait_core", 60)
+    case.cmd("chk_smp_below", length0 - 100)
+    case.say("core reset with samples, a replica packet, a report and an APB write in flight")
+    case.cmd("sync_apb")
+    case.cmd("core_rst_assert")
+    case.cmd("wr_start", window_reg(5), 0x5A5)
+    case.cmd("wait_core", 200)
+    case.reset_shadow()
+    case.cmd("rep_gap", 0)
+    case.cmd("smp_at", epoch1.start)
+    case.cmd("stream", length1)
+    first_packet = case.packet(replicas1[(0, 0)], 0, 0)
+    case.cmd("rpt", 1, 0)
+    case.cmd("core_rst_release")
+    case.cmd("apb_done", 1)
+    case.cmd("wait_apb", 4)
+    case.rd(window_reg(5), 0)
+    case.rd(CONFIG, CONFIG_RESET)
+    case.rd(STATUS, 0)
+    case.rd(SYMBOLS, 0)
+    case.rd(threshold_reg(0), 0x40)
+    case.rd(enable_reg(1), 0)
+    case.cmd("wait_pkt", first_packet)
+    case.rd(LOADED, 0x001)
+    case.configure(active1)
+    case.cmd("wait_pkt", case.packet(replicas1[(0, 2)], 2, 0))
+    case.wr(CTRL, 1)
+    case.cmd("chk_smp_below", lead1)
+    case.cmd("wait_smp", lead1 + 100)
+    load_tag(case, replicas1, 1, [0, 2])
+    case.cmd("wait_rpt", 3)
+    case.cmd("wait_stream")
+
+    # Second reset with an APB write started as the core leaves reset
+    case.say("core reset with an APB write as it ends")
+    case.cmd("core_rst_assert")
+    case.cmd("wait_core", 40)
+    case.reset_shadow()
+    case.cmd("core_rst_release")
+    case.cmd("wr_any", threshold_reg(7), 0x21)
+    case.cmd("wait_apb", 4)
+    case.cmd("rd_any", threshold_reg(7), 0x40, 0x21)
+    case.rd(STATUS, 0)
+    case.rd(LOADED, 0)
+    case.cmd("wait_core", 500)
+    case.cmd("end")
+    return case
+
+
+# APB reset alone
+def apb_reset(seed=303):
+    case = Case("apb_reset", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+    bases = [lead, lead + SYMBOL_SAMPLES]
+    length = bases[1] + 400 + 2110 + 528 + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    windows = [0, 400] + [0] * 10
+    steps = [45, 9] + [0] * 10
+    active = hm.ActiveSet(windows, steps, [0x48, 0x30] + [0x40] * 10, [1, 1] + [0] * 10, nsym=1, pshift=12)
+    replicas = replica_set(case, [0, 1], [0, 1])
+    for c in (0, 1):
+        paths = random_paths(rng, 3)
+        for m in (0, 1):
+            epoch.add_paths(bases[m], windows[c], replicas[(m, c)], paths, steps[c])
+    epoch.render()
+    schedule = Schedule(period)
+    for m in (0, 1):
+        schedule.symbol(f"symbol {m}", bases[m], windows, [0, 1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    expect_measurement(case, epoch, 0, active, bases, all_run(2), pass_replicas(replicas, [0, 1]), "apb_reset")
+
+    prologue(case, 60, "apb_reset: APB reset alone during a measurement")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, [0, 1]))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 50)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    load_tag(case, replicas, 1, [0, 1])
+    case.cmd("wait_smp", lead + 1000)
+    case.say("APB reset with a write in flight")
+    case.cmd("wr_start", threshold_reg(11), 0x11)
+    case.cmd("apb_wait_access")
+    case.cmd("apb_rst_assert")
+    case.cmd("wait_apb", 12)
+    case.cmd("apb_rst_release")
+    case.rd(ID, ID_VALUE)
+    case.cmd("rd_either", threshold_reg(11), 0x40, 0x11)
+    case.rd(window_reg(1), 400)
+    case.rd(STATUS, 0x0001, 0xFF03)
+    case.say("second APB reset while idle")
+    case.cmd("wait_smp", bases[1] + 300)
+    case.cmd("apb_rst_assert")
+    case.cmd("wait_apb", 3)
+    case.cmd("apb_rst_release")
+    case.wr(step_reg(11), 0x155)
+    case.rd(step_reg(11), 0x155)
+    case.rd(threshold_reg(1), 0x30)
+    case.cmd("wait_rpt", 2)
+    case.cmd("wait_stream")
+    case.rd(SYMBOLS, 2)
+    case.cmd("end")
+    return case
+
+
+# Replica packet handling
+def replica(seed=404):
+    case = Case("replica", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+    spacing = 2400
+    bases = [lead + spacing * m for m in range(3)]
+    cells = [0, 1, 2, 3]
+    windows = [0, 200, 400, 600] + [0] * 8
+    steps = [17, 60, 38, 25] + [0] * 8
+    active = hm.ActiveSet(windows, steps, None, [1] * 4 + [0] * 8, nsym=2, pshift=12)
+    outcomes = all_run(3)
+    outcomes[1][1] = "skip"
+    outcomes[1][2] = "skip"
+    length = bases[2] + 600 + 2110 + 3 * 528 + 400
+    epoch = Epoch(case, length)
+    epoch.strobes = list(range(lead, length, spacing))
+    replicas = replica_set(case, range(3), cells)
+    for c in cells:
+        paths = random_paths(rng, 2)
+        for m in range(3):
+            epoch.add_paths(bases[m], windows[c], replicas[(m, c)], paths, steps[c])
+    epoch.render()
+    schedule = Schedule(period)
+    schedule.symbol("symbol 0", bases[0], windows, cells)
+    schedule.symbol("symbol 1", bases[1], windows, [0, 3])
+    schedule.symbol("symbol 2", bases[2], windows, cells)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    expect_measurement(case, epoch, 0, active, bases, outcomes, pass_replicas(replicas, range(3)), "replica")
+    trigger = bases[0] + windows[0] + PASS_TRIGGER
+
+    prologue(case, 80, "replica: bad packets, waits, a late packet and recovery")
+    case.configure(active)
+    case.say("short, long, wrong-cell and late packets")
+    case.packet(random_replica(rng)[:40], 0, 0)
+    case.packet(random_replica(rng) + random_replica(rng)[:6], 1, 0)
+    case.packet(random_replica(rng), 12, 0)
+    case.packet(random_replica(rng), 15, 0)
+    case.cmd("wait_pkt", case.packet(random_replica(rng), 2, 9))
+    case.rd(REPLICA_ERRORS, 4)
+    case.rd(REPLICA_LATE, 1)
+    case.rd(LOADED, 0)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.rd(LOADED, 0xF)
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 40)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", trigger)
+    mark = case.mark()
+    case.cmd("wait_core", 3 * PASS_CYCLES_ONE + 700)
+    case.say("packets after their cells' passes, one to a cell whose pass runs")
+    case.packet(replicas[(1, 0)], 0, 1)
+    case.packet(replicas[(2, 2)], 2, 2)
+    waiting = case.packet(replicas[(1, 3)], 3, 1)
+    case.cmd("wait_pkt", waiting)
+    case.cmd("chk_pkt", waiting, mark, 4 * PASS_CYCLES_ONE - 4, 4 * PASS_CYCLES_ONE + 1000)
+    case.rd(LOADED, 0xD)
+    case.cmd("pass_cycles", 4 * PASS_CYCLES_ONE)
+    case.cmd("chk_smp_below", bases[1] + 2000)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.packet(replicas[(2, 0)], 0, 2)
+    case.packet(replicas[(2, 3)], 3, 2)
+    case.cmd("wait_smp", bases[1] + PASS_TRIGGER + 528 + 200)
+    case.say("late packet for a skipped pass, then the next symbol's")
+    case.packet(replicas[(1, 1)], 1, 1)
+    case.cmd("wait_pkt", case.packet(replicas[(2, 1)], 1, 2))
+    case.cmd("chk_smp_below", bases[2] + 200 + PASS_TRIGGER - 300)
+    case.rd(REPLICA_LATE, 2)
+    case.cmd("wait_rpt", 4)
+    case.rd(SKIPPED, 2)
+    case.rd(REPLICA_ERRORS, 4)
+    case.wr(REPLICA_ERRORS, 0)
+    case.wr(REPLICA_LATE, 0xFFFF)
+    case.wr(SKIPPED, 1)
+    case.rd(REPLICA_ERRORS, 0)
+    case.rd(REPLICA_LATE, 0)
+    case.rd(SKIPPED, 0)
+    case.cmd("wait_stream")
+    case.cmd("end")
+    return case
+
+
+# Configuration changes between measurements
+def config(seed=505):
+    case = Case("config", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+    spacing = 2400
+    bases = [lead + spacing * m for m in range(3)]
+    set_a = hm.ActiveSet([100, 1400] + [0] * 10, [30, 12] + [0] * 10, [0x40, 0x50] + [0x40] * 10,
+                         [1, 1] + [0] * 10, nsym=0, pshift=12)
+    set_b = hm.ActiveSet([300, 500, 900] + [0] * 9, [64, 5, 100] + [0] * 9, [0x30, 0x60, 0x44] + [0x40] * 9,
+                         [1, 1, 1] + [0] * 9, nsym=0, pshift=13)
+    set_c = hm.ActiveSet(set_b.windows, set_b.steps, [0x90, 0x20, 0xC0] + [0x40] * 9, set_b.enables,
+                         nsym=0, pshift=13)
+    sets = [set_a, set_b, set_c]
+    length = bases[2] + 900 + 2110 + 528 + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(range(lead, length, spacing))
+    replicas = replica_set(case, range(3), [0, 1, 2])
+    for m, active in enumerate(sets):
+        for c in range(3):
+            if active.enables[c]:
+                epoch.add_paths(bases[m], active.windows[c], replicas[(m, c)],
+                                random_paths(rng, 2, amplitude=(1.5, 4.0)), active.steps[c])
+    epoch.render()
+    schedule = Schedule(period)
+    for m, active in enumerate(sets):
+        schedule.symbol(f"symbol {m}", bases[m], active.windows, [c for c in range(3) if active.enables[c]])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    assert schedule.symbols[0][3] > schedule.arrival(bases[1]) + 2000
+    for m, active in enumerate(sets):
+        expect_measurement(case, epoch, m, active, [bases[m]], all_run(1), pass_replicas(replicas, [m]),
+                           f"measurement {m}")
+
+    prologue(case, 80, "config: writes during measurements, CONTINUOUS and START")
+    case.configure(set_a)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, [0, 1]))
+    case.wr(CTRL, 3)
+    case.rd(STATUS, 0x2, 0x3)
+    case.rd(CTRL, 0x3, 0x3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", lead + 100)
+    case.rd(STATUS, 0x0003, 0xFF03)
+    case.say("write the next set and clear CONTINUOUS during measurement 0")
+    case.configure(set_b)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[1] - 200)
+    case.packet(replicas[(1, 2)], 2, 1)
+    case.packet(replicas[(1, 0)], 0, 1)
+    case.packet(replicas[(1, 1)], 1, 1)
+    case.cmd("wait_smp", bases[1] + 300)
+    case.rd(STATUS, 0x0101, 0xFF03)
+    case.say("START twice while queued, thresholds for measurement 2")
+    case.configure(set_c)
+    case.wr(CTRL, 1)
+    case.rd(STATUS, 0x0103, 0xFF03)
+    case.wr(CTRL, 1)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[2] - 200)
+    load_tag(case, replicas, 2, [0, 1, 2])
+    case.cmd("wait_smp", bases[2] + 300)
+    case.rd(STATUS, 0x0201, 0xFF03)
+    case.rd(CTRL, 0x0, 0x3)
+    case.cmd("wait_rpt", 8)
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0200, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.cmd("end")
+    return case
+
+
+# Report back-pressure and FIFO overflow
+def reports(seed=606):
+    case = Case("reports", seed)
+    rng = case.rng
+    lead = 32
+    cells0 = list(range(6))
+    set0 = hm.ActiveSet([300 * c for c in cells0] + [0] * 6, [int(rng.integers(5, 90)) for _ in range(12)],
+                        None, [1] * 6 + [0] * 6, nsym=0, pshift=12)
+    cells1 = [0, 1, 2]
+    set1 = hm.ActiveSet([0, 300, 600] + [0] * 9, set0.steps, [0x38] * 3 + [0x40] * 9, [1] * 3 + [0] * 9,
+                        nsym=0, pshift=12)
+    release = 5700
+    switch = 6300
+    base1 = lead + 3 * SYMBOL_SAMPLES
+    length = base1 + 600 + 2110 + 3 * 1056 + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(range(lead, length, SYMBOL_SAMPLES))
+    replicas = {}
+    replicas.update(replica_set(case, [0], cells0))
+    replicas.update(replica_set(case, [3], cells1))
+    for c in cells0:
+        epoch.add_paths(lead, set0.windows[c], replicas[(0, c)], random_paths(rng, 2), set0.steps[c])
+    for c in cells1:
+        epoch.add_paths(base1, set1.windows[c], replicas[(3, c)], random_paths(rng, 2), set1.steps[c])
+    epoch.render()
+    schedule = Schedule(4)
+    schedule.symbol("symbol 0", lead, set0.windows, cells0)
+    assert schedule.arrival(release) > schedule.free + 800
+    schedule1 = Schedule(2, start_cycle=0, first_sample=switch)
+    schedule1.symbol("symbol 3", base1, set1.windows, cells1)
+    for strobe in epoch.strobes:
+        if strobe <= switch:
+            check_waiting(schedule, strobe)
+        else:
+            check_waiting(schedule1, strobe)
+    expect_measurement(case, epoch, 0, set0, [lead], all_run(1), pass_replicas(replicas, [0]), "held")
+
+    # Keep the four reports that fit the FIFO while the stream is held
+    case.expected = case.expected[:4]
+    expect_measurement(case, epoch, 1, set1, [base1], all_run(1), pass_replicas(replicas, [3]), "random")
+
+    prologue(case, 80, "reports: held report stream, FIFO overflow, then heavy back-pressure")
+    case.configure(set0)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells0))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 0, 0)
+    case.cmd("pace", 1, 4)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", release)
+    case.say("release the report stream after six searches")
+    case.cmd("rpt", 1, 0)
+    case.cmd("wait_rpt", 4)
+    case.rd(REPORTS_LOST, 2)
+    case.wr(REPORTS_LOST, 0)
+    case.rd(REPORTS_LOST, 0)
+    case.configure(set1)
+    case.cmd("wait_pkt", load_tag(case, replicas, 3, cells1))
+    case.wr(CTRL, 1)
+    case.cmd("chk_smp_below", switch)
+    case.cmd("wait_smp", switch)
+    case.cmd("pace", 1, 2)
+    case.cmd("rpt", 2, 12)
+    case.cmd("wait_rpt", 7)
+    case.cmd("wait_stream")
+    case.rd(REPORTS_LOST, 0)
+    case.cmd("end")
+    return case
+
+
+# Ring overrun and symbols that arrive while two wait
+def overrun(seed=707):
+    case = Case("overrun", seed)
+    rng = case.rng
+    lead = 32
+    cells0 = [0, 1, 2]
+    set0 = hm.ActiveSet([2500, 0, 2600] + [0] * 9, [40, 40, 40] + [0] * 9, None, [1, 1, 1] + [0] * 9, nsym=0,
+                        pshift=12)
+    switch = 6500
+    base_a = switch + 32
+    offsets = [0, 1500, 1600, 1700, 6000]
+    bases1 = [base_a + o for o in offsets]
+    set1 = hm.ActiveSet([200] + [0] * 11, [55] + [0] * 11, None, [1] + [0] * 11, nsym=4, pshift=12)
+    length = bases1[4] + 200 + 2110 + 1056 + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = [s for s in range(lead, switch, SYMBOL_SAMPLES)] + bases1
+    replicas = {}
+    replicas.update(replica_set(case, [0], cells0))
+    symbol_a = len([s for s in epoch.strobes if s < switch])
+    symbols1 = [symbol_a + i for i in range(5)]
+    replicas.update(replica_set(case, symbols1, [0]))
+    for c in cells0:
+        epoch.add_paths(lead, set0.windows[c], replicas[(0, c)], random_paths(rng, 2), set0.steps[c])
+    paths = random_paths(rng, 2)
+    for i in (0, 1, 4):
+        epoch.add_paths(bases1[i], 200, replicas[(symbols1[i], 0)], paths, 55)
+    epoch.render()
+    schedule = Schedule(4)
+    schedule.symbol("symbol 0", lead, set0.windows, cells0, overrun=(1,))
+    assert schedule.arrival(switch) > schedule.free + 1000
+    for strobe in epoch.strobes:
+        if strobe < switch:
+            check_waiting(schedule, strobe)
+    schedule1 = Schedule(2, start_cycle=0, first_sample=switch)
+    for i in (0, 1):
+        schedule1.symbol(f"symbol a+{i}", bases1[i], set1.windows, [0])
+    for i in (2, 3):
+        assert schedule1.arrival(bases1[i]) < schedule1.symbols[0][2] - 1000
+    schedule1.symbol("symbol a+4", bases1[4], set1.windows, [0])
+    check_waiting(schedule1, bases1[4])
+    outcomes0 = all_run(1)
+    outcomes0[0][1] = "overrun"
+    expect_measurement(case, epoch, 0, set0, [lead], outcomes0, pass_replicas(replicas, [0]), "overrun")
+    outcomes1 = all_run(5)
+    outcomes1[2][0] = "skip"
+    outcomes1[3][0] = "skip"
+    expect_measurement(case, epoch, 1, set1, bases1, outcomes1, pass_replicas(replicas, symbols1), "skips")
+
+    prologue(case, 90, "overrun: late window delays an early one past the ring")
+    case.configure(set0)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells0))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 80)
+    case.cmd("pace", 1, 4)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", switch)
+    case.cmd("wait_rpt", 3)
+    case.rd(OVERRUNS, 1)
+    case.wr(OVERRUNS, 0)
+    case.rd(OVERRUNS, 0)
+    case.rd(SKIPPED, 0)
+    case.cmd("wait_stream")
+    case.say("two symbols waiting: the next two strobes are not processed")
+    case.configure(set1)
+    case.packet(replicas[(symbols1[0], 0)], 0, symbols1[0])
+    case.wr(CTRL, 1)
+    case.packet(replicas[(symbols1[1], 0)], 0, symbols1[1])
+    case.packet(replicas[(symbols1[4], 0)], 0, symbols1[4])
+    case.cmd("pace", 1, 2)
+    case.cmd("stream", length - switch)
+    case.cmd("wait_smp", bases1[3] + 200)
+    case.rd(SYMBOLS, symbol_a + 4)
+    case.cmd("wait_rpt", 4)
+    case.rd(SKIPPED, 2)
+    case.rd(OVERRUNS, 0)
+    case.cmd("wait_stream")
+    case.cmd("end")
+    return case
+
+
+# Window edges, skipped cell, no path and saturation
+def edges(seed=808):
+    case = Case("edges", seed)
+    rng = case.rng
+    lead = 32
+    spacing = 2600
+    bases = [lead + spacing * m for m in range(4)]
+    cells_a = [0, 1, 2, 3, 4]
+    set_a = hm.ActiveSet([0, 100, 200, 300, 400] + [0] * 7, [40, 22, 10, 70, 35] + [0] * 7,
+                         [0x40, 0x40, 0x40, 0xFF, 0x40] + [0x40] * 7, [1] * 5 + [0] * 7, nsym=1, pshift=12)
+    set_b = hm.ActiveSet(set_a.windows, set_a.steps, set_a.thresholds, [1, 0, 0, 0, 1] + [0] * 7, nsym=1,
+                         pshift=6)
+    length = bases[3] + 400 + 2110 + 528 + 300
+    epoch = Epoch(case, length, sigma=14.0)
+    epoch.strobes = list(range(lead, length, spacing))
+    replicas = replica_set(case, range(4), cells_a)
+    paths_a = {0: [(0.0, 6.0, 0), (9.3, 3.0, 1)], 1: [(hm.LANES - 1.0, 5.0, -1)], 4: [(20.5, 4.0, 1), (31.2, 6.0, 0)]}
+    for m in (0, 1):
+        for c, paths in paths_a.items():
+            epoch.add_paths(bases[m], set_a.windows[c], replicas[(m, c)], paths, set_a.steps[c])
+    paths_b = {0: [(12.0, 9.0, 0), (30.4, 5.0, 1)], 4: [(40.6, 2.7, -1)]}
+    for m in (2, 3):
+        for c, paths in paths_b.items():
+            epoch.add_paths(bases[m], set_b.windows[c], replicas[(m, c)], paths, set_b.steps[c])
+    epoch.render()
+    schedule = Schedule(4)
+    for m in (0, 1):
+        schedule.symbol(f"symbol {m}", bases[m], set_a.windows, [0, 1, 3, 4])
+    for m in (2, 3):
+        schedule.symbol(f"symbol {m}", bases[m], set_b.windows, [0, 4])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    outcomes = all_run(2)
+    outcomes[0][2] = "skip"
+    outcomes[1][2] = "skip"
+    expect_measurement(case, epoch, 0, set_a, bases[:2], outcomes, pass_replicas(replicas, [0, 1]), "edges")
+    expect_measurement(case, epoch, 1, set_b, bases[2:], all_run(2), pass_replicas(replicas, [2, 3]),
+                       "saturation")
+
+    prologue(case, 90, "edges: window edges, skipped cell, no path, saturation")
+    case.configure(set_a)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, [0, 1, 3, 4]))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 50)
+    case.cmd("pace", 1, 4)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    load_tag(case, replicas, 1, [0, 1, 3, 4])
+    case.cmd("wait_smp", bases[1] + 100)
+    case.configure(set_b)
+    case.wr(CTRL, 1)
+    case.cmd("chk_smp_below", bases[2] - 300)
+    load_tag(case, replicas, 2, [0, 4])
+    load_tag(case, replicas, 3, [0, 4])
+    case.cmd("wait_rpt", 7)
+    case.rd(SKIPPED, 2)
+    case.cmd("wait_stream")
+    case.cmd("end")
+    return case
+
+
+# Registers, counters and an APB write across a short core reset
+def registers(seed=909):
+    case = Case("registers", seed)
+    rng = case.rng
+    prologue(case, 50, "registers: ID, defaults, masks, unmapped addresses, counters")
+    case.rd(ID, ID_VALUE)
+    case.rd(0x003, ID_VALUE)
+    case.rd(CONFIG, CONFIG_RESET)
+    for addr in (CTRL, STATUS, LOADED, SYMBOLS, REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS,
+                 REPORTS_LOST):
+        case.rd(addr, 0)
+    for c in range(hm.CELLS):
+        case.rd(window_reg(c), 0)
+        case.rd(step_reg(c), 0)
+        case.rd(threshold_reg(c), 0x40)
+        case.rd(enable_reg(c), 0)
+    case.say("field masks and distinct values per cell")
+    case.wr(CONFIG, 0xFFFFFFFF)
+    case.rd(CONFIG, 0x1F0F)
+    case.wr(CTRL, 0xFFFFFFFE)
+    case.rd(CTRL, 0x2)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0)
+    case.wr(window_reg(0), 0xFFFFFFFF)
+    case.rd(window_reg(0), 0xFFF)
+    case.wr(step_reg(0), 0xFFFFFFFF)
+    case.rd(step_reg(0), 0x3FF)
+    case.wr(threshold_reg(0), 0xFFFFFFFF)
+    case.rd(threshold_reg(0), 0xFF)
+    case.wr(enable_reg(0), 0xFFFFFFFE)
+    case.rd(enable_reg(0), 0)
+    values = {}
+    for c in range(hm.CELLS):
+        values[c] = (0x101 * c + 0x55 & 0xFFF, 0x3A5 ^ (37 * c) & 0x3FF, (0x11 * c + 3) & 0xFF)
+        case.wr(window_reg(c), values[c][0])
+        case.wr(step_reg(c), values[c][1])
+        case.wr(threshold_reg(c), values[c][2])
+    case.wr(0x10D, 1)
+    case.rd(enable_reg(0), 1)
+    case.wr(enable_reg(0), 0)
+    for c in range(hm.CELLS):
+        case.rd(window_reg(c), values[c][0])
+        case.rd(step_reg(c), values[c][1])
+        case.rd(threshold_reg(c), values[c][2])
+        case.rd(enable_reg(c), 0)
+    case.say("read-only registers ignore writes, unmapped addresses fail")
+    for addr in (ID, STATUS, PASS_CYCLES, LOADED, SYMBOLS):
+        case.wr(addr, 0xFFFFFFFF)
+    case.rd(ID, ID_VALUE)
+    case.rd(STATUS, 0)
+    case.rd(LOADED, 0)
+    case.rd(SYMBOLS, 0)
+    for addr in (0x01C, 0x034, 0x040, 0x0F0, 0x0FC, 0x1C0, 0x1C4, 0x1C8, 0x1CC, 0x200, 0x7FC, 0x800, 0xFFC):
+        case.cmd("rd_err", addr)
+        case.cmd("wr_err", addr, 0xFFFFFFFF)
+    for c in range(hm.CELLS):
+        case.rd(window_reg(c), values[c][0])
+        case.rd(enable_reg(c), 0)
+    case.rd(CONFIG, 0x1F0F)
+    case.rd(CTRL, 0)
+
+    case.say("replica counters and loaded bits")
+    case.packet(random_replica(rng)[:63], 5, 0)
+    case.packet(random_replica(rng), 13, 0)
+    case.packet(random_replica(rng) + random_replica(rng)[:1], 6, 0)
+    case.packet(random_replica(rng), 7, 12)
+    case.cmd("wait_pkt", case.packet(random_replica(rng), 7, 8))
+    case.rd(REPLICA_ERRORS, 3)
+    case.rd(REPLICA_LATE, 2)
+    case.rd(LOADED, 0)
+    case.wr(REPLICA_ERRORS, 0x1234)
+    case.rd(REPLICA_ERRORS, 0)
+    case.rd(REPLICA_LATE, 2)
+    case.wr(REPLICA_LATE, 0)
+    case.rd(REPLICA_LATE, 0)
+    last = None
+    for c in range(hm.CELLS):
+        last = case.packet(random_replica(rng), c, 3)
+    case.cmd("wait_pkt", last)
+    case.rd(LOADED, 0xFFF)
+    case.rd(REPLICA_ERRORS, 0)
+
+    case.say("skipped passes keep slots loaded for a later symbol")
+    active = hm.ActiveSet([0] * 12, [0] * 12, [0x40] * 12, [0] * 8 + [1] * 4, nsym=1, pshift=12)
+    for c in range(hm.CELLS):
+        case.wr(window_reg(c), 0)
+    case.wr(CONFIG, (12 << 8) | 1)
+    for c in range(8, 12):
+        case.wr(enable_reg(c), 1)
+    lead = 16
+    first_length = lead + 2 * SYMBOL_SAMPLES + 2200
+    quick = [first_length + 300 * i for i in range(17)]
+    base18 = quick[-1]
+    length = base18 + 2400
+    epoch = Epoch(case, length)
+    epoch.strobes = [lead, lead + SYMBOL_SAMPLES] + quick
+    replica18 = random_replica(rng)
+    wrap = hm.ActiveSet([100] + [0] * 11, [77] + [0] * 11, [0x40] * 12, [1] + [0] * 11, nsym=0, pshift=12)
+    epoch.add_paths(base18, 100, replica18, random_paths(rng, 2, amplitude=(3.0, 6.0)), 77)
+    epoch.render()
+    outcomes = [["skip"] * hm.CELLS for _ in range(2)]
+    for c in range(8, 12):
+        case.wr(threshold_reg(c), 0x40)
+    reports_, _ = hm.measure(epoch.words, epoch.strobes[:2], 0, active, outcomes, [[None] * 12] * 2)
+    case.expect(reports_)
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", first_length)
+    case.cmd("wait_rpt", 4)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 8)
+    case.rd(LOADED, 0xFFF)
+    case.rd(SYMBOLS, 2)
+    case.rd(STATUS, 0x0000, 0xFF03)
+    case.wr(SKIPPED, 0)
+    case.rd(SKIPPED, 0)
+
+    case.say("symbol tags wrap after symbol 15")
+    case.cmd("stream", quick[-2] + 100 - first_length)
+    case.cmd("wait_stream")
+    case.rd(SYMBOLS, 18)
+    case.packet(random_replica(rng), 1, 17)
+    case.packet(random_replica(rng), 2, 10)
+    case.packet(random_replica(rng), 3, 9)
+    case.cmd("wait_pkt", case.packet(replica18, 0, 18))
+    case.rd(REPLICA_LATE, 2)
+    case.rd(LOADED, 0xFFF)
+    case.configure(wrap)
+    case.wr(CTRL, 1)
+    reports_, _ = hm.measure(epoch.words, [base18], 1, wrap, [["run"] * 12], [[replica18] + [None] * 11])
+    case.expect(reports_)
+    case.cmd("stream", length - (quick[-2] + 100))
+    case.cmd("wait_rpt", 5)
+    case.cmd("wait_stream")
+    case.rd(SYMBOLS, 19)
+    case.rd(REPLICA_LATE, 2)
+    case.rd(SKIPPED, 0)
+
+    case.say("APB write in flight across a short core reset")
+    case.cmd("sync_apb")
+    case.cmd("core_rst_assert")
+    case.cmd("wr_start", window_reg(3), 0x777)
+    case.cmd("wait_core", 10)
+    case.cmd("core_rst_release")
+    case.cmd("apb_done", 1)
+    case.cmd("wait_apb", 6)
+    case.rd(window_reg(3), 0)
+    case.rd(window_reg(4), 0)
+    case.rd(threshold_reg(4), 0x40)
+    case.rd(CONFIG, CONFIG_RESET)
+    case.rd(LOADED, 0)
+    case.rd(SYMBOLS, 0)
+    case.wr(window_reg(3), 0x777)
+    case.rd(window_reg(3), 0x777)
+    case.cmd("end")
+    return case
+
+
+# Random measurement sequences
+class Retry(Exception):
+    pass
+
+
+def random_plan(rng):
+    """Draw a sequence of measurements and check that every outcome is far from its boundary."""
+    period = float(rng.choice([6, 8, 10, 12]))
+    continuous = bool(rng.integers(0, 2))
+    count = int(rng.integers(2, 5))
+    lead = 48
+    spacing = SYMBOL_SAMPLES
+    max_cells = int(0.75 * spacing * period / PASS_CYCLES_ONE)
+    sets = []
+    starts = []
+    strobe = 0
+    for k in range(count):
+        cells = sorted(rng.choice(hm.CELLS, size=int(rng.integers(1, max_cells + 1)), replace=False).tolist())
+        windows = [0] * hm.CELLS
+        window = int(rng.integers(0, 600))
+        for c in cells:
+            windows[c] = window
+            window += int(rng.integers(0, 450))
+        if window > 4095 - hm.LANES:
+            raise Retry()
+        enables = [1 if c in cells else 0 for c in range(hm.CELLS)]
+        steps = [int(rng.integers(0, 1024)) for _ in range(hm.CELLS)]
+        thresholds = [int(rng.integers(0x18, 0xC0)) for _ in range(hm.CELLS)]
+        active = hm.ActiveSet(windows, steps, thresholds, enables, nsym=int(rng.integers(0, 3)),
+                              pshift=int(rng.integers(7, 13)))
+        if k > 0:
+            strobe += 0 if continuous else int(rng.integers(0, 2))
+        starts.append(strobe)
+        sets.append(active)
+        strobe += active.nsym + 1
+    symbols = strobe
+    bases = [lead + spacing * m for m in range(symbols)]
+
+    # Draw which passes run and which lack a replica
+    owner = {}
+    for k, active in enumerate(sets):
+        for m in range(starts[k], starts[k] + active.nsym + 1):
+            owner[m] = k
+    outcomes = {}
+    for k, active in enumerate(sets):
+        symbols_k = list(range(starts[k], starts[k] + active.nsym + 1))
+        for c in range(hm.CELLS):
+            if not active.enables[c]:
+                continue
+            runs = [m for m in symbols_k if rng.random() > 0.15]
+            if not runs:
+                runs = [symbols_k[-1]]
+            for m in symbols_k:
+                outcomes[(m, c)] = "run" if m in runs else "skip"
+
+    # Time the passes
+    schedule = Schedule(period)
+    pass_start = {}
+    pass_end = {}
+    for m in range(symbols):
+        if m not in owner:
+            continue
+        active = sets[owner[m]]
+        cells = [c for c in range(hm.CELLS) if active.enables[c] and outcomes[(m, c)] == "run"]
+        try:
+            schedule.symbol(f"symbol {m}", bases[m], active.windows, cells)
+        except AssertionError:
+            raise Retry()
+        for label, c, start, newest, distance in schedule.log:
+            if label == f"symbol {m}":
+                pass_start[(m, c)] = start
+                pass_end[(m, c)] = start + PASS_CYCLES_ONE
+    try:
+        for m in range(symbols):
+            check_waiting(schedule, bases[m])
+    except AssertionError:
+        raise Retry()
+
+    # Time the replica packets, queued 100 samples after the previous strobe
+    queue_free = 0.0
+    slot_busy = {}
+    packets = []
+    for m in range(symbols):
+        if m not in owner:
+            continue
+        queued = 0.0 if m == 0 else schedule.arrival(bases[m - 1] + 100)
+        for c in range(hm.CELLS):
+            if outcomes.get((m, c)) != "run":
+                continue
+            ready = max(queued, queue_free, slot_busy.get(c, 0.0))
+            loaded = ready + 90
+            if loaded + 400 > pass_start[(m, c)]:
+                raise Retry()
+            queue_free = loaded
+            slot_busy[c] = pass_end[(m, c)] + 40
+            packets.append((m, c))
+    end_sample = schedule.newest(schedule.free) + 400
+    return dict(period=period, continuous=continuous, sets=sets, starts=starts, bases=bases, lead=lead,
+                outcomes=outcomes, owner=owner, packets=packets, length=end_sample, symbols=symbols)
+
+
+def random_run(index, seed):
+    case = Case(f"random_{index}", seed)
+    rng = case.rng
+    for _ in range(500):
+        try:
+            plan = random_plan(rng)
+            break
+        except Retry:
+            continue
+    else:
+        raise RuntimeError("no random plan fits")
+    sets = plan["sets"]
+    starts = plan["starts"]
+    bases = plan["bases"]
+    outcomes = plan["outcomes"]
+    length = plan["length"]
+    epoch = Epoch(case, length, sigma=float(rng.uniform(10, 24)))
+    epoch.strobes = [b for b in bases] + list(range(bases[-1] + SYMBOL_SAMPLES, length, SYMBOL_SAMPLES))
+    replicas = {}
+    for k, active in enumerate(sets):
+        symbols_k = list(range(starts[k], starts[k] + active.nsym + 1))
+        for c in range(hm.CELLS):
+            if not active.enables[c]:
+                continue
+            if rng.random() < 0.15:
+                paths = [(float(rng.choice([0.0, hm.LANES - 1.0])), rng.uniform(3, 7), 0)]
+            else:
+                paths = random_paths(rng, int(rng.integers(0, 4)), first_lane=(1, hm.LANES - 4), amplitude=(1.5, 7.0))
+            for m in symbols_k:
+                replicas[(m, c)] = random_replica(rng)
+                epoch.add_paths(bases[m], active.windows[c], replicas[(m, c)], paths, active.steps[c])
+    epoch.render()
+    skipped = 0
+    for k, active in enumerate(sets):
+        symbols_k = list(range(starts[k], starts[k] + active.nsym + 1))
+        table = [[outcomes.get((m, c), "skip") for c in range(hm.CELLS)] for m in symbols_k]
+        skipped += sum(1 for m in symbols_k for c in range(hm.CELLS)
+                       if active.enables[c] and outcomes[(m, c)] == "skip")
+        expect_measurement(case, epoch, k, active, [bases[m] for m in symbols_k], table,
+                           pass_replicas(replicas, symbols_k), f"measurement {k}")
+
+    # Build the script in sample order
+    period = plan["period"]
+    pace = (1, int(period))
+    events = []
+    for m in range(1, plan["symbols"]):
+        events.append((bases[m - 1] + 100, 0, ("packets", m)))
+    for k in range(1, len(sets)):
+        events.append((bases[starts[k - 1]] + 150, 1, ("configure", k)))
+        if not plan["continuous"]:
+            idle = starts[k] > starts[k - 1] + sets[k - 1].nsym + 1
+            events.append(((bases[starts[k] - 1] + 100) if idle else (bases[starts[k - 1]] + 150), 3,
+                           ("start", k)))
+    if plan["continuous"] and len(sets) >= 2:
+        events.append((bases[starts[len(sets) - 2]] + 160, 2, ("stop", None)))
+    events.sort(key=lambda e: (e[0], e[1]))
+
+    prologue(case, int(length * period * 0.0014) + 60, f"random {index}: {len(sets)} measurements, {'continuous' if plan['continuous'] else 'START'}, "
+                         f"{int(period)} cycles a sample")
+    case.configure(sets[0])
+    for m, c in plan["packets"]:
+        if m == 0:
+            case.packet(replicas[(m, c)], c, m)
+    case.wr(CTRL, 3 if plan["continuous"] else 1)
+    case.cmd("rpt", 2, int(rng.integers(40, 101)))
+    case.cmd("rep_gap", int(rng.integers(0, 40)))
+    case.cmd("pace", *pace)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for sample, _, (kind, value) in events:
+        case.cmd("wait_smp", sample)
+        if kind == "packets":
+            for m, c in plan["packets"]:
+                if m == value:
+                    case.packet(replicas[(m, c)], c, m)
+        elif kind == "configure":
+            case.say(f"set for measurement {value}")
+            case.configure(sets[value])
+            case.cmd("chk_smp_below", bases[starts[value]] - 200)
+        elif kind == "start":
+            case.wr(CTRL, 1)
+            case.rd(STATUS, 0x2, 0x2)
+            case.cmd("chk_smp_below", bases[starts[value]] - 200)
+        else:
+            case.wr(CTRL, 0)
+            case.cmd("chk_smp_below", bases[starts[-1]] - 200)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, skipped)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(STATUS, (len(sets) - 1) << 8, 0xFF03)
+    case.cmd("end")
+    return case
+
+
+def random_1():
+    return random_run(1, 1001)
+
+
+def random_2():
+    return random_run(2, 1002)
+
+
+def random_3():
+    return random_run(3, 1003)
+
+
+TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
+         random_3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("tests", nargs="*")
+    args = parser.parse_args()
+    for build in TESTS:
+        if args.tests and build.__name__ not in args.tests:
+            continue
+        case = build()
+        case.write(args.out)
+        print(f"{case.name}: {len(case.samples)} samples, {len(case.replica)} replica words, "
+              f"{len(case.expected)} reports, {len(case.lines)} script lines")
+        if args.verbose:
+            for note in case.notes:
+                print("   ", note)
+
+
+if __name__ == "__main__":
+    main()

@@ -74,7 +74,12 @@ module sample_ring
 
   always_comb begin
     gathered_word = write_data;
-    gathered_word[16 * sample_count[1:0] +: 16] = sample_clamped;
+    case (sample_count[1:0])
+      2'd0: gathered_word[15:0] = sample_clamped;
+      2'd1: gathered_word[31:16] = sample_clamped;
+      2'd2: gathered_word[47:32] = sample_clamped;
+      default: gathered_word[63:48] = sample_clamped;
+    endcase
   end
 
   // Count samples and strobes
@@ -319,7 +324,14 @@ module sample_ring
   logic [8:0]  selected_i;
   logic [8:0]  selected_q;
 
-  assign selected_sample = stream_word[16 * select_lane +: 16];
+  always_comb begin
+    case (select_lane)
+      2'd0: selected_sample = stream_word[15:0];
+      2'd1: selected_sample = stream_word[31:16];
+      2'd2: selected_sample = stream_word[47:32];
+      default: selected_sample = stream_word[63:48];
+    endcase
+  end
   assign selected_i = {selected_sample[15], selected_sample[15:8]};
   assign selected_q = {selected_sample[7], selected_sample[7:0]};
 

@@ -29,8 +29,11 @@ set_flatten_separator /
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build and report
-synthesize
+# Build, keeping the inner stages and hints for the equivalence check
+synthesize -stages $report_dir/stages
+write_hints $report_dir/hints
+
+# Report
 report_results > $report_dir/synth_results.rpt
 report_cell_usage -flat > $report_dir/synth_cells.rpt
 report_design_area > $report_dir/synth_area.rpt

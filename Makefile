@@ -6,6 +6,7 @@ THREADS ?= 8
 PYTHON ?= python3
 
 include tools/flow.mk
+include tools/equivalence.mk
 
 .PHONY: help check bench bench-full cases sim early floorplan-check signoff clean
 
@@ -15,6 +16,7 @@ help:
 	@echo "make sim TEST=name  one testbench run in Verilator"
 	@echo "make cases          regenerate the testbench cases from the reference model"
 	@echo "make flow-place     synthesis, floorplan and placement"
+	@echo "make equivalence    prove the placed netlist equal to the RTL"
 	@echo "make signoff        the whole sign-off run"
 
 # Testbench cases from the reference model
@@ -48,7 +50,7 @@ early: flow-place
 floorplan-check: flow-check-floorplan flow-check-floorplan-fault
 
 # What CI runs
-check: bench flow-place early floorplan-check
+check: bench flow-place equivalence early floorplan-check
 
 # Whole sign-off
 signoff:

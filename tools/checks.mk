@@ -1,0 +1,85 @@
+# Project checks beside sign-off: reset X check in poppy, SLVT share, clock tree, scan shift
+
+CHECKS_WORK ?= build/checks
+CHECKS_THREADS ?= 4
+CHECKS_RESULTS ?= build/flow/results/asap7/handari_corr/base
+CHECKS_REPORTS ?= build/flow/reports/asap7/handari_corr/base
+VT_SHARE_DEF ?= $(CHECKS_RESULTS)/6_final.def
+CLOCK_REPORT_DEF ?= $(CHECKS_RESULTS)/6_final.def
+CLOCK_REPORT_SPEF ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
+CLOCK_REPORT_PLACED ?= $(CHECKS_RESULTS)/3_place.def
+SCAN_SHIFT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+SCAN_SHIFT_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.rpt
+CHECKS_FAULTS = tests/cases/checks/make_faults.py
+
+.PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \
+	scan-shift scan-shift-fault
+
+checks: reset-xcheck vt-share clock-report scan-shift
+checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault
+
+# Four-state reset simulation of the RTL
+reset-xcheck:
+	tools/reset_xcheck.sh --work $(CHECKS_WORK)/reset_xcheck --threads $(CHECKS_THREADS)
+
+# See it fail on an RTL copy whose rpt_tvalid has no reset
+reset-xcheck-fault:
+	@rm -rf $(CHECKS_WORK)/reset_fault
+	python3 $(CHECKS_FAULTS) reset $(CHECKS_WORK)/reset_fault/source
+	@if tools/reset_xcheck.sh --rtl-root $(CHECKS_WORK)/reset_fault/source --work $(CHECKS_WORK)/reset_fault \
+		--threads $(CHECKS_THREADS) > $(CHECKS_WORK)/reset_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/reset_fault/check.log; echo "checks: the reset check passed a missing reset"; exit 1; fi
+	@grep -m 3 "rpt_tvalid is" $(CHECKS_WORK)/reset_fault/check.log || \
+		{ cat $(CHECKS_WORK)/reset_fault/check.log; echo "checks: the reset check failed for another reason"; exit 1; }
+	@echo "checks: the reset check failed the missing reset, as it should"
+
+# SLVT share of the standard cells
+vt-share:
+	python3 scripts/vt_share.py --def $(VT_SHARE_DEF)
+
+# See it fail on a small DEF that is half SLVT
+vt-share-fault:
+	@mkdir -p $(CHECKS_WORK)/vt_fault
+	python3 $(CHECKS_FAULTS) slvt $(CHECKS_WORK)/vt_fault/slvt_heavy.def
+	@if python3 scripts/vt_share.py --def $(CHECKS_WORK)/vt_fault/slvt_heavy.def > $(CHECKS_WORK)/vt_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/vt_fault/check.log; echo "checks: the SLVT check passed half SLVT"; exit 1; fi
+	@grep "over the limit" $(CHECKS_WORK)/vt_fault/check.log || \
+		{ cat $(CHECKS_WORK)/vt_fault/check.log; echo "checks: the SLVT check failed for another reason"; exit 1; }
+	@echo "checks: the SLVT check failed the SLVT-heavy DEF, as it should"
+
+# Clock skew and insertion delay after the tree
+clock-report:
+	@mkdir -p $(CHECKS_WORK)/clock_report
+	@echo "checks: clock report on $(CLOCK_REPORT_DEF), log in $(CHECKS_WORK)/clock_report/report.log"
+	@CLOCK_DEF=$(CLOCK_REPORT_DEF) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) openroad -no_init -exit -threads $(CHECKS_THREADS) \
+		scripts/clock_report.tcl > $(CHECKS_WORK)/clock_report/report.log 2>&1; status=$$?; \
+		grep "^clock_report:\|^\[ERROR\|^Error" $(CHECKS_WORK)/clock_report/report.log; exit $$status
+
+# See it fail on the placed design, which has ideal clocks
+clock-report-fault:
+	@mkdir -p $(CHECKS_WORK)/clock_fault
+	@echo "checks: clock report on $(CLOCK_REPORT_PLACED), log in $(CHECKS_WORK)/clock_fault/report.log"
+	@if CLOCK_DEF=$(CLOCK_REPORT_PLACED) openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+		> $(CHECKS_WORK)/clock_fault/report.log 2>&1; then \
+		cat $(CHECKS_WORK)/clock_fault/report.log; echo "checks: the clock report passed ideal clocks"; exit 1; fi
+	@grep "^clock_report:" $(CHECKS_WORK)/clock_fault/report.log
+	@grep -q "has no clock tree" $(CHECKS_WORK)/clock_fault/report.log || \
+		{ echo "checks: the clock report failed for another reason"; exit 1; }
+	@echo "checks: the clock report failed the placed design, as it should"
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) \
+		--work $(CHECKS_WORK)/scan_shift --threads $(CHECKS_THREADS)
+
+# See it fail on a netlist copy with one chain link tied low
+scan-shift-fault:
+	@rm -rf $(CHECKS_WORK)/scan_fault
+	python3 $(CHECKS_FAULTS) scan $(SCAN_SHIFT_NETLIST) $(CHECKS_WORK)/scan_fault/broken.v
+	@if python3 scripts/scan_shift.py --netlist $(CHECKS_WORK)/scan_fault/broken.v --chains $(SCAN_SHIFT_CHAINS) \
+		--work $(CHECKS_WORK)/scan_fault --threads $(CHECKS_THREADS) > $(CHECKS_WORK)/scan_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/scan_fault/check.log; echo "checks: the scan check passed a broken chain"; exit 1; fi
+	@grep "FAIL" $(CHECKS_WORK)/scan_fault/check.log
+	@grep -q "chain [0-9]* FAIL\|mismatches [1-9]" $(CHECKS_WORK)/scan_fault/check.log || \
+		{ cat $(CHECKS_WORK)/scan_fault/check.log; echo "checks: the scan check failed for another reason"; exit 1; }
+	@echo "checks: the scan check failed the broken chain, as it should"

@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/checks.mk
 
 .PHONY: help check bench bench-full cases sim early floorplan-check signoff clean
 
@@ -17,6 +18,8 @@ help:
 	@echo "make cases          regenerate the testbench cases from the reference model"
 	@echo "make flow-place     synthesis, floorplan and placement"
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
+	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
+	@echo "make checks-fault   each of those checks seen failing on a bad input"
 	@echo "make signoff        the whole sign-off run"
 
 # Testbench cases from the reference model
@@ -52,9 +55,10 @@ floorplan-check: flow-check-floorplan flow-check-floorplan-fault
 # What CI runs
 check: bench flow-place equivalence early floorplan-check
 
-# Whole sign-off
+# Whole sign-off, then the project's own checks
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks checks-fault
 
 clean:
 	rm -rf build/sim build/signoff build/flow

@@ -106,7 +106,7 @@ Lesser findings
      - ``test=workload``
    * - Dropped reports cannot be matched to measurements
      - Measurement number and absolute delay in each report
-     - ``test=backpressure``
+     - ``test=reports``
    * - A skipped first symbol left old powers to be added to
      - A cell's first completed pass in a measurement writes
      - ``test=replica``
@@ -196,7 +196,7 @@ Second set of cases
      - Serious
      - After leaving reset the core refuses the request until it has seen it
        low once, and acknowledges it with an error without carrying it out
-     - ``test=core_reset``
+     - ``test=registers``, ``test=core_reset``
    * - S5
      - Starting the next measurement changed the windows and thresholds under
        the previous one's last passes and searches

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run that decided something. WNS, TNS and hold are at SS for
+setup and at the stage's fast corner for hold, in ps, from the flow's own
+reports unless the record says otherwise. Area is the standard-cell area in
+um2, and utilization is the project's definition. The records beside this file
+give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 9 9 9 9 9 13
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01
+     - Trial synthesis, ``LANES`` 52, 56 and 64
+     - Synthesis
+     - -1 (est.)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,218 at 56
+   * - 02
+     - First placement of the trial netlist
+     - Detailed placement
+     - -89.3
+     - -9,300
+     - -0.8 (ideal clocks)
+     - n/a
+     - n/a
+     - 48.4% placed
+   * - 03
+     - Mutant check on the RTL as its front end reads it
+     - Sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
+``03_mutant_front_end.rst``.

@@ -9,11 +9,12 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
 
-.PHONY: help check bench bench-full cases sim early floorplan-check signoff clean
+.PHONY: help check bench bench-quick cases sim early floorplan-check signoff clean
 
 help:
 	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
-	@echo "make bench          sign-off's lock, design and bench checks on the RTL"
+	@echo "make bench          sign-off's lock, design, bench, coverage and mutant checks on the RTL"
+	@echo "make bench-quick    the same without coverage and mutants"
 	@echo "make sim TEST=name  one testbench run in Verilator"
 	@echo "make cases          regenerate the testbench cases from the reference model"
 	@echo "make flow-place     synthesis, floorplan and placement"
@@ -28,10 +29,10 @@ cases:
 
 # Sign-off's checks on the sources
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
-bench-full:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench_full -j $(THREADS)
+bench-quick:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench_quick -j $(THREADS)
 
 # One run in Verilator
 SIM_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('design.json')); print(' '.join(d['files']))") \

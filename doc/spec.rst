@@ -358,7 +358,8 @@ moves the block's size most. It is a multiple of 4 from 48 to 80, because the
 noncoherent map divides it by 4, and it was set once, from the first synthesis
 at the specification's clock, to come nearest the planned 47,000 cells. The
 synthesis used the flow's own script at SS with LVT and RVT cells and every
-register kept.
+register kept. The areas leave out the 8,118 um2 that the macros' Liberty
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -371,15 +372,15 @@ register kept.
    * - 52
      - 46,301
      - 11,144
-     - 15,023 um2
+     - 6,905 um2
    * - 56
      - 47,292
      - 11,508
-     - 15,218 um2
+     - 7,100 um2
    * - 64
      - 50,533
      - 12,245
-     - 15,649 um2
+     - 7,531 um2
 
 ``LANES`` is 56. A symbol's twelve passes then take 12 x 2,104 = 25,248
 cycles, inside the throughput goal of 25,344.

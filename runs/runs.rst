@@ -28,7 +28,7 @@ give the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - n/a
-     - 15,218 at 56
+     - 7,100 at 56
    * - 02
      - First placement of the trial netlist
      - Detailed placement

@@ -111,7 +111,7 @@ rounded half away from zero::
     offset = sign(A - Bn) * ((16 * |A - Bn| + (A + Bn)) / (2 * (A + Bn)))
     delay  = 16 * (W + d) + offset
 
-The offset lies between -7 and 8. The denominator is never 0, because ``A`` is
+The offset lies between -8 and 8. The denominator is never 0, because ``A`` is
 greater than 0 at every peak the search can choose.
 
 Architecture
@@ -246,8 +246,10 @@ Three plain flops follow it, so that every synchronous reset and every clock
 gate enable sees a reset that changes only at a clock edge. The logic takes its
 reset from the second of them. The port handshake registers take theirs from
 the first or the third, whichever is asserted, so they enter reset one cycle
-before the logic behind them and leave it one cycle after. In ``scan_mode`` the
-reset port drives the domain reset directly.
+before the logic behind them and leave it one cycle after. In ``scan_mode`` each
+``reset_sync`` passes its reset port straight to its output, bypassing its two
+flops. The three plain flops still follow, so each domain enters reset at the
+next clock edge and leaves it two edges earlier than in functional mode.
 
 Every other flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Every clock gate's enable includes the domain reset, so

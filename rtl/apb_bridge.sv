@@ -86,11 +86,15 @@ module apb_bridge (
   // Hold the access for the core
   // These registers load only when an access starts and have no reset, so an APB reset
   // never changes the address, data or direction under a core access still in flight.
+  logic        held_write;
+  logic [9:0]  held_address;
+  logic [31:0] held_write_data;
+
   always_ff @(posedge apb_clk) begin
     if (access_start) begin
-      reg_write <= apb_pwrite;
-      reg_address <= apb_paddr[11:2];
-      reg_write_data <= apb_pwdata;
+      held_write <= apb_pwrite;
+      held_address <= apb_paddr[11:2];
+      held_write_data <= apb_pwdata;
     end
   end
 
@@ -158,37 +162,61 @@ module apb_bridge (
     end
   end
 
-  // Carry out the request and hold the response
+  // Carry out the request
   logic pending;
+  logic request_new;
+
+  assign request_new = !acknowledge & !pending & request_seen & core_settle[1];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       reg_request <= 1'b0;
       pending <= 1'b0;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else begin
-      reg_request <= 1'b0;
-      if (!acknowledge & !pending & request_seen & core_settle[1]) begin
+      reg_request <= request_new & ~refuse;
+      if (request_new) begin
         if (refuse) begin
           acknowledge <= 1'b1;
-          response_data <= '0;
-          response_error <= 1'b1;
         end else begin
-          reg_request <= 1'b1;
           pending <= 1'b1;
         end
       end
       if (pending & reg_response) begin
         pending <= 1'b0;
         acknowledge <= 1'b1;
-        response_data <= reg_read_data;
-        response_error <= reg_error;
       end
       if (acknowledge & ~request_seen) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Capture the held access in the core domain
+  // The holding registers are stable from before the request rises, so this capture is the only path
+  // that crosses, and the register decode runs from core registers.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      reg_write <= 1'b0;
+      reg_address <= '0;
+      reg_write_data <= '0;
+    end else if (request_new) begin
+      reg_write <= held_write;
+      reg_address <= held_address;
+      reg_write_data <= held_write_data;
+    end
+  end
+
+  // Hold the response for the APB side
+  // These registers load only with a response and have no reset, so a core reset while the APB side
+  // samples them cannot turn the access into a read of 0 without an error.
+  always_ff @(posedge core_clk) begin
+    if (~core_rst & request_new & refuse) begin
+      response_data <= '0;
+      response_error <= 1'b1;
+    end else if (~core_rst & pending & reg_response) begin
+      response_data <= reg_read_data;
+      response_error <= reg_error;
     end
   end
 

@@ -11,7 +11,6 @@ package handari_pkg;
   localparam int SEGMENTS = 8;
   localparam int PASS_SAMPLES = SEGMENT_SAMPLES * SEGMENTS;
   localparam int CELLS = 12;
-  localparam int HYPOTHESES = 3;
 
   // Arithmetic widths
   localparam int SAMPLE_BITS = 8;
@@ -21,7 +20,6 @@ package handari_pkg;
   localparam int POWER_BITS = 21;
 
   // Sample numbering
-  localparam int SAMPLE_COUNT_BITS = 20;
   localparam int RING_SAMPLES = 4096;
 
 endpackage

@@ -75,7 +75,6 @@ module pass_sequencer
   localparam logic [9:0] ADDRESS_SKIPPED = 10'h00A;
   localparam logic [9:0] ADDRESS_OVERRUNS = 10'h00B;
   localparam logic [9:0] ADDRESS_REPORTS_LOST = 10'h00C;
-  localparam logic [9:0] ADDRESS_CELL_BASE = 10'h040;
 
   // Decode the register request
   logic       cell_address;
@@ -381,6 +380,12 @@ module pass_sequencer
     end
   end
 
+  // Per-measurement bookkeeping of each cell
+  logic [4:0]       cell_passes [2][CELLS];
+  logic [CELLS-1:0] cell_skipped [2];
+  logic [CELLS-1:0] cell_overrun [2];
+  logic [CELLS-1:0] cell_final_done [2];
+
   // Look up the window of the cell in turn
   logic [3:0]  cell_pointer;
   logic [11:0] lookup_window;
@@ -393,6 +398,28 @@ module pass_sequencer
   logic        samples_overrun;
   logic [11:0] start_sample;
   logic [4:0]  ready_key;
+
+  // Select the cell in turn
+  // The pointer is 4 bits wide for 12 cells; a pointer past the last cell selects zeros.
+  logic [11:0] turn_window;
+  logic [9:0]  turn_step;
+  logic [4:0]  turn_passes;
+  logic        turn_enable;
+  logic        turn_loaded;
+
+  assign turn_enable = 1'(16'(active_enable[head_set]) >> cell_pointer);
+  assign turn_loaded = 1'(16'(slot_loaded) >> cell_pointer);
+
+  always_comb begin
+    turn_window = '0;
+    turn_step = '0;
+    turn_passes = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_set][c];
+      turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_set][c];
+      turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[head_set][c];
+    end
+  end
 
   // Compare sample numbers modulo the counter width
   function automatic logic reached(logic [19:0] count, logic [19:0] target);
@@ -412,7 +439,7 @@ module pass_sequencer
       start_sample <= '0;
       ready_key <= '0;
     end else begin
-      lookup_window <= active_window[head_set][cell_pointer];
+      lookup_window <= turn_window;
       lookup_key <= {head_id, cell_pointer};
       ready_target <= head_base + 20'(lookup_window) + 20'(READY_OFFSET);
       overrun_target <= head_base + 20'(lookup_window) + 20'(OVERRUN_OFFSET);
@@ -424,12 +451,6 @@ module pass_sequencer
       ready_key <= target_key;
     end
   end
-
-  // Per-measurement bookkeeping of each cell
-  logic [4:0]       cell_passes [2][CELLS];
-  logic [CELLS-1:0] cell_skipped [2];
-  logic [CELLS-1:0] cell_overrun [2];
-  logic [CELLS-1:0] cell_final_done [2];
 
   // Schedule passes in cell order
   logic                       checking;
@@ -452,7 +473,7 @@ module pass_sequencer
   assign pass_ending = pass_running & (pass_countdown == '0);
   assign cell_in_turn = head_valid & (cell_pointer < 4'(CELLS));
   assign slot_ready = ~pass_running | (pass_countdown <= PASS_COUNT_BITS'(1));
-  assign slot_usable = slot_loaded[cell_pointer] & (4'(slot_tags >> (4 * cell_pointer)) == head_tag);
+  assign slot_usable = turn_loaded & (4'(slot_tags >> {cell_pointer, 2'b00}) == head_tag);
   assign pass_launch = checking & slot_usable;
   assign pass_skip = checking & ~slot_usable;
   assign head_release = head_valid & ~checking & (cell_pointer == 4'(CELLS));
@@ -460,13 +481,13 @@ module pass_sequencer
   logic [3:0] cell_pointer_new;
   logic       select_go;
 
-  assign select_go = ~checking & cell_in_turn & active_enable[head_set][cell_pointer] & samples_ready &
+  assign select_go = ~checking & cell_in_turn & turn_enable & samples_ready &
                      slot_ready & (ready_key == {head_id, cell_pointer});
 
   always_comb begin
     if (head_release) begin
       cell_pointer_new = '0;
-    end else if (checking | (cell_in_turn & ~active_enable[head_set][cell_pointer])) begin
+    end else if (checking | (cell_in_turn & ~turn_enable)) begin
       cell_pointer_new = cell_pointer + 4'd1;
     end else begin
       cell_pointer_new = cell_pointer;
@@ -513,9 +534,9 @@ module pass_sequencer
         seq_cell <= cell_pointer;
         seq_set <= head_set;
         seq_final <= head_final;
-        seq_step <= active_step[head_set][cell_pointer];
+        seq_step <= turn_step;
         seq_pshift <= active_pshift[head_set];
-        seq_first <= (cell_passes[head_set][cell_pointer] == 5'd0);
+        seq_first <= (turn_passes == 5'd0);
       end else if (pass_running) begin
         pass_running <= ~pass_ending;
         pass_countdown <= pass_countdown - PASS_COUNT_BITS'(1);
@@ -745,11 +766,37 @@ module pass_sequencer
   logic                       search_advance;
   logic                       search_set_done;
 
+  // Select the cell to search
+  // The pointer is 4 bits wide for 12 cells; a pointer past the last cell selects zeros.
+  logic [11:0] search_cell_window;
+  logic [7:0]  search_cell_threshold;
+  logic [4:0]  search_cell_passes;
+  logic        search_cell_enable;
+  logic        search_cell_skipped;
+  logic        search_cell_overrun;
+  logic        search_cell_final;
+
+  assign search_cell_enable = 1'(16'(active_enable[search_set]) >> search_pointer);
+  assign search_cell_skipped = 1'(16'(cell_skipped[search_set]) >> search_pointer);
+  assign search_cell_overrun = 1'(16'(cell_overrun[search_set]) >> search_pointer);
+  assign search_cell_final = 1'(16'(cell_final_done[search_set]) >> search_pointer);
+
+  always_comb begin
+    search_cell_window = '0;
+    search_cell_threshold = '0;
+    search_cell_passes = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_set][c];
+      search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_set][c];
+      search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[search_set][c];
+    end
+  end
+
   assign token_refill = (token_timer == '0);
-  assign search_cell_ready = cell_final_done[search_set][search_pointer] & (search_tokens != 3'd0);
+  assign search_cell_ready = search_cell_final & (search_tokens != 3'd0);
   assign search_advance = (search_pending != 2'd0) &
-                          (~active_enable[search_set][search_pointer] | search_cell_ready);
-  assign search_issue = search_advance & active_enable[search_set][search_pointer];
+                          (~search_cell_enable | search_cell_ready);
+  assign search_issue = search_advance & search_cell_enable;
   assign search_set_done = search_advance & (search_pointer == 4'(CELLS - 1));
 
   always_ff @(posedge clk) begin
@@ -796,12 +843,12 @@ module pass_sequencer
       if (search_issue) begin
         search_cell <= search_pointer;
         search_measurement <= active_measurement[search_set];
-        search_window <= active_window[search_set][search_pointer];
-        search_threshold <= active_threshold[search_set][search_pointer];
-        search_symbols <= 8'(cell_passes[search_set][search_pointer]);
-        search_skipped <= cell_skipped[search_set][search_pointer];
-        search_overrun <= cell_overrun[search_set][search_pointer];
-        search_has_data <= (cell_passes[search_set][search_pointer] != 5'd0);
+        search_window <= search_cell_window;
+        search_threshold <= search_cell_threshold;
+        search_symbols <= 8'(search_cell_passes);
+        search_skipped <= search_cell_skipped;
+        search_overrun <= search_cell_overrun;
+        search_has_data <= (search_cell_passes != 5'd0);
       end
     end
   end
@@ -857,40 +904,59 @@ module pass_sequencer
   assign status_running = claim_active | head_valid | (search_pending != 2'd0);
 
   // Read the addressed register
+  // The read is a parallel select that gives 0 at every unmapped address, so the mapped decode only sets the error.
+  logic [11:0] read_window;
+  logic [9:0]  read_step;
+  logic [7:0]  read_threshold;
+  logic        read_enable;
   logic [31:0] cell_read_data;
+  logic [31:0] global_read_data;
   logic [31:0] read_data;
 
+  // Select each field of the addressed cell
   always_comb begin
-    cell_read_data = '0;
+    read_window = '0;
+    read_step = '0;
+    read_threshold = '0;
+    read_enable = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
-      if (address_cell == 4'(c)) begin
-        case (address_field)
-          2'd0: cell_read_data = 32'(cell_window[c]);
-          2'd1: cell_read_data = 32'(cell_step[c]);
-          2'd2: cell_read_data = 32'(cell_threshold[c]);
-          default: cell_read_data = 32'(cell_enable[c]);
-        endcase
-      end
+      read_window |= {12{address_cell == 4'(c)}} & cell_window[c];
+      read_step |= {10{address_cell == 4'(c)}} & cell_step[c];
+      read_threshold |= {8{address_cell == 4'(c)}} & cell_threshold[c];
+      read_enable |= (address_cell == 4'(c)) & cell_enable[c];
     end
   end
 
   always_comb begin
-    case (reg_address)
-      ADDRESS_ID: read_data = {8'h48, 8'h43, 8'(LANES), 8'h01};
-      ADDRESS_CTRL: read_data = {30'd0, ctrl_continuous, ctrl_queued};
-      ADDRESS_CONFIG: read_data = {19'd0, config_pshift, 4'd0, config_nsym};
-      ADDRESS_STATUS: read_data = {16'd0, measurement_latest, 6'd0, ctrl_queued, status_running};
-      ADDRESS_PASS_CYCLES: read_data = pass_cycles;
-      ADDRESS_LOADED: read_data = {20'd0, slot_loaded};
-      ADDRESS_SYMBOLS: read_data = {16'd0, symbol_count};
-      ADDRESS_REPLICA_ERRORS: read_data = {16'd0, count_replica_errors};
-      ADDRESS_REPLICA_LATE: read_data = {16'd0, count_replica_late};
-      ADDRESS_SKIPPED: read_data = {16'd0, count_skipped};
-      ADDRESS_OVERRUNS: read_data = {16'd0, count_overruns};
-      ADDRESS_REPORTS_LOST: read_data = {16'd0, count_reports_lost};
-      default: read_data = cell_address ? cell_read_data : 32'd0;
+    case (address_field)
+      2'd0: cell_read_data = 32'(read_window);
+      2'd1: cell_read_data = 32'(read_step);
+      2'd2: cell_read_data = 32'(read_threshold);
+      default: cell_read_data = 32'(read_enable);
     endcase
   end
+
+  // Select the global register by the low address bits
+  always_comb begin
+    case (reg_address[3:0])
+      ADDRESS_ID[3:0]: global_read_data = {8'h48, 8'h43, 8'(LANES), 8'h01};
+      ADDRESS_CTRL[3:0]: global_read_data = {30'd0, ctrl_continuous, ctrl_queued};
+      ADDRESS_CONFIG[3:0]: global_read_data = {19'd0, config_pshift, 4'd0, config_nsym};
+      ADDRESS_STATUS[3:0]: global_read_data = {16'd0, measurement_latest, 6'd0, ctrl_queued, status_running};
+      ADDRESS_PASS_CYCLES[3:0]: global_read_data = pass_cycles;
+      ADDRESS_LOADED[3:0]: global_read_data = {20'd0, slot_loaded};
+      ADDRESS_SYMBOLS[3:0]: global_read_data = {16'd0, symbol_count};
+      ADDRESS_REPLICA_ERRORS[3:0]: global_read_data = {16'd0, count_replica_errors};
+      ADDRESS_REPLICA_LATE[3:0]: global_read_data = {16'd0, count_replica_late};
+      ADDRESS_SKIPPED[3:0]: global_read_data = {16'd0, count_skipped};
+      ADDRESS_OVERRUNS[3:0]: global_read_data = {16'd0, count_overruns};
+      ADDRESS_REPORTS_LOST[3:0]: global_read_data = {16'd0, count_reports_lost};
+      default: global_read_data = '0;
+    endcase
+  end
+
+  assign read_data = ({32{reg_address[9:4] == 6'd0}} & global_read_data) |
+                     ({32{reg_address[9:6] == 4'h1}} & cell_read_data);
 
   // Answer the request
   always_ff @(posedge clk) begin
@@ -901,7 +967,7 @@ module pass_sequencer
     end else begin
       reg_response <= reg_request;
       if (reg_request) begin
-        reg_read_data <= (address_mapped & ~reg_write) ? read_data : 32'd0;
+        reg_read_data <= reg_write ? 32'd0 : read_data;
         reg_error <= ~address_mapped;
       end
     end

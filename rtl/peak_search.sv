@@ -503,27 +503,28 @@ module peak_search
   assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
 
   // Keep the reports in a FIFO, one slot per report
-  logic [127:0]                     fifo [FIFO_REPORTS];
-  logic [$clog2(FIFO_REPORTS)-1:0]  fifo_head;
-  logic [$clog2(FIFO_REPORTS)-1:0]  fifo_tail;
-  logic [$clog2(FIFO_REPORTS):0]    fifo_count;
-  logic                             fifo_word;
-  logic                             fifo_push;
-  logic                             fifo_take;
-  logic                             fifo_release;
-  logic                             port_advance;
+  // A slot is freed one cycle after its second word is loaded into the port register, so the block holds
+  // four reports however the words are spread over the FIFO, the skid stage and the port register.
+  localparam int SLOT_BITS = $clog2(FIFO_REPORTS);
+  localparam int WORD_BITS = SLOT_BITS + 2;
 
-  assign fifo_push = report_push && (fifo_count != ($clog2(FIFO_REPORTS)+1)'(FIFO_REPORTS));
-  assign port_advance = (rpt_tready || !rpt_tvalid) && !rst_port;
-  assign fifo_take = port_advance && (fifo_count != '0);
-  assign fifo_release = fifo_take && fifo_word;
+  logic [127:0]         fifo [FIFO_REPORTS];
+  logic [SLOT_BITS:0]   fifo_head;
+  logic [SLOT_BITS:0]   fifo_tail;
+  logic                 fifo_full;
+  logic                 fifo_push;
+  logic                 fifo_release;
+  logic [WORD_BITS-1:0] port_word;
+  logic                 port_taken;
+
+  assign fifo_full = (fifo_tail == {~fifo_head[SLOT_BITS], fifo_head[SLOT_BITS-1:0]});
+  assign fifo_push = report_push && !fifo_full;
+  assign fifo_release = port_taken && port_word[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fifo_head   <= '0;
       fifo_tail   <= '0;
-      fifo_count  <= '0;
-      fifo_word   <= 1'b0;
       report_lost <= 1'b0;
       for (int i = 0; i < FIFO_REPORTS; i++) begin
         fifo[i] <= '0;
@@ -531,16 +532,48 @@ module peak_search
     end else begin
       report_lost <= (report_push && !fifo_push) || queue_lost;
       if (fifo_push) begin
-        fifo[fifo_tail] <= {report_word[1], report_word[0]};
-        fifo_tail       <= fifo_tail + 1'b1;
-      end
-      if (fifo_take) begin
-        fifo_word <= !fifo_word;
+        fifo[fifo_tail[SLOT_BITS-1:0]] <= {report_word[1], report_word[0]};
+        fifo_tail                      <= fifo_tail + 1'b1;
       end
       if (fifo_release) begin
         fifo_head <= fifo_head + 1'b1;
       end
-      fifo_count <= fifo_count + ($clog2(FIFO_REPORTS)+1)'(fifo_push) - ($clog2(FIFO_REPORTS)+1)'(fifo_release);
+    end
+  end
+
+  // Copy the next two words into the skid stage
+  // Word positions count words through the FIFO slots; a word's parity picks its skid entry. port_word lags one
+  // cycle: it is the word loaded in the previous cycle when port_taken is set, so rpt_tready reaches only the
+  // port register enables and port_taken.
+  logic [63:0]          skid [2];
+  logic [WORD_BITS-1:0] fetch_word;
+  logic [WORD_BITS-1:0] next_word;
+  logic [WORD_BITS-1:0] skid_level;
+  logic                 fetch;
+  logic                 word_ready;
+  logic                 port_advance;
+
+  assign next_word = port_word + WORD_BITS'(port_taken);
+  assign skid_level = fetch_word - next_word;
+  assign fetch = (fetch_word[WORD_BITS-1:1] != fifo_tail) && (skid_level != WORD_BITS'(2));
+  assign word_ready = (skid_level != '0);
+  assign port_advance = (rpt_tready || !rpt_tvalid) && !rst_port;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_word <= '0;
+      port_word  <= '0;
+      port_taken <= 1'b0;
+      skid[0]    <= '0;
+      skid[1]    <= '0;
+    end else begin
+      if (fetch) begin
+        skid[fetch_word[0]] <= fetch_word[0] ? fifo[fetch_word[SLOT_BITS:1]][127:64] :
+                                               fifo[fetch_word[SLOT_BITS:1]][63:0];
+        fetch_word          <= fetch_word + 1'b1;
+      end
+      port_word  <= next_word;
+      port_taken <= port_advance && word_ready;
     end
   end
 
@@ -553,10 +586,10 @@ module peak_search
       rpt_tlast  <= 1'b0;
       rpt_tuser  <= 1'b0;
     end else if (port_advance) begin
-      rpt_tvalid <= (fifo_count != '0);
-      rpt_tdata  <= fifo_word ? fifo[fifo_head][127:64] : fifo[fifo_head][63:0];
-      rpt_tlast  <= fifo_word;
-      rpt_tuser  <= !fifo_word;
+      rpt_tvalid <= word_ready;
+      rpt_tdata  <= skid[next_word[0]];
+      rpt_tlast  <= next_word[0];
+      rpt_tuser  <= !next_word[0];
     end
   end
 

@@ -111,12 +111,12 @@ module replica_store
 
   always_comb begin
     dest_bad = (head_dest >= 4'(CELLS));
-    dest_next_tag = 4'(next_tags >> (4 * head_dest));
+    dest_next_tag = 4'(next_tags >> {head_dest, 2'b00});
     first_late = (4'(head_tag - dest_next_tag) >= 4'd8);
     if (dest_bad) begin
       first_wait = 1'b0;
     end else begin
-      first_wait = cell_busy[head_dest] | (slot_loaded[head_dest] & (4'(slot_tags >> (4 * head_dest)) == dest_next_tag));
+      first_wait = cell_busy[head_dest] | (slot_loaded[head_dest] & (4'(slot_tags >> {head_dest, 2'b00}) == dest_next_tag));
     end
   end
 
@@ -230,7 +230,7 @@ module replica_store
   logic [2:0]  macro_enable;
   logic [2:0]  macro_write;
   logic [7:0]  macro_address [3];
-  logic [63:0] macro_read_data [3];
+  logic [63:0] macro_read_data [4];
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
@@ -262,6 +262,9 @@ module replica_store
       .read_data  (macro_read_data[m])
     );
   end
+
+  // Fill the read data array to four entries so that the 2-bit macro index stays in range
+  assign macro_read_data[3] = '0;
 
   // Schedule one word read every 32 cycles
   logic                       read_active;
@@ -350,7 +353,7 @@ module replica_store
     if (rst) begin
       lane_replica <= '0;
     end else if (select_active) begin
-      lane_replica <= replica_word[2 * select_index[4:0] +: 2];
+      lane_replica <= replica_word[{select_index[4:0], 1'b0} +: 2];
     end
   end
 

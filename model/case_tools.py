@@ -114,6 +114,14 @@ class Case:
         self.packets += 1
         return self.packets - 1
 
+    def burst(self, word, count, tdest, tag):
+        """Queue count one-beat packets of the same word."""
+        start = len(self.replica)
+        self.replica.append(word)
+        self.cmd("burst", start, count, tdest, tag & 0xF)
+        self.packets += 1
+        return self.packets - 1
+
     def expect(self, reports):
         self.expected.extend(reports)
 

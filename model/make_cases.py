@@ -303,6 +303,26 @@ def apb_reset(seed=303):
     case.cmd("wait_rpt", 2)
     case.cmd("wait_stream")
     case.rd(SYMBOLS, 2)
+
+    # The bypass moves the release two apb_pclk edges earlier, and a pulse that misses every edge resets nothing
+    case.say("scan_mode: APB reset without the synchronizer's delay")
+    case.cmd("apb_setup_edge", 2)
+    case.cmd("apb_rst_assert")
+    case.cmd("wait_apb", 4)
+    case.cmd("rd_release", window_reg(1), 0xFFF, 400, 0)
+    case.cmd("scan_mode", 1)
+    case.cmd("apb_rst_assert")
+    case.cmd("wait_apb", 4)
+    case.cmd("rd_release", window_reg(1), 0xFFF, 400, 1)
+    case.cmd("apb_setup_edge", 4)
+    case.cmd("chk_apb_sooner", 0, 1, 1, 3)
+    case.cmd("rd_aligned", ID, 0xFFFFFFFF, ID_VALUE, 2)
+    case.cmd("rd_pulse", ID, 0xFFFFFFFF, ID_VALUE, 3)
+    case.cmd("chk_apb_sooner", 3, 2, 0, 0)
+    case.cmd("wait_apb", 4)
+    case.cmd("scan_mode", 0)
+    case.rd(step_reg(11), 0x155)
+    case.rd(STATUS, 0x0000, 0xFF03)
     case.cmd("end")
     return case
 
@@ -408,25 +428,48 @@ def config(seed=505):
     set_c = hm.ActiveSet(set_b.windows, set_b.steps, [0x90, 0x20, 0xC0] + [0x40] * 9, set_b.enables,
                          nsym=0, pshift=13)
     sets = [set_a, set_b, set_c]
-    length = bases[2] + 900 + 2110 + 528 + 300
+    switch = bases[2] + 900 + 2110 + 528 + 300
+    first_strobes = list(range(lead, switch, spacing))
+
+    # Nine short measurements back to back at one sample a cycle
+    fast_spacing = 2800
+    fast_count = 9
+    fast_bases = [switch + 32 + fast_spacing * k for k in range(fast_count)]
+    fast_symbols = [len(first_strobes) + k for k in range(fast_count)]
+    fast_cell = 5
+    set_d = hm.ActiveSet([0] * 5 + [24] + [0] * 6, [0] * 5 + [30] + [0] * 6, None, [0] * 5 + [1] + [0] * 6,
+                         nsym=0, pshift=12)
+    length = fast_bases[-1] + fast_spacing + 200
     epoch = Epoch(case, length)
-    epoch.strobes = list(range(lead, length, spacing))
+    epoch.strobes = first_strobes + fast_bases + [fast_bases[-1] + fast_spacing]
     replicas = replica_set(case, range(3), [0, 1, 2])
+    replicas.update(replica_set(case, fast_symbols, [fast_cell]))
     for m, active in enumerate(sets):
         for c in range(3):
             if active.enables[c]:
                 epoch.add_paths(bases[m], active.windows[c], replicas[(m, c)],
                                 random_paths(rng, 2, amplitude=(1.5, 4.0)), active.steps[c])
+    fast_paths = random_paths(rng, 2, amplitude=(2.0, 5.0))
+    for base, symbol in zip(fast_bases, fast_symbols):
+        epoch.add_paths(base, 24, replicas[(symbol, fast_cell)], fast_paths, 30)
     epoch.render()
     schedule = Schedule(period)
     for m, active in enumerate(sets):
         schedule.symbol(f"symbol {m}", bases[m], active.windows, [c for c in range(3) if active.enables[c]])
-    for strobe in epoch.strobes:
+    for strobe in first_strobes:
         check_waiting(schedule, strobe)
     assert schedule.symbols[0][3] > schedule.arrival(bases[1]) + 2000
+    fast_schedule = Schedule(1, start_cycle=0, first_sample=switch)
+    for base, symbol in zip(fast_bases, fast_symbols):
+        fast_schedule.symbol(f"symbol {symbol}", base, set_d.windows, [fast_cell])
+    for strobe in epoch.strobes[len(first_strobes):]:
+        check_waiting(fast_schedule, strobe, margin_cycles=1000)
     for m, active in enumerate(sets):
         expect_measurement(case, epoch, m, active, [bases[m]], all_run(1), pass_replicas(replicas, [m]),
                            f"measurement {m}")
+    for k, (base, symbol) in enumerate(zip(fast_bases, fast_symbols)):
+        expect_measurement(case, epoch, 3 + k, set_d, [base], all_run(1), pass_replicas(replicas, [symbol]),
+                           f"measurement {3 + k}")
 
     prologue(case, 80, "config: writes during measurements, CONTINUOUS and START")
     case.configure(set_a)
@@ -437,7 +480,7 @@ def config(seed=505):
     case.cmd("rpt", 2, 60)
     case.cmd("pace", 1, period)
     case.cmd("smp_at", epoch.start)
-    case.cmd("stream", length)
+    case.cmd("stream", switch)
     case.cmd("wait_smp", lead + 100)
     case.rd(STATUS, 0x0003, 0xFF03)
     case.say("write the next set and clear CONTINUOUS during measurement 0")
@@ -464,7 +507,31 @@ def config(seed=505):
     case.cmd("wait_rpt", 8)
     case.cmd("wait_stream")
     case.rd(STATUS, 0x0200, 0xFF03)
+    case.rd(SYMBOLS, len(first_strobes))
+
+    # Queue every replica at once, each waiting for the previous pass of its cell
+    case.say("nine measurements back to back with CONTINUOUS")
+    case.configure(set_d)
+    case.cmd("wait_pkt", case.packet(replicas[(fast_symbols[0], fast_cell)], fast_cell, fast_symbols[0]))
+    case.wr(CTRL, 3)
+    for symbol in fast_symbols[1:]:
+        case.packet(replicas[(symbol, fast_cell)], fast_cell, symbol)
+    case.cmd("pace", 1, 1)
+    case.cmd("stream", length - switch)
+    for k, base in enumerate(fast_bases):
+        case.cmd("wait_smp", base + 300)
+        last = k == fast_count - 1
+        case.rd(STATUS, ((3 + k) << 8) | (0x1 if last else 0x3), 0xFF03)
+        if k == fast_count - 2:
+            case.wr(CTRL, 0)
+            case.rd(CTRL, 0x1, 0x3)
+        case.cmd("chk_smp_below", base + fast_spacing - 300)
+    case.cmd("wait_rpt", 8 + fast_count)
+    case.cmd("wait_stream")
+    case.rd(STATUS, (2 + fast_count) << 8, 0xFF03)
+    case.rd(CTRL, 0x0, 0x3)
     case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(SKIPPED, 0)
     case.cmd("end")
     return case
 
@@ -519,6 +586,7 @@ def reports(seed=606):
     case.cmd("smp_at", epoch.start)
     case.cmd("stream", length)
     case.cmd("wait_smp", release)
+    case.cmd("chk_rpt_offered")
     case.say("release the report stream after six searches")
     case.cmd("rpt", 1, 0)
     case.cmd("wait_rpt", 4)
@@ -544,10 +612,10 @@ def overrun(seed=707):
     case = Case("overrun", seed)
     rng = case.rng
     lead = 32
-    cells0 = [0, 1, 2]
-    set0 = hm.ActiveSet([2500, 0, 2600] + [0] * 9, [40, 40, 40] + [0] * 9, None, [1, 1, 1] + [0] * 9, nsym=0,
-                        pshift=12)
-    switch = 6500
+    cells0 = [0, 1, 2, 10, 11]
+    set0 = hm.ActiveSet([2500, 0, 2600] + [0] * 7 + [100, 200], [40, 40, 40] + [0] * 7 + [63, 17], None,
+                        [1, 1, 1] + [0] * 7 + [1, 1], nsym=0, pshift=12)
+    switch = 7600
     base_a = switch + 32
     offsets = [0, 1500, 1600, 1700, 6000]
     bases1 = [base_a + o for o in offsets]
@@ -567,7 +635,7 @@ def overrun(seed=707):
         epoch.add_paths(bases1[i], 200, replicas[(symbols1[i], 0)], paths, 55)
     epoch.render()
     schedule = Schedule(4)
-    schedule.symbol("symbol 0", lead, set0.windows, cells0, overrun=(1,))
+    schedule.symbol("symbol 0", lead, set0.windows, cells0, overrun=(1, 10, 11))
     assert schedule.arrival(switch) > schedule.free + 1000
     for strobe in epoch.strobes:
         if strobe < switch:
@@ -580,7 +648,8 @@ def overrun(seed=707):
     schedule1.symbol("symbol a+4", bases1[4], set1.windows, [0])
     check_waiting(schedule1, bases1[4])
     outcomes0 = all_run(1)
-    outcomes0[0][1] = "overrun"
+    for c in (1, 10, 11):
+        outcomes0[0][c] = "overrun"
     expect_measurement(case, epoch, 0, set0, [lead], outcomes0, pass_replicas(replicas, [0]), "overrun")
     outcomes1 = all_run(5)
     outcomes1[2][0] = "skip"
@@ -595,8 +664,8 @@ def overrun(seed=707):
     case.cmd("pace", 1, 4)
     case.cmd("smp_at", epoch.start)
     case.cmd("stream", switch)
-    case.cmd("wait_rpt", 3)
-    case.rd(OVERRUNS, 1)
+    case.cmd("wait_rpt", 5)
+    case.rd(OVERRUNS, 3)
     case.wr(OVERRUNS, 0)
     case.rd(OVERRUNS, 0)
     case.rd(SKIPPED, 0)
@@ -611,7 +680,7 @@ def overrun(seed=707):
     case.cmd("stream", length - switch)
     case.cmd("wait_smp", bases1[3] + 200)
     case.rd(SYMBOLS, symbol_a + 4)
-    case.cmd("wait_rpt", 4)
+    case.cmd("wait_rpt", 6)
     case.rd(SKIPPED, 2)
     case.rd(OVERRUNS, 0)
     case.cmd("wait_stream")
@@ -684,7 +753,7 @@ def edges(seed=808):
 def registers(seed=909):
     case = Case("registers", seed)
     rng = case.rng
-    prologue(case, 50, "registers: ID, defaults, masks, unmapped addresses, counters")
+    prologue(case, 200, "registers: ID, defaults, masks, unmapped addresses, counters")
     case.rd(ID, ID_VALUE)
     case.rd(0x003, ID_VALUE)
     case.rd(CONFIG, CONFIG_RESET)
@@ -760,6 +829,20 @@ def registers(seed=909):
         last = case.packet(random_replica(rng), c, 3)
     case.cmd("wait_pkt", last)
     case.rd(LOADED, 0xFFF)
+    case.rd(REPLICA_ERRORS, 0)
+
+    # Count one-beat packets to cells that do not exist, which leave the slots alone
+    case.say("REPLICA_ERRORS saturates at 0xFFFF")
+    word = random_replica(rng)[0]
+    case.cmd("wait_pkt", case.burst(word, 0xFFFE, 14, 0))
+    case.rd(REPLICA_ERRORS, 0xFFFE)
+    case.cmd("wait_pkt", case.burst(word, 1, 12, 0))
+    case.rd(REPLICA_ERRORS, 0xFFFF)
+    case.cmd("wait_pkt", case.burst(word, 3, 15, 0))
+    case.rd(REPLICA_ERRORS, 0xFFFF)
+    case.rd(REPLICA_LATE, 0)
+    case.rd(LOADED, 0xFFF)
+    case.wr(REPLICA_ERRORS, 0)
     case.rd(REPLICA_ERRORS, 0)
 
     case.say("skipped passes keep slots loaded for a later symbol")

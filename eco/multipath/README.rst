@@ -1,0 +1,63 @@
+Multipath revision
+==================
+
+The multipath revision adds a third 64-bit word to every report on the same
+report stream. ``rpt_tuser`` stays on the first word and ``rpt_tlast`` moves to
+the third. The new word carries the next local peak above the threshold after
+the earliest peak, interpolated to 1/16 sample like the earliest, with its
+power, hypothesis, lane index and edge flag, a ``no_second`` flag, and the
+earliest peak's width at half power in whole lanes. The ID register's revision
+byte reads 0x02.
+
+The specification, section Second path and width, defines both results, and
+the interface description gives the layout of word 2. The patches below carry
+those sections.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Patch
+     - Contents
+   * - ``rtl.patch``
+     - ``peak_search``: a fourth read of the cell's noncoherent words that finds
+       the second peak and counts the half-power run, the second
+       interpolation on the shared divider, a FIFO that stores only the
+       report fields that can be other than zero, and three words per report
+       at the port. ``pass_sequencer``: revision byte 0x02
+   * - ``doc.patch``
+     - The specification's new section Second path and width, the search's
+       read passes, and the interface's word 2, report framing and ID register
+   * - ``model.patch``
+     - The reference model's second path, width and third report word, and the
+       revision number that the register cases expect
+
+The outline, pins, macro placement, power grid, constraints and flow scripts
+are those of the base. No port changes.
+
+Applying the patches
+--------------------
+
+The patches apply with ``patch -p1`` to a copy of the checkout, so that the
+base RTL and scripts stay as they are. From the repository root::
+
+    mkdir -p build/multipath/src
+    tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C build/multipath/src
+    cd build/multipath/src
+    patch -p1 < ../../../eco/multipath/rtl.patch
+    patch -p1 < ../../../eco/multipath/doc.patch
+    patch -p1 < ../../../eco/multipath/model.patch
+
+The copy then builds like the base. Run ``make cases`` in it to write the
+expected reports of the revision, which have six lines each (three words and
+three masks).
+
+Testbench
+---------
+
+The top-level testbench of the base expects two-word reports and four lines
+for each report in ``expected.hex``. It needs its own patch for the third word
+before the revision can run under it. That patch is not part of this set.

@@ -51,3 +51,6 @@ export IO_PLACER_H = M6
 export IO_PLACER_V = M5 M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# Clock tree, routing and finishing, hashed from the clock tree stage on
+include $(FLOW_DIR)/route.mk

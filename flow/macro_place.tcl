@@ -59,6 +59,10 @@ proc edge {inst side} {
   return [expr {double([[$inst getBBox] $side]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Stack macros with a gap that clears the wide-metal spacing of 0.072 um between their M4 obstructions and still
+# counts as abutting
+set stack_gap 0.1
+
 # Sample ring on the west edge: outer column mirrored so its pins face east, inner column pins facing west
 set outer_x $x0
 set inner_x [expr {$x0 + $ram_width + $ring_channel + 0.1}]
@@ -66,7 +70,7 @@ set top_y [expr {$y1 - $ram_height}]
 put [lindex $ring 1] $outer_x $top_y MY
 put [lindex $ring 3] $inner_x $top_y R0
 set top_y [edge [lindex $ring 1] yMin]
-set low_y [expr {$top_y - $ram_height - 0.05}]
+set low_y [expr {$top_y - $ram_height - $stack_gap}]
 put [lindex $ring 0] $outer_x $low_y MY
 put [lindex $ring 2] $inner_x $low_y R0
 set ring_right [edge [lindex $ring 2] xMax]
@@ -79,7 +83,7 @@ put [lindex $replica 0] $east_x $low_y R0
 put [lindex $replica 2] $beside_x $top_y R0
 
 # Coherent register files abutting the third replica macro from below, back to back, east of the lane array
-set rf_y [expr {[edge [lindex $replica 2] yMin] - $rf_height - 0.05}]
+set rf_y [expr {[edge [lindex $replica 2] yMin] - $rf_height - $stack_gap}]
 put [lindex $coherent 0] [edge [lindex $replica 2] xMin] $rf_y R0
 put [lindex $coherent 1] [edge [lindex $coherent 0] xMax] $rf_y MY
 
@@ -103,15 +107,57 @@ foreach inst [concat $ring $replica $coherent $noncoherent] {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
 
-# Region for the lane array between the ring, the east stack and the south macros, sized for its local density
-set lane_area 0.0
+# Collect the lane array: the cells named under u_lanes, which synthesis keeps for registers and clock gates only
 set lane_insts {}
+set lane_members [dict create]
 foreach inst [$block getInsts] {
   if {[string match u_lanes/* [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-    set master [$inst getMaster]
-    set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     lappend lane_insts $inst
+    dict set lane_members $inst 1
   }
+}
+
+# Add the flat-named gates whose loads all lie in the array, working back from its registers
+# Synthesis names the gates of a flat netlist by number. Left out, the lanes' adders would surround the region
+# and every lane net would cross its edge.
+set queue $lane_insts
+while {[llength $queue]} {
+  set inst [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set gate [$driver getInst]
+    set master [$gate getMaster]
+    if {[dict exists $lane_members $gate] || [string first / [$gate getName]] >= 0 || [$master isSequential]
+        || [$master isBlock]} continue
+    set inside 1
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getBTerms]]} {
+        set inside 0
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $lane_members [$load getInst]]} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside} {
+      dict set lane_members $gate 1
+      lappend lane_insts $gate
+      lappend queue $gate
+    }
+  }
+}
+
+# Size the region for the array's local density, between the ring, the east stack and the south macros
+set lane_area 0.0
+foreach inst $lane_insts {
+  set master [$inst getMaster]
+  set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set margin 4.0
 set free_x0 [expr {$ring_right + $margin}]

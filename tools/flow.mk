@@ -1,4 +1,4 @@
-# Layout flow: synthesis with gatesyn, floorplan and placement with laypnr in OpenROAD-flow-scripts
+# Layout flow: synthesis with gatesyn, then floorplan to GDS and hand-off views with laypnr in OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -35,12 +35,25 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) tools/synth.tcl
 FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/outline.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
+FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.hash flow/grt_layers.tcl flow/grt_report.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.hash
+FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.hash flow/final_report.tcl flow/image.tcl
+FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/finish.hash flow/handoff.tcl
+FLOW_TIMES = $(FLOW_WORK)/stage_times.log
+FLOW_HANDOFF ?= build/handoff
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check-floorplan flow-check-floorplan-fault flow-image flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
+	flow-check-floorplan flow-check-floorplan-fault flow-image flow-layout-picture flow-clean FORCE
 
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
 flow-place: $(FLOW_STAMPS)/place.done
+flow-cts: $(FLOW_STAMPS)/cts.done
+flow-grt: $(FLOW_STAMPS)/grt.done
+flow-route: $(FLOW_STAMPS)/route.done
+flow-finish: $(FLOW_STAMPS)/finish.done
+flow-handoff: $(FLOW_STAMPS)/handoff.done
 
 # Write a stage's hash, renewing the file only when it changes; a missing result forces a change
 define flow_hash
@@ -52,6 +65,17 @@ define flow_hash
 	else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
 endef
 
+# Note a stage's start, and log its wall time at its end
+define flow_start
+	@mkdir -p $(FLOW_STAMPS)
+	@date +%s > $(FLOW_STAMPS)/$(1).start
+	@echo "flow: $(1) started at $$(date +%T)"
+endef
+
+define flow_end
+	@echo "$(1) $$(( $$(date +%s) - $$(cat $(FLOW_STAMPS)/$(1).start) )) s, ended $$(date '+%F %T')" | tee -a $(FLOW_TIMES)
+endef
+
 $(FLOW_STAMPS)/synth.hash: FORCE
 	$(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_NETLIST))
 
@@ -61,9 +85,25 @@ $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done FORCE
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.done FORCE
 	$(call flow_hash,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.def)
 
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.done FORCE
+	$(call flow_hash,$(FLOW_CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb)
+
+$(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.done FORCE
+	$(call flow_hash,$(FLOW_GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb)
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
+	$(call flow_hash,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb)
+
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.done FORCE
+	$(call flow_hash,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds)
+
+$(FLOW_STAMPS)/handoff.hash: $(FLOW_STAMPS)/finish.done FORCE
+	$(call flow_hash,$(FLOW_HANDOFF_INPUTS),$(FLOW_HANDOFF)/handari_corr.gds)
+
 # Synthesis; an SDC line that gatesyn could not run fails the stage
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@mkdir -p $(FLOW_SYNTH)
+	$(call flow_start,synth)
 	@echo "flow: synthesis of $(FLOW_TOP) from $(words $(FLOW_RTL)) files"
 	SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL_FILES="$(abspath $(FLOW_RTL))" SYNTH_SDC=$(abspath constraints/flow.sdc) \
 	SYNTH_OUTPUT=$(abspath $(FLOW_NETLIST)) SYNTH_REPORTS=$(abspath $(FLOW_SYNTH)) SYNTH_THREADS=$(FLOW_THREADS) \
@@ -71,6 +111,7 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	$(GATESYN) tools/synth.tcl > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; exit 1; }
 	@if grep -q "SDC-002" $(FLOW_SYNTH)/synth.log; then grep "SDC-002" $(FLOW_SYNTH)/synth.log; exit 1; fi
 	@grep "FLOW-040" $(FLOW_SYNTH)/synth.log
+	$(call flow_end,synth)
 	@touch $@
 
 # Floorplan: netlist into the database, outline, scan flops, macros, taps, grid
@@ -78,14 +119,59 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
 	@mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	printf 'source %s\n' $(abspath constraints/flow.sdc) > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call flow_start,floorplan)
 	$(FLOW_ORFS) do-1_synth
 	$(FLOW_ORFS) do-floorplan
+	$(call flow_end,floorplan)
 	@touch $@
 
 # Placement: first global placement, scan chains, pins, global and detailed placement, checks
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash
+	$(call flow_start,place)
 	$(FLOW_ORFS) do-place
+	$(call flow_end,place)
 	@cat $(FLOW_REPORTS)/3_place_timing.rpt
+	@touch $@
+
+# Clock tree: macro clock pins off, tree, macro taps, constraints again on the built tree, repair at both corners
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash
+	$(call flow_start,cts)
+	$(FLOW_ORFS) do-cts
+	$(call flow_end,cts)
+	@cat $(FLOW_REPORTS)/4_cts_macro_taps.rpt $(FLOW_REPORTS)/4_cts_timing.rpt
+	@touch $@
+
+# Global route, repair and antenna repair; overflow after the first route or after a repair fails the stage
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash
+	$(call flow_start,grt)
+	rm -f $(FLOW_REPORTS)/congestion*.rpt
+	$(FLOW_ORFS) do-5_1_grt
+	$(call flow_end,grt)
+	@cat $(FLOW_REPORTS)/5_1_grt_timing.rpt
+	@if cat $(FLOW_REPORTS)/congestion.rpt $(FLOW_REPORTS)/congestion_post_*.rpt 2>/dev/null | grep -q "violation type"; then \
+		echo "flow: global route ends with overflow, see $(FLOW_REPORTS)/congestion*.rpt"; exit 1; fi
+	@echo "flow: global route ends without overflow"
+	@touch $@
+
+# Detailed route and filler cells; the count of the router's violations is reported
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash
+	$(call flow_start,route)
+	rm -f $(FLOW_REPORTS)/5_route_drc.rpt*
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_end,route)
+	@echo "flow: router violations $$(cat $(FLOW_REPORTS)/5_route_drc.rpt 2>/dev/null | grep -c 'violation type')" \
+		| tee $(FLOW_REPORTS)/5_route_drc_count.rpt
+	@touch $@
+
+# Final database, DEF, netlist, extraction and timing at both corners, merged GDS, picture
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash
+	$(call flow_start,finish)
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+	PLATFORM_DIR=$(FLOW_PLATFORM_DIR) IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_REPORTS)/6_final.png \
+	IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/6_image.log 2>&1
+	$(call flow_end,finish)
+	@cat $(FLOW_REPORTS)/6_final_timing.rpt
 	@touch $@
 
 # Hold the placed design to the floorplan and scan targets
@@ -104,8 +190,38 @@ flow-check-floorplan-fault: flow-place
 # Draw the placed design
 flow-image: flow-place
 	PLATFORM_DIR=$(FLOW_PLATFORM_DIR) IMAGE_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_PNG=$(FLOW_REPORTS)/3_place.png \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
+	IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
 	@echo "flow: picture in $(FLOW_REPORTS)/3_place.png"
+
+# Draw the routed design small for the documentation
+flow-layout-picture: flow-finish
+	PLATFORM_DIR=$(FLOW_PLATFORM_DIR) IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=$(abspath doc/layout.png) \
+	IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/6_doc_image.log 2>&1
+	@echo "flow: picture in doc/layout.png"
+
+# Hand-off views: GDS, abstract, Liberty written in one session per corner, netlist, parasitics, constraints
+# The Liberty views come from a copy of the constraints without set_driving_cell, whose slow input drive would
+# otherwise count into every arc of the models.
+FLOW_HANDOFF_WORK = $(FLOW_WORK)/handoff
+FLOW_FAST_CELL_LIBS = $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
+FLOW_HANDOFF_SESSION = RESULTS_DIR=$(abspath $(FLOW_RESULTS)) HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
+	HANDOFF_SDC=$(abspath $(FLOW_HANDOFF_WORK))/views.sdc $(LAYPNR) -exit flow/handoff.tcl
+
+$(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash
+	@mkdir -p $(FLOW_HANDOFF) $(FLOW_HANDOFF_WORK)
+	$(call flow_start,handoff)
+	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_HANDOFF_WORK)/views.sdc
+	HANDOFF_CORNER=slow HANDOFF_LIBS="$(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)" HANDOFF_ABSTRACT=1 $(FLOW_HANDOFF_SESSION) \
+		> $(FLOW_HANDOFF_WORK)/slow.log 2>&1 || { tail -20 $(FLOW_HANDOFF_WORK)/slow.log; exit 1; }
+	HANDOFF_CORNER=fast HANDOFF_LIBS="$(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)" HANDOFF_ABSTRACT=0 $(FLOW_HANDOFF_SESSION) \
+		> $(FLOW_HANDOFF_WORK)/fast.log 2>&1 || { tail -20 $(FLOW_HANDOFF_WORK)/fast.log; exit 1; }
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/handari_corr.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/handari_corr.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/handari_corr.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_HANDOFF)/handari_corr.sdc
+	$(call flow_end,handoff)
+	@ls -l $(FLOW_HANDOFF)
+	@touch $@
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

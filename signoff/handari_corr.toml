@@ -30,3 +30,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Ports the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB byte-address bits 1:0 are ignored, and no register field lies above bit 12"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage", "core_reset_stage"]
+modes = ["func"]
+reason = "core reset port into its reset synchronizer and the three retiming flops after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage", "apb_reset_stage"]
+modes = ["func"]
+reason = "APB reset port into its reset synchronizer and the three retiming flops after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_running"]
+reason = "four-phase request and acknowledge levels, and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_address", "u_apb.held_write", "u_apb.held_write_data"]
+reason = "held stable from before the request rises until the acknowledge is seen; the core loads them when the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data", "u_apb.response_error"]
+reason = "held stable from before the acknowledge rises until the request falls; the APB side loads them when the synchronized acknowledge is first seen"

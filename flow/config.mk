@@ -25,10 +25,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # Bar DFFHQx4, which has no scan twin; the platform's own list is kept
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*
 
-# Floorplan: outline from the synthesized area, macros, taps and grid
+# Floorplan: frozen outline, macros, taps and grid
+# The core was sized from the routed passes: 8,701 um2 of cells at 51.55% in 173.88 x 144.72 um gave a core of
+# 25,018 um2 for 52.0%, snapped to 173.286 x 144.18 um (1.20:1). The multipath revision adds 1.74% of cell area,
+# about 52.9%, in the same core.
 export CORE_TARGET_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.2
 export CORE_CELL_GROWTH = 1.12
+export CORE_WIDTH = 173.286
+export CORE_HEIGHT = 144.18
 export CORE_PIN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl

@@ -305,6 +305,8 @@ the shift paths that the clock gates' test enable would otherwise hide.
 Timing budgets
 --------------
 
+The block is one flat level, so its timing is the flat timing: the sign-off run
+times the whole layout at once, and no level's budget stands between units.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets, 10% on the macros, whose only view is typical, and an
 uncertainty of 27 ps for setup and 8 ps for hold. A register-to-register path
@@ -348,9 +350,13 @@ The inside figure is ``(period - 27) / 1.05 - outside delay``. Every port is
 registered next to its pin, so the inside path is one buffer and the wire to
 the pin.
 
-The SRAMs need about 50 ps of input hold at every corner. Their clock pins are
-tapped early from the tree, and what remains is repaired with buffers, for
-which 300 to 500 um2 of cell area is set aside.
+The SRAMs need about 50 ps of input hold at every corner. Each group's clock
+gate sits only two buffer stages above its registers, so the macros' clock pins
+cannot be tapped much earlier than the registers. They are taken off the net
+before the tree is built and hung back on it beside their clock gate, and they
+land within about 20 ps of the registers' mean arrival. Hold repair covers the
+rest with about 460 buffers at the macro inputs, inside the 300 to 500 um2 set
+aside for it.
 
 Lane count
 ----------
@@ -403,19 +409,26 @@ not the sign-off report's utilisation figure, which counts the macros.
      - Figure
    * - Macro area
      - 11 x 702.2 + 2 x 280.9 = 8,286 um2
+   * - Standard-cell area, synthesized, base
+     - 7,100 um2 at 56 lanes, 7,950 um2 with scan flops
    * - Standard-cell area, routed, base
-     - about 6,900 um2 at 64 lanes (estimate before the first layout)
+     - 8,701 um2, with 3,310 hold buffers and the clock tree
    * - Core
-     - about 8,286 + 6,900 / 0.52 = 21,550 um2, 161 x 134 um at 1.2:1
+     - 8,286 + 8,701 / 0.52 = 25,018 um2, frozen at 173.286 x 144.18 um
+       (24,984 um2, 1.20:1)
+   * - Die
+     - core plus 2.16 um for pins on every side, 177.606 x 148.5 um
+       (26,375 um2)
    * - Utilization, base
      - 52% (51.5 to 52.4)
    * - Utilization, multipath revision
      - 56.0% at most, in the same outline
 
 At 8.5% more cells, 52% and 56% meet only if the second revision's area grows
-by 7.7% or less, so its increment is measured by a trial synthesis before the
-outline is frozen. The outline is then fixed from the first full pass's routed
-area.
+by 7.7% or less, so its increment was measured by a trial synthesis before the
+outline was frozen: it is 1.74%, which puts the multipath revision at about
+52.9% in the base's core. The outline was then fixed from the routed area of a
+full pass, and it holds for both revisions.
 
 Floorplan
 ---------
@@ -450,3 +463,10 @@ M7 stay free for signals. The macros' M4 supply stripes are strapped up to M8
 and M9. The platform gives M8 and M9 no resistance, so the flow sets them to
 the extraction rules' values. The static drop is held to 3% per rail with every
 macro taken at 1.5 mW.
+
+RTL freeze
+----------
+
+The RTL is frozen at the revision whose routed area fixed the outline. A later
+change to the RTL needs a reason from a report, a review or a failing test, and
+the multipath revision changes it only through its own patch set.

@@ -48,5 +48,35 @@ give the paths, the diagnosis and the fix.
      - n/a
      - n/a
 
+   * - 05
+     - First routed pass, provisional outline
+     - GDS
+     - +40.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 51.30%
+   * - 06
+     - First whole sign-off run, on run 05
+     - Sign-off
+     - +46.8
+     - 0
+     - +6.3
+     - 0
+     - 125 (M7.W.2)
+     - 51.30%
+   * - 07
+     - Frozen outline, 173.286 x 144.18 um
+     - GDS
+     - +16.0
+     - 0
+     - +7.4
+     - 0
+     - 0 (router)
+     - 51.96%
+
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
-``03_mutant_front_end.rst``.
+``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
+``07_frozen_outline.rst``, and the multipath revision's
+``multipath_trial.rst``.

@@ -150,6 +150,9 @@ proc spread {values} {
   return [list $low $mean $high $deviation]
 }
 
+# Time the design once, so that every pin has its arrival before it is read
+report_worst_slack -max -digits 1
+
 # Judge each clock
 set failures 0
 foreach clock [all_clocks] {

@@ -15,6 +15,7 @@ from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRU
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NOMINAL_PERIOD = PACE_NOMINAL[1] / PACE_NOMINAL[0]
+SLOW_PACE = 136
 
 
 def prologue(case, watchdog_us, title):
@@ -620,9 +621,20 @@ def overrun(seed=707):
     offsets = [0, 1500, 1600, 1700, 6000]
     bases1 = [base_a + o for o in offsets]
     set1 = hm.ActiveSet([200] + [0] * 11, [55] + [0] * 11, None, [1] + [0] * 11, nsym=4, pshift=12)
-    length = bases1[4] + 200 + 2110 + 1056 + 300
+    slow_switch = bases1[4] + 200 + 2110 + 1056 + 300
+
+    # One symbol whose passes lie 3,936 samples apart at one sample every 136 cycles
+    # Cell 11 has no replica and a later window, so the symbol is released only after its last pass has ended.
+    base_s = slow_switch + 32
+    set2 = hm.ActiveSet([0] * 4 + [24] + [0] * 4 + [3960, 0, 4020], [0] * 4 + [47] + [0] * 4 + [90, 0, 0],
+                        None, [0] * 4 + [1] + [0] * 4 + [1, 0, 1], nsym=0, pshift=12)
+    cells2 = [4, 9]
+    triggers = [base_s + set2.windows[c] + PASS_TRIGGER for c in cells2 + [11]]
+    slow_from = triggers[0] - 200
+    slow_to = triggers[2] + 20
+    length = triggers[2] + 300
     epoch = Epoch(case, length)
-    epoch.strobes = [s for s in range(lead, switch, SYMBOL_SAMPLES)] + bases1
+    epoch.strobes = [s for s in range(lead, switch, SYMBOL_SAMPLES)] + bases1 + [base_s]
     replicas = {}
     replicas.update(replica_set(case, [0], cells0))
     symbol_a = len([s for s in epoch.strobes if s < switch])
@@ -633,6 +645,10 @@ def overrun(seed=707):
     paths = random_paths(rng, 2)
     for i in (0, 1, 4):
         epoch.add_paths(bases1[i], 200, replicas[(symbols1[i], 0)], paths, 55)
+    symbol_s = len(epoch.strobes) - 1
+    replicas.update(replica_set(case, [symbol_s], cells2))
+    for c in cells2:
+        epoch.add_paths(base_s, set2.windows[c], replicas[(symbol_s, c)], random_paths(rng, 2), set2.steps[c])
     epoch.render()
     schedule = Schedule(4)
     schedule.symbol("symbol 0", lead, set0.windows, cells0, overrun=(1, 10, 11))
@@ -647,6 +663,13 @@ def overrun(seed=707):
         assert schedule1.arrival(bases1[i]) < schedule1.symbols[0][2] - 1000
     schedule1.symbol("symbol a+4", bases1[4], set1.windows, [0])
     check_waiting(schedule1, bases1[4])
+
+    # Both passes wait for their last sample, so PASS_CYCLES spans the slow samples between the triggers
+    schedule2 = Schedule(SLOW_PACE, start_cycle=0, first_sample=slow_from)
+    schedule2.symbol("slow symbol", base_s, set2.windows, cells2)
+    assert schedule2.arrival(triggers[2]) > schedule2.free + 2000
+    slow_cycles = (triggers[1] - triggers[0]) * SLOW_PACE + PASS_CYCLES_ONE
+    assert slow_cycles > (1 << 19) + 10000 and slow_cycles < (1 << 20)
     outcomes0 = all_run(1)
     for c in (1, 10, 11):
         outcomes0[0][c] = "overrun"
@@ -655,8 +678,11 @@ def overrun(seed=707):
     outcomes1[2][0] = "skip"
     outcomes1[3][0] = "skip"
     expect_measurement(case, epoch, 1, set1, bases1, outcomes1, pass_replicas(replicas, symbols1), "skips")
+    outcomes2 = all_run(1)
+    outcomes2[0][11] = "skip"
+    expect_measurement(case, epoch, 2, set2, [base_s], outcomes2, pass_replicas(replicas, [symbol_s]), "slow")
 
-    prologue(case, 90, "overrun: late window delays an early one past the ring")
+    prologue(case, 700, "overrun: late window delays an early one past the ring")
     case.configure(set0)
     case.cmd("wait_pkt", load_tag(case, replicas, 0, cells0))
     case.wr(CTRL, 1)
@@ -677,11 +703,29 @@ def overrun(seed=707):
     case.packet(replicas[(symbols1[1], 0)], 0, symbols1[1])
     case.packet(replicas[(symbols1[4], 0)], 0, symbols1[4])
     case.cmd("pace", 1, 2)
-    case.cmd("stream", length - switch)
+    case.cmd("stream", slow_switch - switch)
     case.cmd("wait_smp", bases1[3] + 200)
     case.rd(SYMBOLS, symbol_a + 4)
     case.cmd("wait_rpt", 6)
     case.rd(SKIPPED, 2)
+    case.rd(OVERRUNS, 0)
+    case.cmd("wait_stream")
+
+    # Slow the stream around the triggers, so that both passes start the same delay after their last sample
+    case.say(f"slow stream: one symbol's passes span {slow_cycles} cycles")
+    case.configure(set2)
+    case.cmd("wait_pkt", load_tag(case, replicas, symbol_s, cells2))
+    case.wr(CTRL, 1)
+    case.cmd("stream", length - slow_switch)
+    case.cmd("wait_smp", slow_from)
+    case.cmd("pace", 1, SLOW_PACE)
+    case.cmd("wait_smp", slow_to)
+    case.cmd("pace", 1, 2)
+    case.cmd("wait_rpt", 9)
+    case.cmd("pass_cycles", slow_cycles)
+    case.rd(SYMBOLS, symbol_s + 1)
+    case.rd(STATUS, 0x0200, 0xFF03)
+    case.rd(SKIPPED, 3)
     case.rd(OVERRUNS, 0)
     case.cmd("wait_stream")
     case.cmd("end")

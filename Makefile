@@ -9,7 +9,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
 
-.PHONY: help check bench bench-quick cases sim early floorplan-check signoff clean
+.PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff clean
 
 help:
 	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
@@ -21,7 +21,8 @@ help:
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
-	@echo "make signoff        the whole sign-off run"
+	@echo "make handoff        the flow to GDS and the hand-off views in build/handoff"
+	@echo "make signoff        the flow to GDS, the whole sign-off run and the project's own checks"
 
 # Testbench cases from the reference model
 cases:
@@ -56,8 +57,11 @@ floorplan-check: flow-check-floorplan flow-check-floorplan-fault
 # What CI runs
 check: bench flow-place equivalence early floorplan-check
 
-# Whole sign-off, then the project's own checks
-signoff:
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+handoff: flow-handoff
+
+# Whole flow to GDS, the sign-off run, then the project's own checks
+signoff: flow-handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) checks checks-fault
 

@@ -457,12 +457,16 @@ and M7.
 Power grid
 ----------
 
-The rails are M1 and M2 followpins. Straps run on M8 (horizontal) and M9
-(vertical), and M3 to M7 carry only the via stacks between them, so that M1 to
-M7 stay free for signals. The macros' M4 supply stripes are strapped up to M8
-and M9. The platform gives M8 and M9 no resistance, so the flow sets them to
-the extraction rules' values. The static drop is held to 3% per rail with every
-macro taken at 1.5 mW.
+The rails are M1 and M2 followpins. Straps run on M9 only, vertically, 0.35 um
+wide, one of each net every 2.7 um and 1 um apart, and they are the block's
+supply pins. The rails reach them through via stacks two cuts wide at every
+crossing, and M3 to M8 carry only those stacks, so that M1 to M7 stay free for
+signals. M8 takes no straps, because the rule deck wants 1 um of space beside
+any M8 edge longer than 1 um, and the stacks of both nets pass M8 every
+0.27 um. The macros' M4 supply stripes are stacked up to every M9 strap that
+crosses them, at least three of each net on each macro. The platform gives M8
+and M9 no resistance, so the flow sets them to the extraction rules' values.
+The static drop is held to 3% per rail with every macro taken at 1.5 mW.
 
 RTL freeze
 ----------

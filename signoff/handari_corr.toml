@@ -1,10 +1,14 @@
 include = "signoff/handari_corr.limits.toml"
 design = "design.json"
 
+# The flow's work folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/handari_corr.v"
-def = "build/flow/results/asap7/handari_corr/base/6_final.def"
-gds = "build/flow/results/asap7/handari_corr/base/6_final.gds"
+synth = "$flow/synth/handari_corr.v"
+def = "$flow/results/asap7/handari_corr/base/6_final.def"
+gds = "$flow/results/asap7/handari_corr/base/6_final.gds"
 
 # Modes
 [[mode]]

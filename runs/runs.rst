@@ -76,7 +76,27 @@ give the paths, the diagnosis and the fix.
      - 0 (router)
      - 51.96%
 
+   * - 04
+     - Power grid on M9 alone
+     - Sign-off power and ir
+     - +16.3
+     - 0
+     - +10.3
+     - 0
+     - 0 (router)
+     - 52.39%
+   * - 08
+     - Whole sign-off of the frozen base
+     - SIGNOFF PASS
+     - +20.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 52.39%
+
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
-``07_frozen_outline.rst``, and the multipath revision's
+``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
+and the multipath revision's
 ``multipath_trial.rst``.

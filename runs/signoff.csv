@@ -1,0 +1,15 @@
+name,figure,value
+handari_corr,bench_symbol_cycles,25248
+handari_corr,cell_area_um2,8642.63
+handari_corr,core_area_um2,24984.4
+handari_corr,die_area_um2,26374.5
+handari_corr,excepted_endpoints,268
+handari_corr,exceptions,18
+handari_corr,hold_slack_ns,0.008982
+handari_corr,max_delays_ns,17.6667
+handari_corr,period_ns,0.888889
+handari_corr,power_mw,47.805
+handari_corr,setup_slack_ns,0.020665
+handari_corr,synth_cells,46850
+handari_corr,timed_endpoints,48808
+handari_corr,wire_length_um,308891

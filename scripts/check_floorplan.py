@@ -10,10 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from utilization import Def, box_of, lef_files, read_lef_sizes, utilization  # noqa: E402
 
 # Placed-stage utilization band. The routed figure must land in 51.5 to 52.4%. Between placement and routing
-# the clock tree, the hold buffers at the macro inputs (300 to 500 um2 of about 6,900) and timing repair add
-# 6 to 20% to the cell area, so the placed figure must lie in 51.5 / 1.20 to 52.4 / 1.06.
-PLACED_LOW = 51.5 / 1.20
-PLACED_HIGH = 52.4 / 1.06
+# the clock tree, hold buffers and repair grew the cell area by 5.8% in the frozen outline (8,267 um2 placed,
+# 8,748 um2 routed, runs 07 and 08); allowing that growth to lie between 4 and 10%, the placed figure must lie
+# in 51.5 / 1.10 to 52.4 / 1.04.
+PLACED_LOW = 51.5 / 1.10
+PLACED_HIGH = 52.4 / 1.04
 
 ROW_HEIGHT = 0.27
 ABUT = 0.15

@@ -13,50 +13,59 @@
  
  The block is one flat level, ``handari_corr``, in ASAP7 at 1.125 GHz, with 13
  SRAM macros. Its ports, registers and reports are in the interface
-@@ -114,6 +116,42 @@
- The offset lies between -7 and 8. The denominator is never 0, because ``A`` is
+@@ -114,6 +116,51 @@
+ The offset lies between -8 and 8. The denominator is never 0, because ``A`` is
  greater than 0 at every peak the search can choose.
  
 +Second path and width
 +~~~~~~~~~~~~~~~~~~~~~
 +
 +The multipath revision adds a second path and a width to the search of each
-+cell. Both need an earliest peak ``p``. Without one, the report has
-+``no_second`` set and a width of 0.
++cell. Both need an earliest peak ``p``, with its reported ``delay``. Without
++one, the report has ``no_second`` set, a width of 0 and ``width_edge`` clear.
 +
-+The second path is the smallest lane ``q`` greater than ``p`` that meets the
-+earliest peak's rule: ``M[q] > level``, ``M[q] > M[q - 1]``, and ``q`` is
-+``LANES`` - 1 or ``M[q] >= M[q + 1]``. Lane ``p + 1`` never meets it, because
-+``M[p] >= M[p + 1]``, so ``q`` is always ``p + 2`` or later. The second path
-+therefore lies at least two samples after the earliest, and no further
-+exclusion is applied. A flat top gives its first lane, as before, and a local
-+maximum at or below ``level`` is passed over. Its hypothesis is the lowest
-+``h`` whose sum equals ``M[q]``.
++A candidate is a lane ``q`` greater than ``p`` that meets the earliest peak's
++rule: ``M[q] > level``, ``M[q] > M[q - 1]``, and ``q`` is ``LANES`` - 1 or
++``M[q] >= M[q + 1]``. A flat top gives its first lane, and a local maximum at or
++below ``level`` is never a candidate. Each candidate is interpolated by the
++formula of the earliest peak, with ``q`` in place of ``d``::
 +
-+The second path is interpolated by the formula of the earliest peak, with ``q``
-+in place of ``d``::
++    second_delay(q) = 16 * (W + q) + offset(q)
 +
-+    second_delay = 16 * (W + q) + offset(q)
++A candidate at lane ``LANES`` - 1 has offset 0. The second path is the
++candidate with the smallest ``q`` for which::
 +
-+A second path at lane ``LANES`` - 1 is reported at offset 0 with the
-+``second_edge`` flag. It can never be at lane 0. If no lane after ``p``
-+qualifies, the report has ``no_second`` set.
++    second_delay(q) >= delay + 32
 +
-+The width is the number of contiguous lanes around the earliest peak whose sum
-+is at least half the peak's. It is ``b - a + 1`` for the longest run of lanes
-+``a`` to ``b`` with ``a <= p <= b`` and ``2 * M[d] >= M[p]`` for every ``d`` in
-+the run. The run stops at the window's ends, so the width is 1 to ``LANES``.
-+The test uses ``2 * M[d]``, so a lane at exactly half the peak counts.
++so the two reported paths lie at least two samples apart. A candidate closer
++than that, such as a ripple on the earliest peak's shoulder, is passed over and
++the next candidate is tried. The hypothesis of the second path is the lowest
++``h`` whose sum equals ``M[q]``, and ``second_edge`` is set when ``q`` is
++``LANES`` - 1. If no candidate is far enough, the report has ``no_second`` set.
 +
-+The width is a count of whole lanes. It needs one comparator and a counter in a
-+read of the sums that the second path already makes. A width in 1/16 sample
++The width belongs to the earliest peak's own lobe and is measured above the
++noise floor. Starting at ``p``, the run takes in the next lane outward on each
++side while both of these hold:
++
++- the lane is at half the peak's power above the floor or more, ``2 * M[d] >=
++  M[p] + floor``;
++- the sums do not rise again, ``M[d] <= M[d + 1]`` to the left of ``p`` and
++  ``M[d] <= M[d - 1]`` to the right.
++
++For the run of lanes ``a`` to ``b`` that results, the width is ``b - a + 1``, 1
++to ``LANES``. Equal neighbours continue the run, so a plateau counts whole. A
++run that reaches lane 0 or lane ``LANES`` - 1 may have been cut by the window,
++and the report then has ``width_edge`` set.
++
++The width is a count of whole lanes. It needs two comparators and a counter in
++a read of the sums that the second path already makes. A width in 1/16 sample
 +would need two more divisions, and the neighbours of both half-power crossings
 +held in registers.
 +
  Architecture
  ------------
  
-@@ -150,8 +188,9 @@
+@@ -150,8 +197,9 @@
       - Saturating add of the powers over the symbols of a measurement, and the
         search's reads
     * - ``peak_search``
@@ -68,7 +77,7 @@
     * - ``pass_sequencer``
       - Cell registers, the two active sets, measurement and symbol scheduling,
         status, counters and the pass-cycle counter
-@@ -179,6 +218,13 @@
+@@ -179,6 +227,13 @@
  power straight from the final coherent sum. A cell's search starts after its
  last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
  
@@ -99,7 +108,7 @@
  
  Word 0:
  
-@@ -289,10 +290,48 @@
+@@ -289,14 +290,64 @@
       - ``noise_floor``
       - Noise floor that the threshold was applied to
  
@@ -113,13 +122,16 @@
 +   * - Bits
 +     - Field
 +     - Meaning
-+   * - 63:56
++   * - 63:57
 +     - (zero)
 +     -
++   * - 56
++     - ``width_edge``
++     - The half-power run reaches lane 0 or lane ``LANES`` - 1, so the window
++       may have cut it
 +   * - 55:49
 +     - ``width``
-+     - Lanes around the earliest peak at half its power or more, 1 to
-+       ``LANES``
++     - Lanes in the earliest peak's half-power run, 1 to ``LANES``
 +   * - 48
 +     - ``no_second``
 +     - No lane after the earliest peak qualifies, or there is no earliest peak
@@ -143,15 +155,30 @@
 -are 0. If no pass completed, ``noise_floor`` is 0 too. With ``overrun`` set,
 -the power, delay and floor fields come from whatever the ring held, and mean
 -nothing.
-+are 0, ``width`` is 0 and ``no_second`` is set. With ``no_second`` set,
++are 0, ``width`` and ``width_edge`` are 0 and ``no_second`` is set. With ``no_second`` set,
 +``second_edge``, ``second_index``, ``second_delay``, ``second_hypothesis`` and
 +``second_power`` are 0. If no pass completed, ``noise_floor`` is 0 too. With
 +``overrun`` set, the power, delay, floor, width and second-path fields come from
 +whatever the ring held, and mean nothing.
++
++Every field of word 2 has a fixed width, so its layout is the same for every
++``LANES`` from 48 to 80, and the lane fields are 7 bits wide in words 1 and 2.
  
  The report stream may be held off for any time. Reports then wait in a FIFO of
- 4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
-@@ -323,7 +362,8 @@
+-4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
+-counts it. The lanes never stall for the report stream.
++4 reports. A report keeps its FIFO slot until its word 2 is loaded into the
++port register, which is when ``rpt_tdata`` first shows word 2. The slot takes
++a new report from the next rising edge on. A report that finds the FIFO full is
++dropped whole and REPORTS_LOST counts it. For example, with ``rpt_tready`` held
++low from before report 0 is sent, report 0 stays in its slot and reports 1 to
++3 fill the rest, so report 4 is lost. Held low from just after word 1 of
++report 0 is accepted, word 2 of report 0 waits on the port, its slot is free,
++and report 5 is the first one lost. The lanes never stall for the report stream.
+ 
+ APB
+ ---
+@@ -323,7 +374,8 @@
     * - 0x000
       - ID
       - RO

@@ -10,13 +10,15 @@ CLOCK_REPORT_SPEF ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 CLOCK_REPORT_PLACED ?= $(CHECKS_RESULTS)/3_place.def
 SCAN_SHIFT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_SHIFT_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.rpt
+UTILIZATION_DEF ?= $(CHECKS_RESULTS)/6_final.def
+UTILIZATION_BAND ?= --min 51.5 --max 52.4
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \
-	scan-shift scan-shift-fault
+	scan-shift scan-shift-fault utilization utilization-fault
 
-checks: reset-xcheck vt-share clock-report scan-shift
-checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault
+checks: reset-xcheck vt-share clock-report scan-shift utilization
+checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault utilization-fault
 
 # Four-state reset simulation of the RTL
 reset-xcheck:
@@ -83,3 +85,18 @@ scan-shift-fault:
 	@grep -q "chain [0-9]* FAIL\|mismatches [1-9]" $(CHECKS_WORK)/scan_fault/check.log || \
 		{ cat $(CHECKS_WORK)/scan_fault/check.log; echo "checks: the scan check failed for another reason"; exit 1; }
 	@echo "checks: the scan check failed the broken chain, as it should"
+
+# Routed utilization by the specification's definition, within the revision's band
+utilization:
+	python3 scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_BAND)
+
+# See it fail on a copy whose core keeps only its lower rows
+utilization-fault:
+	@mkdir -p $(CHECKS_WORK)/utilization_fault
+	python3 tests/cases/checks/shrink_core.py $(UTILIZATION_DEF) $(CHECKS_WORK)/utilization_fault/small_core.def
+	@if python3 scripts/utilization.py $(CHECKS_WORK)/utilization_fault/small_core.def $(UTILIZATION_BAND) \
+		> $(CHECKS_WORK)/utilization_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/utilization_fault/check.log; echo "checks: the utilization check passed a small core"; exit 1; fi
+	@grep "FAIL utilization" $(CHECKS_WORK)/utilization_fault/check.log || \
+		{ cat $(CHECKS_WORK)/utilization_fault/check.log; echo "checks: the utilization check failed for another reason"; exit 1; }
+	@echo "checks: the utilization check failed the small core, as it should"

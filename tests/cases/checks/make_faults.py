@@ -69,6 +69,19 @@ def scan_fault(netlist, output):
     print(f"make_faults: {output} has the scan input of {name.strip()} tied low")
 
 
+# Copy a routed DEF and cut it off halfway through its nets
+def hold_fault(def_file, output):
+    lines = Path(def_file).read_text().splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if re.match(r"^NETS \d+ ;", line)]
+    ends = [index for index, line in enumerate(lines) if line.startswith("END NETS")]
+    if len(starts) != 1 or len(ends) != 1:
+        fail(f"found {len(starts)} NETS and {len(ends)} END NETS lines in {def_file}, expected 1 each")
+    cut = (starts[0] + ends[0]) // 2
+    output.parent.mkdir(parents=True, exist_ok=True)
+    output.write_text("".join(lines[:cut]))
+    print(f"make_faults: {output} ends at line {cut} of {len(lines)}, inside NETS")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write broken inputs for the project's checks")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -79,11 +92,18 @@ def main():
     command = commands.add_parser("scan", help="netlist copy with one chain link broken")
     command.add_argument("netlist", type=Path)
     command.add_argument("output", type=Path)
+    command = commands.add_parser("hold", help="routed DEF copy cut off inside its nets")
+    command.add_argument("def_file", type=Path)
+    command.add_argument("output", type=Path)
     args = parser.parse_args()
     if args.command == "reset":
         reset_fault(args.output)
     elif args.command == "slvt":
         slvt_fault(args.output)
+    elif args.command == "hold":
+        if not args.def_file.is_file():
+            fail(f"no DEF at {args.def_file}")
+        hold_fault(args.def_file, args.output)
     else:
         if not args.netlist.is_file():
             fail(f"no netlist at {args.netlist}")

@@ -8,8 +8,10 @@ PYTHON ?= python3
 include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
+include eco/multipath/multipath.mk
 
-.PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff clean
+.PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
+	multipath-check clean
 
 help:
 	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
@@ -22,7 +24,8 @@ help:
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
 	@echo "make handoff        the flow to GDS and the hand-off views in build/handoff"
-	@echo "make signoff        the flow to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
+	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
 
 # Testbench cases from the reference model
 cases:
@@ -54,16 +57,36 @@ early: flow-place
 # Floorplan and scan targets, and the check seen failing on a broken copy
 floorplan-check: flow-check-floorplan flow-check-floorplan-fault
 
+# The multipath revision's lock, which only the checkout's root can compare, and its checks up to placement
+multipath-lock:
+	$(SIGNOFF) run signoff/handari_corr_multipath.toml --only lock --out build/signoff/multipath_lock
+
+multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check \
+	multipath-floorplan-compare multipath-floorplan-compare-fault
+
 # What CI runs
-check: bench flow-place equivalence early floorplan-check
+check: bench flow-place equivalence early floorplan-check multipath-check
 
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 handoff: flow-handoff
 
-# Whole flow to GDS, the sign-off run, then the project's own checks
-signoff: flow-handoff
+# The whole sign-off run on the built layout
+signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) checks checks-fault
+
+# Both revisions to GDS, the whole sign-off run on each, then the project's own checks on each
+# Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.
+signoff:
+	@status=0; \
+	$(MAKE) flow-handoff || status=1; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k checks checks-fault floorplan-check || status=1; \
+	$(MAKE) multipath-flow-handoff || status=1; \
+	$(MAKE) multipath-lock || status=1; \
+	$(MAKE) multipath-signoff-run || status=1; \
+	$(MAKE) -k multipath-checks multipath-checks-fault multipath-floorplan-check multipath-floorplan-compare \
+		multipath-floorplan-compare-fault || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed, see above"; fi; exit $$status
 
 clean:
 	rm -rf build/sim build/signoff build/flow

@@ -12,9 +12,11 @@ from utilization import Def, box_of, lef_files, read_lef_sizes, utilization  # n
 # Placed-stage utilization band. The routed figure must land in 51.5 to 52.4%. Between placement and routing
 # the clock tree, hold buffers and repair grew the cell area by 5.8% in the frozen outline (8,267 um2 placed,
 # 8,748 um2 routed, runs 07 and 08); allowing that growth to lie between 4 and 10%, the placed figure must lie
-# in 51.5 / 1.10 to 52.4 / 1.04.
-PLACED_LOW = 51.5 / 1.10
-PLACED_HIGH = 52.4 / 1.04
+# in 51.5 / 1.10 to 52.4 / 1.04. A revision's configuration may give its own routed band.
+GROWTH_LOW = 1.04
+GROWTH_HIGH = 1.10
+PLACED_LOW = 51.5 / GROWTH_HIGH
+PLACED_HIGH = 52.4 / GROWTH_LOW
 
 ROW_HEIGHT = 0.27
 ABUT = 0.15
@@ -38,7 +40,11 @@ def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
-            match = re.match(r"^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+            included = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
+            match = re.match(r"^\s*(?:override\s+)?export\s+(\w+)\s*\??:?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -310,9 +316,13 @@ def main():
     report = Report()
 
     percent, cells, core, macros_area = utilization(design, masters, ROW_HEIGHT)
-    report.check("utilization", PLACED_LOW <= percent <= PLACED_HIGH,
+    placed_low, placed_high = PLACED_LOW, PLACED_HIGH
+    if "FLOORPLAN_ROUTED_BAND" in settings:
+        routed_low, routed_high = (float(value) for value in settings["FLOORPLAN_ROUTED_BAND"].split())
+        placed_low, placed_high = routed_low / GROWTH_HIGH, routed_high / GROWTH_LOW
+    report.check("utilization", placed_low <= percent <= placed_high,
                  "%.2f%% placed (%.1f um2 over %.1f um2), band %.1f to %.1f%%" %
-                 (percent, cells, core - macros_area, PLACED_LOW, PLACED_HIGH))
+                 (percent, cells, core - macros_area, placed_low, placed_high))
     check_layers(report, settings, design)
     macros = check_macros(report, settings, design, masters)
     check_halos(report, settings, design, masters, macros)

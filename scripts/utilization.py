@@ -146,12 +146,27 @@ def main():
     parser = argparse.ArgumentParser(description="Utilization by the specification's definition")
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
+    parser.add_argument("--min", type=float, help="lowest utilization that passes, in percent")
+    parser.add_argument("--max", type=float, help="highest utilization that passes, in percent")
     args = parser.parse_args()
     masters = read_lef_sizes(lef_files(args.lef_dir))
     design = Def(args.def_file)
+    if not design.rows or not design.components:
+        print("FAIL %s has no rows or no components" % args.def_file)
+        return 1
     percent, cells, core, macros = utilization(design, masters, 0.27)
     print("cells %.1f um2, core %.1f um2, macros %.1f um2, utilization %.2f%%" % (cells, core, macros, percent))
-    return 0
+
+    # Hold the figure to its band when one is given
+    low = args.min if args.min is not None else float("-inf")
+    high = args.max if args.max is not None else float("inf")
+    if args.min is None and args.max is None:
+        return 0
+    if low <= percent <= high:
+        print("PASS utilization %.2f%% within %s to %s%%" % (percent, args.min, args.max))
+        return 0
+    print("FAIL utilization %.2f%% outside %s to %s%%" % (percent, args.min, args.max))
+    return 1
 
 
 if __name__ == "__main__":

@@ -1,0 +1,50 @@
+# Multipath revision: a patched copy of the checkout, laid out and signed off in the base's frozen floorplan
+
+MULTIPATH_DIR = build/multipath
+MULTIPATH_SRC = $(MULTIPATH_DIR)/src
+MULTIPATH_WORK = $(abspath $(MULTIPATH_DIR))/flow
+MULTIPATH_RESULTS = $(MULTIPATH_WORK)/results/asap7/handari_corr/base
+MULTIPATH_REPORTS = $(MULTIPATH_WORK)/reports/asap7/handari_corr/base
+MULTIPATH_PATCHES = $(addprefix eco/multipath/,rtl.patch doc.patch model.patch tb.patch)
+MULTIPATH_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_SRC) THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS) \
+	SIGNOFF_CONFIG=signoff/handari_corr_multipath.toml FLOW_CONFIG=eco/multipath/config.mk \
+	FLOW_WORK=$(MULTIPATH_WORK) FLOW_HANDOFF=$(abspath build/handoff/multipath) \
+	MULTIPATH_BASE_DEF=$(abspath $(FLOW_RESULTS))/3_place.def \
+	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/pins_from_base.tcl $(abspath $(FLOW_RESULTS))/3_place.def" \
+	CHECKS_WORK=$(abspath $(MULTIPATH_DIR))/checks CHECKS_RESULTS=$(MULTIPATH_RESULTS) CHECKS_REPORTS=$(MULTIPATH_REPORTS) \
+	UTILIZATION_BAND="--max 56.0"
+
+.PHONY: multipath-source multipath-floorplan-compare multipath-floorplan-compare-fault
+
+# Copy the checkout, apply the patches and write the revision's testbench cases
+# The copy is renewed on every call. The flow's stages rerun by content, so an unchanged copy reruns nothing.
+multipath-source:
+	@mkdir -p $(MULTIPATH_SRC)
+	rsync -a --delete --exclude=/build --exclude=/.git ./ $(MULTIPATH_SRC)/
+	@for patch in $(MULTIPATH_PATCHES); do \
+		if [ ! -f $$patch ]; then echo "multipath: $$patch is missing"; exit 1; fi; \
+		echo "multipath: applying $$patch"; patch -s -p1 -d $(MULTIPATH_SRC) < $$patch || exit 1; done
+	$(MAKE) --no-print-directory -C $(MULTIPATH_SRC) cases > $(MULTIPATH_DIR)/cases.log 2>&1 || \
+		{ tail -20 $(MULTIPATH_DIR)/cases.log; exit 1; }
+	@echo "multipath: source ready in $(MULTIPATH_SRC)"
+
+# Flow stages of the revision need the base's placed pins
+multipath-flow-%: multipath-source flow-place
+	$(MULTIPATH_MAKE) flow-$*
+
+# Any other target of the revision's copy, e.g. multipath-bench or multipath-sim TEST=edges
+multipath-%: multipath-source
+	$(MULTIPATH_MAKE) $* $(if $(TEST),TEST=$(TEST))
+
+# Hold the revision's macros, pins, rows and grid to the base's
+multipath-floorplan-compare: multipath-flow-place
+	python3 scripts/compare_floorplan.py --base $(FLOW_RESULTS)/3_place.def --revision $(MULTIPATH_RESULTS)/3_place.def
+
+# See the comparison fail on a copy of the revision with a macro moved
+multipath-floorplan-compare-fault: multipath-flow-place
+	python3 tests/cases/floorplan/break_floorplan.py $(MULTIPATH_RESULTS)/3_place.def $(MULTIPATH_DIR)/fault
+	@if python3 scripts/compare_floorplan.py --base $(FLOW_RESULTS)/3_place.def --revision $(MULTIPATH_DIR)/fault/3_place.def \
+		> $(MULTIPATH_DIR)/fault/compare.log 2>&1; then cat $(MULTIPATH_DIR)/fault/compare.log; \
+		echo "multipath: the comparison passed a moved macro"; exit 1; fi
+	@grep -A1 "FAIL macros" $(MULTIPATH_DIR)/fault/compare.log
+	@echo "multipath: the comparison failed the moved macro, as it should"

@@ -32,8 +32,15 @@ Patches
      - The specification's new section Second path and width, the search's
        read passes, and the interface's word 2, report framing and ID register
    * - ``model.patch``
-     - The reference model's second path, width and third report word, and the
-       revision number that the register cases expect
+     - The reference model's second path (candidates closer than two samples
+       to the earliest peak passed over), the width of the earliest peak's own
+       lobe above the floor with ``width_edge``, the third report word, the
+       revision number that the register cases expect, and case files that
+       name their generator
+   * - ``tb.patch``
+     - The testbench for three words a report, ``rpt_tuser`` on word 0 and
+       ``rpt_tlast`` on word 2, six lines a report in ``expected.hex``, more
+       report back-pressure modes, and runs that chain several cases
 
 The outline, pins, macro placement, power grid, constraints and flow scripts
 are those of the base. No port changes.
@@ -50,6 +57,7 @@ base RTL and scripts stay as they are. From the repository root::
     patch -p1 < ../../../eco/multipath/rtl.patch
     patch -p1 < ../../../eco/multipath/doc.patch
     patch -p1 < ../../../eco/multipath/model.patch
+    patch -p1 < ../../../eco/multipath/tb.patch
 
 The copy then builds like the base. Run ``make cases`` in it to write the
 expected reports of the revision, which have six lines each (three words and
@@ -58,6 +66,9 @@ three masks).
 Testbench
 ---------
 
-The top-level testbench of the base expects two-word reports and four lines
-for each report in ``expected.hex``. It needs its own patch for the third word
-before the revision can run under it. That patch is not part of this set.
+``tb.patch`` brings the base testbench to the revision's report framing. The
+receiver takes three words for each report and checks them against the six
+lines of ``expected.hex`` (three words, three masks), with ``rpt_tuser`` on
+word 0 alone and ``rpt_tlast`` on word 2 alone. A report that a core reset
+cuts after its first or second word is dropped. The testbench's own notes
+(``tb/README.rst`` in the patched copy) list the runs.

@@ -9,7 +9,7 @@
      INTERP_DIFFERENCE,
      INTERP_SUM,
      INTERP_DIVIDE,
-@@ -281,52 +283,121 @@
+@@ -281,52 +283,140 @@
    logic [POWER_BITS-1:0]      peak_value;
    logic [POWER_BITS-1:0]      peak_previous;
    logic [POWER_BITS-1:0]      peak_next;
@@ -29,8 +29,12 @@
 +  // Find the second peak and the half-power run in a second read of the lanes
 +  // The lane just after the earliest peak can never be a local maximum, so any later lane that qualifies
 +  // is at least two lanes after it and needs no further test.
++  logic                       at_peak;
 +  logic                       after_peak;
++  logic [POWER_BITS:0]        half_reference;
 +  logic                       half_power;
++  logic                       falls_before;
++  logic                       falls_after;
 +  logic                       second_candidate;
 +  logic                       second_phase;
 +  logic                       second_found;
@@ -39,9 +43,22 @@
 +  logic [POWER_BITS-1:0]      second_value;
 +  logic [LANE_INDEX_BITS-1:0] width;
 +  logic                       width_open;
++  logic                       width_from_first;
 +
++  assign at_peak = (candidate_lane == peak_lane);
 +  assign after_peak = (candidate_lane > peak_lane);
-+  assign half_power = ({window_current, 1'b0} >= {1'b0, peak_value});
++  assign half_power = ({window_current, 1'b0} >= half_reference);
++  assign falls_before = half_power && (window_current <= word_value);
++  assign falls_after = half_power && (window_current <= window_previous);
++
++  // Hold the half-power level above the floor
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      half_reference <= '0;
++    end else begin
++      half_reference <= {1'b0, peak_value} + {1'b0, noise_floor};
++    end
++  end
 +  assign second_candidate = candidate_check && candidate_peak && after_peak && !second_found;
 +
    // Form the interpolated delay
@@ -87,6 +104,7 @@
 +    logic                       skipped;
 +    logic                       overrun;
 +    logic [POWER_BITS-1:0]      noise_floor;
++    logic                       width_edge;
 +    logic [LANE_INDEX_BITS-1:0] width;
 +    logic                       no_second;
 +    logic                       second_edge;
@@ -139,6 +157,7 @@
 +        report.no_path    = 1'b0;
 +        report.edge_peak  = edge_peak;
 +        report.width      = width;
++        report.width_edge = width_from_first || width_open;
 +      end
 +      if (second_found) begin
 +        report.no_second         = 1'b0;
@@ -150,7 +169,7 @@
        end
      end
    end
-@@ -351,6 +422,15 @@
+@@ -351,6 +441,16 @@
        peak_value         <= '0;
        peak_previous      <= '0;
        peak_next          <= '0;
@@ -163,10 +182,11 @@
 +      second_offset      <= '0;
 +      width              <= '0;
 +      width_open         <= 1'b0;
++      width_from_first   <= 1'b0;
        rise               <= '0;
        fall               <= '0;
        spread             <= '0;
-@@ -360,11 +440,17 @@
+@@ -360,11 +460,18 @@
        case (state)
          IDLE: begin
            if (head_ready) begin
@@ -175,21 +195,22 @@
 -            items <= '0;
 -            found <= 1'b0;
 -            state <= head.has_data ? TOTAL : REPORT;
-+            job           <= head;
-+            total         <= '0;
-+            items         <= '0;
-+            found         <= 1'b0;
-+            peak_offset   <= '0;
-+            second_phase  <= 1'b0;
-+            second_found  <= 1'b0;
-+            second_offset <= '0;
-+            width         <= '0;
-+            width_open    <= 1'b1;
-+            state         <= head.has_data ? TOTAL : REPORT;
++            job              <= head;
++            total            <= '0;
++            items            <= '0;
++            found            <= 1'b0;
++            peak_offset      <= '0;
++            second_phase     <= 1'b0;
++            second_found     <= 1'b0;
++            second_offset    <= '0;
++            width            <= '0;
++            width_open       <= 1'b1;
++            width_from_first <= 1'b1;
++            state            <= head.has_data ? TOTAL : REPORT;
            end
          end
  
-@@ -440,16 +526,68 @@
+@@ -440,16 +547,77 @@
              peak_value      <= window_current;
              peak_previous   <= window_previous;
              peak_next       <= '0;
@@ -207,14 +228,21 @@
 +        SECOND: begin
 +          if (word_valid) begin
 +            if (candidate_check) begin
-+              if (!half_power) begin
-+                if (after_peak) begin
-+                  width_open <= 1'b0;
++              if (at_peak) begin
++                width <= width + 1'b1;
++              end else if (!after_peak) begin
++                if (falls_before) begin
++                  width <= width + 1'b1;
 +                end else begin
-+                  width <= '0;
++                  width            <= '0;
++                  width_from_first <= 1'b0;
 +                end
 +              end else if (width_open) begin
-+                width <= width + 1'b1;
++                if (falls_after) begin
++                  width <= width + 1'b1;
++                end else begin
++                  width_open <= 1'b0;
++                end
 +              end
 +            end
 +            if (second_candidate) begin
@@ -237,8 +265,10 @@
 +
 +        SECOND_LAST: begin
 +          items <= '0;
-+          if (half_power && width_open) begin
++          if (at_peak || (width_open && after_peak && falls_after)) begin
 +            width <= width + 1'b1;
++          end else if (after_peak) begin
++            width_open <= 1'b0;
 +          end
 +          if (second_candidate) begin
 +            second_found      <= 1'b1;
@@ -262,7 +292,7 @@
            state <= INTERP_SUM;
          end
  
-@@ -462,7 +600,13 @@
+@@ -462,7 +630,13 @@
  
          INTERP_DIVIDE: begin
            if (!divide_busy && !divide_start) begin
@@ -277,7 +307,7 @@
            end
          end
  
-@@ -480,7 +624,9 @@
+@@ -480,7 +654,9 @@
    assign queue_pop = (state == IDLE) && head_ready;
    assign pass_start = (queue_pop && head.has_data) ||
                        ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
@@ -288,7 +318,7 @@
    assign report_push = (state == REPORT);
  
    // Start the divider for the floor and for the offset
-@@ -503,23 +649,22 @@
+@@ -503,23 +679,22 @@
    assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
  
    // Keep the reports in a FIFO, one slot per report
@@ -316,7 +346,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -532,7 +677,7 @@
+@@ -532,7 +707,7 @@
      end else begin
        report_lost <= (report_push && !fifo_push) || queue_lost;
        if (fifo_push) begin
@@ -325,7 +355,7 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -541,38 +686,67 @@
+@@ -541,38 +716,67 @@
      end
    end
  
@@ -341,9 +371,9 @@
 +  assign fetch_words[1] = {17'd0, fetch_report.index, fetch_report.symbols, 6'd0, fetch_report.no_path,
 +                           fetch_report.saturated, fetch_report.edge_peak, fetch_report.skipped,
 +                           fetch_report.overrun, fetch_report.noise_floor};
-+  assign fetch_words[2] = {8'd0, fetch_report.width, fetch_report.no_second, fetch_report.second_edge,
-+                           fetch_report.second_index, fetch_report.second_delay, fetch_report.second_hypothesis,
-+                           fetch_report.second_power};
++  assign fetch_words[2] = {7'd0, fetch_report.width_edge, fetch_report.width, fetch_report.no_second,
++                           fetch_report.second_edge, fetch_report.second_index, fetch_report.second_delay,
++                           fetch_report.second_hypothesis, fetch_report.second_power};
 +
    // Copy the next two words into the skid stage
 -  // Word positions count words through the FIFO slots; a word's parity picks its skid entry. port_word lags one
@@ -416,7 +446,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -587,9 +761,9 @@
+@@ -587,9 +791,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;
@@ -431,7 +461,7 @@
  
 --- a/rtl/pass_sequencer.sv
 +++ b/rtl/pass_sequencer.sv
-@@ -930,7 +930,7 @@
+@@ -939,7 +939,7 @@
    // Select the global register by the low address bits
    always_comb begin
      case (reg_address[3:0])

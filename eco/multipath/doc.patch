@@ -77,16 +77,25 @@
     * - ``pass_sequencer``
       - Cell registers, the two active sets, measurement and symbol scheduling,
         status, counters and the pass-cycle counter
-@@ -179,6 +227,13 @@
+@@ -179,6 +227,22 @@
  power straight from the final coherent sum. A cell's search starts after its
  last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
  
 +The search reads the cell's ``LANES`` noncoherent words four times: for the
 +total, for the low set, for the earliest peak, and for the second path and the
 +width. It holds only three consecutive lanes, never the whole window. The same
-+sequential divider, one quotient bit per cycle, computes the floor and both
-+offsets. A search takes at most about 350 cycles when no update holds off its
-+reads, well inside the 2,104 cycles of the next pass.
++sequential divider, one quotient bit per cycle, computes the floor and every
++offset. The fourth read stops at each candidate while the divider interpolates
++it. A candidate far enough after the earliest peak ends the search, and
++otherwise the read resumes after the two lanes that the search still holds.
++Every offset lies between -8 and 8, so a candidate three or more lanes after
++``p`` is always far enough, and only a candidate at ``p`` + 2 can be passed
++over. The longest search thus takes four reads of ``LANES`` + 4 cycles, 4 more
++to resume the fourth read, four divisions of about 33 cycles (the floor and
++three offsets) and 3 cycles of control, 379 cycles at 56 lanes. Noncoherent
++updates hold off at most two reads for each lane they write, and the updates of
++only one pass can fall within a search. A search therefore ends within
++379 + 2 x ``LANES`` = 491 cycles, well inside the 2,104 cycles of the next pass.
 +
  Memories
  ~~~~~~~~

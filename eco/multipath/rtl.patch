@@ -1,15 +1,57 @@
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
-@@ -145,6 +145,8 @@
+@@ -41,6 +41,7 @@
+   localparam int DIVISOR_BITS = POWER_BITS + 3;
+   localparam int DELAY_BITS = 17;
+   localparam int SCALED_BITS = POWER_BITS + 8;
++  localparam int POSITION_BITS = LANE_INDEX_BITS + 5;
+   localparam logic [LANE_INDEX_BITS-1:0] LAST_LANE = LANE_INDEX_BITS'(LANES - 1);
+ 
+   typedef struct packed {
+@@ -145,6 +146,9 @@
      LEVEL,
      PEAK,
      PEAK_LAST,
 +    SECOND,
 +    SECOND_LAST,
++    SECOND_CHECK,
      INTERP_DIFFERENCE,
      INTERP_SUM,
      INTERP_DIVIDE,
-@@ -281,52 +283,140 @@
+@@ -159,8 +163,12 @@
+   /* verilator lint_on UNUSEDSIGNAL */
+ 
+   // Issue the reads of one pass over the cell's words
++  // The fourth read pauses at each candidate for the second path, and resumes after the two lanes it holds.
+   logic                       issue_active;
+   logic                       pass_start;
++  logic                       pass_pause;
++  logic                       pass_resume;
++  logic [LANE_INDEX_BITS:0]   items;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -169,6 +177,11 @@
+     end else if (pass_start) begin
+       issue_active <= 1'b1;
+       read_lane    <= '0;
++    end else if (pass_resume) begin
++      issue_active <= 1'b1;
++      read_lane    <= LANE_INDEX_BITS'(items);
++    end else if (pass_pause) begin
++      issue_active <= 1'b0;
+     end else if (issue_active && read_grant) begin
+       issue_active <= (read_lane != LAST_LANE);
+       read_lane    <= read_lane + 1'b1;
+@@ -215,7 +228,6 @@
+   logic [TOTAL_BITS-1:0]       total;
+   logic [TOTAL_BITS-1:0]       low_sum;
+   logic [LANE_INDEX_BITS:0]    low_count;
+-  logic [LANE_INDEX_BITS:0]    items;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -281,52 +293,148 @@
    logic [POWER_BITS-1:0]      peak_value;
    logic [POWER_BITS-1:0]      peak_previous;
    logic [POWER_BITS-1:0]      peak_next;
@@ -26,9 +68,7 @@
                            ((candidate_lane == '0) || (window_current > window_previous)) &&
                            (!candidate_has_next || (window_current >= word_value));
  
-+  // Find the second peak and the half-power run in a second read of the lanes
-+  // The lane just after the earliest peak can never be a local maximum, so any later lane that qualifies
-+  // is at least two lanes after it and needs no further test.
++  // Measure the half-power run and test candidates for the second path in the fourth read
 +  logic                       at_peak;
 +  logic                       after_peak;
 +  logic [POWER_BITS:0]        half_reference;
@@ -50,16 +90,7 @@
 +  assign half_power = ({window_current, 1'b0} >= half_reference);
 +  assign falls_before = half_power && (window_current <= word_value);
 +  assign falls_after = half_power && (window_current <= window_previous);
-+
-+  // Hold the half-power level above the floor
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      half_reference <= '0;
-+    end else begin
-+      half_reference <= {1'b0, peak_value} + {1'b0, noise_floor};
-+    end
-+  end
-+  assign second_candidate = candidate_check && candidate_peak && after_peak && !second_found;
++  assign second_candidate = candidate_check && candidate_peak && after_peak;
 +
    // Form the interpolated delay
    logic [POWER_BITS-1:0] rise;
@@ -87,6 +118,25 @@
 +                      DELAY_BITS'(peak_offset);
 +  assign second_delay = DELAY_BITS'({job.window, 4'd0}) + DELAY_BITS'({second_lane, 4'd0}) +
 +                        DELAY_BITS'(second_offset);
++
++  // Compare a candidate with the earliest peak two samples on, both counted from the window start
++  // The window start is common to both delays, so the compare needs only the lane and offset bits.
++  logic [POSITION_BITS-1:0] second_reach;
++  logic [POSITION_BITS-1:0] second_position;
++  logic                     second_far;
++
++  assign second_position = POSITION_BITS'({second_lane, 4'd0}) + POSITION_BITS'(second_offset);
++  assign second_far = (second_position >= second_reach);
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      half_reference <= '0;
++      second_reach   <= '0;
++    end else begin
++      half_reference <= {1'b0, peak_value} + {1'b0, noise_floor};
++      second_reach   <= POSITION_BITS'({peak_lane, 4'd0}) + POSITION_BITS'(peak_offset) + POSITION_BITS'(32);
++    end
++  end
 +
 +  // Assemble the report, keeping only the fields that can be other than zero
 +  typedef struct packed {
@@ -169,7 +219,7 @@
        end
      end
    end
-@@ -351,6 +441,16 @@
+@@ -351,6 +459,16 @@
        peak_value         <= '0;
        peak_previous      <= '0;
        peak_next          <= '0;
@@ -186,7 +236,7 @@
        rise               <= '0;
        fall               <= '0;
        spread             <= '0;
-@@ -360,11 +460,18 @@
+@@ -360,11 +478,18 @@
        case (state)
          IDLE: begin
            if (head_ready) begin
@@ -210,7 +260,7 @@
            end
          end
  
-@@ -440,16 +547,77 @@
+@@ -440,16 +565,94 @@
              peak_value      <= window_current;
              peak_previous   <= window_previous;
              peak_next       <= '0;
@@ -218,13 +268,15 @@
 +            state           <= SECOND;
 +          end else if (found) begin
 +            state <= edge_peak ? SECOND : INTERP_DIFFERENCE;
-+          end else begin
+           end else begin
+-            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
 +            state <= REPORT;
 +          end
 +        end
 +
-+        // Measure the half-power run and find the next peak after the earliest
-+        // The second peak's neighbours go to the earliest peak's registers, whose interpolation is done.
++        // Measure the half-power run and pause at each candidate for the second path
++        // A candidate's neighbours go to the earliest peak's registers, whose interpolation is done. The run
++        // to the right of the earliest peak always ends before the first candidate, because a candidate rises.
 +        SECOND: begin
 +          if (word_valid) begin
 +            if (candidate_check) begin
@@ -245,14 +297,6 @@
 +                end
 +              end
 +            end
-+            if (second_candidate) begin
-+              second_found      <= 1'b1;
-+              second_lane       <= candidate_lane;
-+              second_hypothesis <= window_hypothesis;
-+              second_value      <= window_current;
-+              peak_previous     <= window_previous;
-+              peak_next         <= word_value;
-+            end
 +            window_previous   <= window_current;
 +            window_current    <= word_value;
 +            window_hypothesis <= word_hypothesis;
@@ -260,26 +304,49 @@
 +            if (items == (LANE_INDEX_BITS+1)'(LANES - 1)) begin
 +              state <= SECOND_LAST;
 +            end
++            if (second_candidate) begin
++              second_phase      <= 1'b1;
++              second_lane       <= candidate_lane;
++              second_hypothesis <= window_hypothesis;
++              second_value      <= window_current;
++              peak_previous     <= window_previous;
++              peak_next         <= word_value;
++              state             <= INTERP_DIFFERENCE;
++            end
 +          end
 +        end
 +
++        // Test the last lane, which is not interpolated
 +        SECOND_LAST: begin
-+          items <= '0;
 +          if (at_peak || (width_open && after_peak && falls_after)) begin
 +            width <= width + 1'b1;
 +          end else if (after_peak) begin
 +            width_open <= 1'b0;
 +          end
 +          if (second_candidate) begin
-+            second_found      <= 1'b1;
 +            second_lane       <= candidate_lane;
 +            second_hypothesis <= window_hypothesis;
 +            second_value      <= window_current;
-+            state             <= REPORT;
-           end else begin
--            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
-+            second_phase <= second_found && !second_edge;
-+            state        <= (second_found && !second_edge) ? INTERP_DIFFERENCE : REPORT;
++            second_offset     <= '0;
++            state             <= SECOND_CHECK;
++          end else begin
++            state <= REPORT;
++          end
++        end
++
++        // Take the candidate if it lies two samples or more after the earliest peak, or go on reading
++        // The window registers still hold the candidate and the lane after it, so the read resumes at the
++        // lane after those.
++        SECOND_CHECK: begin
++          if (second_far) begin
++            second_found <= 1'b1;
++            state        <= REPORT;
++          end else if (second_lane == LAST_LANE) begin
++            state <= REPORT;
++          end else if (items == (LANE_INDEX_BITS+1)'(LANES)) begin
++            state <= SECOND_LAST;
++          end else begin
++            state <= SECOND;
            end
          end
  
@@ -292,14 +359,14 @@
            state <= INTERP_SUM;
          end
  
-@@ -462,7 +630,13 @@
+@@ -462,7 +665,13 @@
  
          INTERP_DIVIDE: begin
            if (!divide_busy && !divide_start) begin
 -            state <= REPORT;
 +            if (second_phase) begin
 +              second_offset <= offset;
-+              state         <= REPORT;
++              state         <= SECOND_CHECK;
 +            end else begin
 +              peak_offset <= offset;
 +              state       <= SECOND;
@@ -307,7 +374,7 @@
            end
          end
  
-@@ -480,7 +654,9 @@
+@@ -480,7 +689,12 @@
    assign queue_pop = (state == IDLE) && head_ready;
    assign pass_start = (queue_pop && head.has_data) ||
                        ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
@@ -315,10 +382,13 @@
 +                      ((state == FLOOR_DIVIDE) && !divide_busy && !divide_start) ||
 +                      ((state == PEAK_LAST) && (found ? edge_peak : candidate_peak)) ||
 +                      ((state == INTERP_DIVIDE) && !second_phase && !divide_busy && !divide_start);
++  assign pass_pause = (state == SECOND) && second_candidate;
++  assign pass_resume = (state == SECOND_CHECK) && !second_far && (second_lane != LAST_LANE) &&
++                       (items != (LANE_INDEX_BITS+1)'(LANES));
    assign report_push = (state == REPORT);
  
    // Start the divider for the floor and for the offset
-@@ -503,23 +679,22 @@
+@@ -503,23 +717,22 @@
    assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
  
    // Keep the reports in a FIFO, one slot per report
@@ -346,7 +416,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -532,7 +707,7 @@
+@@ -532,7 +745,7 @@
      end else begin
        report_lost <= (report_push && !fifo_push) || queue_lost;
        if (fifo_push) begin
@@ -355,7 +425,7 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -541,38 +716,67 @@
+@@ -541,38 +754,67 @@
      end
    end
  
@@ -446,7 +516,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -587,9 +791,9 @@
+@@ -587,9 +829,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;

@@ -425,25 +425,91 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -541,38 +754,67 @@
+@@ -541,38 +754,133 @@
      end
    end
  
 +  // Lay out the three words of the report being fetched
++  typedef struct packed {
++    logic [3:0]            cell_index;
++    logic [7:0]            measurement;
++    logic [11:0]           window;
++    logic [DELAY_BITS-1:0] delay;
++    logic [1:0]            hypothesis;
++    logic [POWER_BITS-1:0] power;
++  } word_0_t;
++
++  typedef struct packed {
++    logic [16:0]                zero_high;
++    logic [LANE_INDEX_BITS-1:0] index;
++    logic [7:0]                 symbols;
++    logic [5:0]                 zero_low;
++    logic                       no_path;
++    logic                       saturated;
++    logic                       edge_peak;
++    logic                       skipped;
++    logic                       overrun;
++    logic [POWER_BITS-1:0]      noise_floor;
++  } word_1_t;
++
++  typedef struct packed {
++    logic [6:0]                 zero;
++    logic                       width_edge;
++    logic [LANE_INDEX_BITS-1:0] width;
++    logic                       no_second;
++    logic                       second_edge;
++    logic [LANE_INDEX_BITS-1:0] second_index;
++    logic [DELAY_BITS-1:0]      second_delay;
++    logic [1:0]                 second_hypothesis;
++    logic [POWER_BITS-1:0]      second_power;
++  } word_2_t;
++
 +  logic [SLOT_BITS:0] fetch_slot;
 +  logic [1:0]         fetch_part;
 +  report_t            fetch_report;
-+  logic [63:0]        fetch_words [3];
++  word_0_t            fetch_word_0;
++  word_1_t            fetch_word_1;
++  word_2_t            fetch_word_2;
 +
 +  assign fetch_report = fifo[fetch_slot[SLOT_BITS-1:0]];
-+  assign fetch_words[0] = {fetch_report.cell_index, fetch_report.measurement, fetch_report.window,
-+                           fetch_report.delay, fetch_report.hypothesis, fetch_report.power};
-+  assign fetch_words[1] = {17'd0, fetch_report.index, fetch_report.symbols, 6'd0, fetch_report.no_path,
-+                           fetch_report.saturated, fetch_report.edge_peak, fetch_report.skipped,
-+                           fetch_report.overrun, fetch_report.noise_floor};
-+  assign fetch_words[2] = {7'd0, fetch_report.width_edge, fetch_report.width, fetch_report.no_second,
-+                           fetch_report.second_edge, fetch_report.second_index, fetch_report.second_delay,
-+                           fetch_report.second_hypothesis, fetch_report.second_power};
++
++  always_comb begin
++    fetch_word_0.cell_index  = fetch_report.cell_index;
++    fetch_word_0.measurement = fetch_report.measurement;
++    fetch_word_0.window      = fetch_report.window;
++    fetch_word_0.delay       = fetch_report.delay;
++    fetch_word_0.hypothesis  = fetch_report.hypothesis;
++    fetch_word_0.power       = fetch_report.power;
++
++    fetch_word_1             = '0;
++    fetch_word_1.index       = fetch_report.index;
++    fetch_word_1.symbols     = fetch_report.symbols;
++    fetch_word_1.no_path     = fetch_report.no_path;
++    fetch_word_1.saturated   = fetch_report.saturated;
++    fetch_word_1.edge_peak   = fetch_report.edge_peak;
++    fetch_word_1.skipped     = fetch_report.skipped;
++    fetch_word_1.overrun     = fetch_report.overrun;
++    fetch_word_1.noise_floor = fetch_report.noise_floor;
++
++    fetch_word_2                   = '0;
++    fetch_word_2.width_edge        = fetch_report.width_edge;
++    fetch_word_2.width             = fetch_report.width;
++    fetch_word_2.no_second         = fetch_report.no_second;
++    fetch_word_2.second_edge       = fetch_report.second_edge;
++    fetch_word_2.second_index      = fetch_report.second_index;
++    fetch_word_2.second_delay      = fetch_report.second_delay;
++    fetch_word_2.second_hypothesis = fetch_report.second_hypothesis;
++    fetch_word_2.second_power      = fetch_report.second_power;
++  end
++
++  // Check the sizes at elaboration
++  if (LANES < 48 || LANES > 80 || LANES >= 2 ** LANE_INDEX_BITS) begin : g_lanes_check
++    $error("LANES must be 48 to 80, and fit the lane fields of the report");
++  end
++
++  if ($bits(word_0_t) != 64 || $bits(word_1_t) != 64 || $bits(word_2_t) != 64) begin : g_word_check
++    $error("Every report word must be 64 bits");
++  end
 +
    // Copy the next two words into the skid stage
 -  // Word positions count words through the FIFO slots; a word's parity picks its skid entry. port_word lags one
@@ -502,7 +568,7 @@
 -        skid[fetch_word[0]] <= fetch_word[0] ? fifo[fetch_word[SLOT_BITS:1]][127:64] :
 -                                               fifo[fetch_word[SLOT_BITS:1]][63:0];
 -        fetch_word          <= fetch_word + 1'b1;
-+        skid[fetch_entry] <= fetch_part[1] ? fetch_words[2] : (fetch_part[0] ? fetch_words[1] : fetch_words[0]);
++        skid[fetch_entry] <= fetch_part[1] ? fetch_word_2 : (fetch_part[0] ? fetch_word_1 : fetch_word_0);
 +        fetch_entry       <= !fetch_entry;
 +        fetch_part        <= (fetch_part == 2'd2) ? 2'd0 : fetch_part + 2'd1;
 +        if (fetch_part == 2'd2) begin
@@ -516,7 +582,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -587,9 +829,9 @@
+@@ -587,9 +895,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;

@@ -117,7 +117,7 @@
  
  Word 0:
  
-@@ -289,14 +290,64 @@
+@@ -289,14 +290,65 @@
       - ``noise_floor``
       - Noise floor that the threshold was applied to
  
@@ -176,18 +176,19 @@
  The report stream may be held off for any time. Reports then wait in a FIFO of
 -4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
 -counts it. The lanes never stall for the report stream.
-+4 reports. A report keeps its FIFO slot until its word 2 is loaded into the
-+port register, which is when ``rpt_tdata`` first shows word 2. The slot takes
-+a new report from the next rising edge on. A report that finds the FIFO full is
-+dropped whole and REPORTS_LOST counts it. For example, with ``rpt_tready`` held
-+low from before report 0 is sent, report 0 stays in its slot and reports 1 to
-+3 fill the rest, so report 4 is lost. Held low from just after word 1 of
-+report 0 is accepted, word 2 of report 0 waits on the port, its slot is free,
-+and report 5 is the first one lost. The lanes never stall for the report stream.
++4 reports. A report keeps its FIFO slot until the rising edge after the one
++that loads its word 2 into the port register, from which ``rpt_tdata`` shows
++word 2. The slot takes a new report from the next rising edge on. A report that
++finds the FIFO full is dropped whole and REPORTS_LOST counts it. For example,
++with ``rpt_tready`` held low from before report 0 is sent, report 0 stays in
++its slot and reports 1 to 3 fill the rest, so report 4 is lost. Held low from
++just after word 1 of report 0 is accepted, word 2 of report 0 waits on the
++port, its slot is free, and report 5 is the first one lost. The lanes never
++stall for the report stream.
  
  APB
  ---
-@@ -323,7 +374,8 @@
+@@ -323,7 +375,8 @@
     * - 0x000
       - ID
       - RO

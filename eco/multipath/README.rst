@@ -35,12 +35,14 @@ Patches
      - The reference model's second path (candidates closer than two samples
        to the earliest peak passed over), the width of the earliest peak's own
        lobe above the floor with ``width_edge``, the third report word, the
-       revision number that the register cases expect, and case files that
-       name their generator
+       revision number that the register cases expect, case files that name
+       their generator, and the generator's directed cases of the second path,
+       the width and the report port
    * - ``tb.patch``
      - The testbench for three words a report, ``rpt_tuser`` on word 0 and
        ``rpt_tlast`` on word 2, six lines a report in ``expected.hex``, more
-       report back-pressure modes, and runs that chain several cases
+       report back-pressure modes, runs that chain several cases, and
+       ``design.json``'s runs with the directed cases added
 
 The outline, pins, macro placement, power grid, constraints and flow scripts
 are those of the base. No port changes.
@@ -72,3 +74,12 @@ lines of ``expected.hex`` (three words, three masks), with ``rpt_tuser`` on
 word 0 alone and ``rpt_tlast`` on word 2 alone. A report that a core reset
 cuts after its first or second word is dropped. The testbench's own notes
 (``tb/README.rst`` in the patched copy) list the runs.
+
+The revision adds six directed cases. ``second_path`` and ``width`` set the
+noncoherent sums of each cell exactly, to shapes that show the two-sample
+spacing, the candidates, the half-power run above the floor and
+``width_edge``. ``word2_fields`` sets most bits of word 2 at once.
+``report_fifo``, ``report_reset`` and ``report_stalls`` check the FIFO slot
+rule with REPORTS_LOST, a core reset in the middle of a report, and the word
+framing under random stalls. Sign-off allows twelve runs, all taken by the
+base, so each directed case runs after the base case of the same subject.

@@ -11,3 +11,6 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/eco/multipath/pins_from_base.tcl
 
 # Floorplan check: the revision's routed utilization may reach the specification's 56%
 export FLOORPLAN_ROUTED_BAND = 51.5 56.0
+
+# Global route: the base's layers, with the M6 reserve freed over the abutted register files
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/eco/multipath/grt_layers.tcl

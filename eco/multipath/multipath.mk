@@ -10,7 +10,7 @@ MULTIPATH_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_SRC) THREADS=$(THRE
 	SIGNOFF_CONFIG=signoff/handari_corr_multipath.toml FLOW_CONFIG=eco/multipath/config.mk \
 	FLOW_WORK=$(MULTIPATH_WORK) FLOW_HANDOFF=$(abspath build/handoff/multipath) \
 	MULTIPATH_BASE_DEF=$(abspath $(FLOW_RESULTS))/3_place.def \
-	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/pins_from_base.tcl $(abspath $(FLOW_RESULTS))/3_place.def" \
+	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/pins_from_base.tcl eco/multipath/grt_layers.tcl $(abspath $(FLOW_RESULTS))/3_place.def" \
 	CHECKS_WORK=$(abspath $(MULTIPATH_DIR))/checks CHECKS_RESULTS=$(MULTIPATH_RESULTS) CHECKS_REPORTS=$(MULTIPATH_REPORTS) \
 	UTILIZATION_BAND="--max 56.0"
 

@@ -40,9 +40,12 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl 
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.hash flow/grt_layers.tcl flow/grt_report.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.hash
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.hash flow/final_report.tcl flow/image.tcl
-FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/finish.hash flow/handoff.tcl
+FLOW_MODES = func shift
+FLOW_HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_read_abstract.tcl \
+	flow/handoff_read_spef.tcl
+FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/finish.hash $(FLOW_HANDOFF_SCRIPTS) $(FLOW_MODES:%=constraints/%.sdc)
 FLOW_TIMES = $(FLOW_WORK)/stage_times.log
-FLOW_HANDOFF ?= build/handoff
+FLOW_HANDOFF ?= build/handoff/base
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
 	flow-check-floorplan flow-check-floorplan-fault flow-image flow-layout-picture flow-clean FORCE
@@ -200,26 +203,68 @@ flow-layout-picture: flow-finish
 	IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/6_doc_image.log 2>&1
 	@echo "flow: picture in doc/layout.png"
 
-# Hand-off views: GDS, abstract, Liberty written in one session per corner, netlist, parasitics, constraints
-# The Liberty views come from a copy of the constraints without set_driving_cell, whose slow input drive would
-# otherwise count into every arc of the models.
+# Hand-off views into FLOW_HANDOFF, one folder for each revision, each read back by the tool that takes it
 FLOW_HANDOFF_WORK = $(FLOW_WORK)/handoff
 FLOW_FAST_CELL_LIBS = $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
-FLOW_HANDOFF_SESSION = RESULTS_DIR=$(abspath $(FLOW_RESULTS)) HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
-	HANDOFF_SDC=$(abspath $(FLOW_HANDOFF_WORK))/views.sdc $(LAYPNR) -exit flow/handoff.tcl
+FLOW_SLOW_LIBS = $(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)
+FLOW_FAST_LIBS = $(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_HANDOFF_ENV = PLATFORM_DIR=$(FLOW_PLATFORM_DIR) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+	HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) HANDOFF_WORK=$(abspath $(FLOW_HANDOFF_WORK)) HANDOFF_DESIGN=$(FLOW_TOP)
+
+# Run one hand-off session: tool, script, log name, settings. An error or a warning that something was not found
+# fails it, and its own lines go to the summary
+define flow_handoff_run
+	$(4) $(FLOW_HANDOFF_ENV) $(1) -no_init -threads $(FLOW_THREADS) -exit $(2) > $(FLOW_HANDOFF_WORK)/$(3).log 2>&1 \
+		|| { tail -20 $(FLOW_HANDOFF_WORK)/$(3).log; echo "flow: hand-off session $(3) failed"; exit 1; }
+	@if grep -i "^\[ERROR\|^Error\|not found" $(FLOW_HANDOFF_WORK)/$(3).log; then \
+		echo "flow: hand-off session $(3) reported the lines above"; exit 1; fi
+	@grep "^handoff:" $(FLOW_HANDOFF_WORK)/$(3).log | tee -a $(FLOW_HANDOFF_WORK)/summary.log
+
+endef
 
 $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash
 	@mkdir -p $(FLOW_HANDOFF) $(FLOW_HANDOFF_WORK)
 	$(call flow_start,handoff)
-	grep -v "^set_driving_cell" $(FLOW_RESULTS)/6_final.sdc > $(FLOW_HANDOFF_WORK)/views.sdc
-	HANDOFF_CORNER=slow HANDOFF_LIBS="$(FLOW_CELL_LIBS) $(FLOW_MACRO_LIBS)" HANDOFF_ABSTRACT=1 $(FLOW_HANDOFF_SESSION) \
-		> $(FLOW_HANDOFF_WORK)/slow.log 2>&1 || { tail -20 $(FLOW_HANDOFF_WORK)/slow.log; exit 1; }
-	HANDOFF_CORNER=fast HANDOFF_LIBS="$(FLOW_FAST_CELL_LIBS) $(FLOW_MACRO_LIBS)" HANDOFF_ABSTRACT=0 $(FLOW_HANDOFF_SESSION) \
-		> $(FLOW_HANDOFF_WORK)/fast.log 2>&1 || { tail -20 $(FLOW_HANDOFF_WORK)/fast.log; exit 1; }
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/handari_corr.gds
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/handari_corr.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/handari_corr.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_HANDOFF)/handari_corr.sdc
+	rm -f $(FLOW_HANDOFF)/$(FLOW_TOP).* $(FLOW_HANDOFF)/$(FLOW_TOP)_* $(FLOW_HANDOFF_WORK)/summary.log
+
+# Parasitics in openroad's extraction, as sign-off extracts them: maximum RC for the slow corner, minimum for the fast
+	$(call flow_handoff_run,openroad,flow/handoff_spef.tcl,spef_slow,HANDOFF_CORNER=slow \
+		HANDOFF_DEF=$(abspath $(FLOW_RESULTS))/6_final.def HANDOFF_SPEF=$(abspath $(FLOW_HANDOFF))/$(FLOW_TOP)_slow.spef)
+	$(call flow_handoff_run,openroad,flow/handoff_spef.tcl,spef_fast,HANDOFF_CORNER=fast \
+		HANDOFF_DEF=$(abspath $(FLOW_RESULTS))/6_final.def HANDOFF_SPEF=$(abspath $(FLOW_HANDOFF))/$(FLOW_TOP)_fast.spef)
+
+# Constraints of each mode for each corner, resolved on the routed layout
+	$(foreach mode,$(FLOW_MODES),$(call flow_handoff_run,$(LAYPNR),flow/handoff_sdc.tcl,sdc_$(mode),HANDOFF_MODE=$(mode) \
+		HANDOFF_MODE_SDC=$(abspath constraints/$(mode).sdc) HANDOFF_SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+		HANDOFF_FAST_LIBS="$(FLOW_FAST_LIBS)"))
+
+# Liberty in func, one session a corner, from its constraints without set_driving_cell, whose input drive would
+# otherwise count into every arc of the models; the abstract with the slow one
+	grep -v "^set_driving_cell" $(FLOW_HANDOFF)/$(FLOW_TOP)_func_slow.sdc > $(FLOW_HANDOFF_WORK)/views_slow.sdc
+	grep -v "^set_driving_cell" $(FLOW_HANDOFF)/$(FLOW_TOP)_func_fast.sdc > $(FLOW_HANDOFF_WORK)/views_fast.sdc
+	$(call flow_handoff_run,$(LAYPNR),flow/handoff.tcl,lib_slow,HANDOFF_CORNER=slow HANDOFF_LIBS="$(FLOW_SLOW_LIBS)" \
+		HANDOFF_SDC=$(abspath $(FLOW_HANDOFF_WORK))/views_slow.sdc HANDOFF_ABSTRACT=1)
+	$(call flow_handoff_run,$(LAYPNR),flow/handoff.tcl,lib_fast,HANDOFF_CORNER=fast HANDOFF_LIBS="$(FLOW_FAST_LIBS)" \
+		HANDOFF_SDC=$(abspath $(FLOW_HANDOFF_WORK))/views_fast.sdc HANDOFF_ABSTRACT=0)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/$(FLOW_TOP).gds
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_HANDOFF)/$(FLOW_TOP).v
+
+# Read back the GDS in KLayout, the abstract and models in a wrapper, and the parasitics on the netlist
+	$(FLOW_PYTHON) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		top = layout.top_cell(); box = top.dbbox(); \
+		print(f'handoff: {sys.argv[2]}.gds: top cell {top.name}, {box.width():.3f} x {box.height():.3f} um, {layout.cells()} cells'); \
+		sys.exit(top.name != sys.argv[2])" $(FLOW_HANDOFF)/$(FLOW_TOP).gds $(FLOW_TOP) > $(FLOW_HANDOFF_WORK)/read_gds.log 2>&1 \
+		|| { cat $(FLOW_HANDOFF_WORK)/read_gds.log; echo "flow: the GDS did not read back"; exit 1; }
+	@grep "^handoff:" $(FLOW_HANDOFF_WORK)/read_gds.log | tee -a $(FLOW_HANDOFF_WORK)/summary.log
+	$(foreach mode,$(FLOW_MODES),$(call flow_handoff_run,openroad,flow/handoff_read_abstract.tcl,read_abstract_slow_$(mode),\
+		HANDOFF_CORNER=slow HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(FLOW_SLOW_LIBS)")\
+		$(call flow_handoff_run,openroad,flow/handoff_read_abstract.tcl,read_abstract_fast_$(mode),\
+		HANDOFF_CORNER=fast HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(FLOW_FAST_LIBS)"))
+	$(call flow_handoff_run,openroad,flow/handoff_read_spef.tcl,read_spef_slow,HANDOFF_CORNER=slow HANDOFF_MODE=func \
+		HANDOFF_LIBS="$(FLOW_SLOW_LIBS)")
+	$(call flow_handoff_run,openroad,flow/handoff_read_spef.tcl,read_spef_fast,HANDOFF_CORNER=fast HANDOFF_MODE=func \
+		HANDOFF_LIBS="$(FLOW_FAST_LIBS)")
 	$(call flow_end,handoff)
 	@ls -l $(FLOW_HANDOFF)
 	@touch $@

@@ -1,0 +1,557 @@
+Handari-CORR integration guide
+==============================
+
+Handari-CORR is a hardened block, ``handari_corr``, of 177.606 x 148.5 um in
+ASAP7. It holds 13 SRAM macros and 54,836 standard cells, runs its core at
+1.125 GHz and its APB slave at 200 MHz, and has full scan in 16 chains. This
+guide gives what you need to place it in the modem's top level, connect its
+supplies, clocks and resets, and time and test it there. The ports, registers
+and reports themselves are in the interface description.
+
+Figures of the base revision are from run 08, the whole sign-off run of the
+frozen base, which gave SIGNOFF PASS. Figures of the multipath revision are
+marked **NOT YET SIGNED OFF**, and its views **NOT YET BUILT**, until that
+revision has been signed off.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - Outline (die)
+     - 177.606 x 148.5 um, 26,375 um2
+   * - Core
+     - 173.286 x 144.18 um, 2.16 um inside the outline on every side
+   * - Signal routing inside the block
+     - M1 to M7
+   * - Supply pins
+     - M9
+   * - Origin
+     - Lower left corner of the outline, as in the abstract
+
+Every signal pin lies on the outline. The south edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 10 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position along the edge
+   * - ``smp_``
+     - West
+     - M6
+     - 19
+     - 118.7 to 121.0 um from the south edge
+   * - ``rep_``
+     - East
+     - M6
+     - 75
+     - 137.0 to 146.5 um from the south edge
+   * - ``rpt_``
+     - East
+     - M6
+     - 68
+     - 2.1 to 10.6 um from the south edge
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - North
+     - M5
+     - 34
+     - 50.0 to 53.2 um from the west edge
+   * - ``core_clk``, ``core_rst_n``
+     - North
+     - M5
+     - 2
+     - 53.3 and 53.4 um from the west edge
+   * - ``apb_``
+     - North
+     - M5
+     - 83
+     - 71.0 to 78.9 um from the west edge, ``apb_pclk`` at 72.2 um
+
+Each interface's pins are packed closely in the stretch of edge given above.
+The abstract, ``handari_corr.lef``, is the reference for every pin shape.
+
+Supply pins and the top grid
+----------------------------
+
+The block has one supply, VDD and VSS. Its supply pins are its M9 straps, 64
+of each net, vertical and 0.35 um wide, from 2.15 um above the south edge to
+2.15 um below the north edge. The straps alternate by net, 1 um apart, so each
+net repeats every 2.7 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - First strap, left edge
+     - Strap ``k``, left edge (``k`` = 0 to 63)
+   * - VSS
+     - 3.335 um from the west edge
+     - 3.335 + 2.7 ``k`` um
+   * - VDD
+     - 4.685 um from the west edge
+     - 4.685 + 2.7 ``k`` um
+
+Inside the block, M1 and M2 rails reach these straps through via stacks, and
+the macros' M4 stripes are stacked up to every strap that crosses them. M9 is
+the kit's top routing layer, so your grid cannot pass over the block on a
+higher layer. Join each pin on M9 itself, with straps of yours on the block's
+tracks that overlap the pin shapes, and feed both nets along the whole width
+of the block. The static drop below assumes every pin shape is fed. The
+abstract's M9 obstruction covers the pin shapes too, so make sure that your
+grid tool connects to a pin under an obstruction. This way of joining the grid
+has not been built at a top level yet.
+
+Keep-outs
+---------
+
+* Place no cell and route no signal wire of yours inside the outline. The
+  abstract blocks M1 to M9 over the whole outline. Only your M9 supply straps
+  enter it, on the pins' tracks.
+* The rule deck wants 1 um of space beside any M8 or M9 edge longer than 1 um.
+  The block's own M8 and M9 metal stays at least 1.9 um inside its outline, so
+  your long M8 and M9 edges are clear of it anywhere outside the outline. Your
+  M9 straps that join the pins lie on the pins' own tracks, and those beside
+  them must keep the 1 um.
+* Leave room outside the west, north and east edges for the wires to the pin
+  clusters above. The block keeps a 2 um placement halo around its own macros,
+  which you can take as a starting point for the halo around the block.
+* Sign-off wants a tap within 30 um of every cell. Rows beside a macro that are
+  shorter than 14 um get no tap, so keep at least 18 um between the block and
+  a facing macro, as the block does between its own macros, or leave that
+  channel empty.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 24 24
+
+   * - Clock
+     - Frequency
+     - Domain
+     - Mean arrival at the registers, slow and fast corner
+     - Skew, run 08
+   * - ``core_clk``
+     - 1.125 GHz
+     - Everything but the APB slave
+     - 275.8 ps and 148.5 ps
+     - 33.7 ps, port registers within 9.8 ps of the mean
+   * - ``apb_pclk``
+     - 200 MHz
+     - APB slave
+     - 79.3 ps and 41.9 ps
+     - not reported separately
+   * - both, mode ``shift``
+     - 100 MHz
+     - Scan chains
+     -
+     -
+
+The two clocks are asynchronous to each other, and every crossing between
+them is synchronized inside the block, so you can source them from unrelated
+clocks. The arrivals are from the block's clock pin to its registers, measured
+on the routed layout of run 08 when its hand-off views were written. Balance
+your tree so that the registers that exchange data with the block are clocked
+at the block's mean arrival. The port budgets below count from that arrival.
+
+Resets
+------
+
+Each domain has an active-low reset that asserts asynchronously and is
+released on its own clock. Every register but the two reset synchronizers
+resets synchronously, so the clock must run while its reset is low and
+through its release. Hold each reset low for at least three rising edges of
+its clock, because the core logic resets on the third edge after
+``core_rst_n`` falls.
+
+The resets need no order. Either may be asserted at any time, and the other
+domain goes on running. At power-up, hold both low with both clocks running,
+then release them in either order. An APB access completes with
+``apb_pslverr`` high while the core domain is in reset, so release
+``core_rst_n`` first, or have software retry its first access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Outcome
+   * - ``core_rst_n`` falls
+     - ``smp_tready``, ``rep_tready`` and ``rpt_tvalid`` are low from the
+       second ``core_clk`` edge, and the core logic resets on the third.
+       Configuration, counters, replica slots, the sample ring, the report
+       FIFO and the measurement state return to their defaults
+   * - ``core_rst_n`` rises
+     - The core runs from the fifth ``core_clk`` edge. The first sample or
+       replica beat can be accepted on the seventh
+   * - Core domain alone in reset
+     - The APB bridge goes on running. Its accesses complete with
+       ``apb_pslverr`` high and write nothing until the core leaves reset
+   * - ``apb_presetn`` falls
+     - The bridge returns to idle. An access in flight is carried out whole in
+       the core domain or not at all
+   * - ``apb_presetn`` rises
+     - The bridge accepts an access from the fourth ``apb_pclk`` edge
+   * - APB domain alone in reset
+     - The core domain, its registers and any measurement go on running
+
+The interface description, section Resets, gives the cases where a reset
+meets a transfer.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 32
+
+   * - Mode
+     - Clocks
+     - ``scan_mode``
+     - ``scan_en``
+     - Timed paths
+   * - ``func``
+     - 1.125 GHz and 200 MHz
+     - 0
+     - 0
+     - All functional paths
+   * - ``shift``
+     - both 100 MHz
+     - 1
+     - 1
+     - Chain paths
+
+To enter shift, bring both clocks to 100 MHz or below, then set
+``scan_mode`` and ``scan_en`` to 1. ``scan_en`` is also the test enable of
+every clock gate, so all gates are open while you shift. In ``scan_mode`` each
+reset port drives its domain's reset directly, bypassing the synchronizer
+flops, so the tester controls reset. Sign-off holds ``scan_en`` and
+``scan_mode`` constant in each mode, so change them only while the clocks are
+stopped or slow.
+
+There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 on
+``apb_pclk``. No chain mixes clocks. ASAP7's scan flop has only an inverted
+output, so an inverting chain delivers at ``scan_out`` the complement of what
+entered at ``scan_in``. The lengths were counted by the project's scan shift
+check on the routed netlist of run 08, which shifted every chain end to end
+and matched the stitching report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 16 14 18
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops
+     - Inverting
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``core_clk``
+     - 772
+     - no
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``core_clk``
+     - 772
+     - no
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``core_clk``
+     - 772
+     - no
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - ``core_clk``
+     - 772
+     - no
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - ``core_clk``
+     - 773
+     - yes
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - ``apb_pclk``
+     - 72
+     - no
+
+The chains hold 11,663 flops. The four flops of the two reset synchronizers
+are in no chain.
+
+Port budgets
+------------
+
+The block was closed to the budgets below. Each is the share of the clock
+period that lies outside the block, counted from the mean clock arrival at the
+block's registers. For an input it is the time from that arrival to valid data
+at the pin, and for an output the time from the pin to your capturing register,
+its setup included. The minimum outside delay is 0 on every port, so the data
+at an input must not change before that arrival, and an output needs no hold
+time beyond it. Inputs were timed with a ``BUFx2_ASAP7_75t_R`` driving them and
+outputs with a 5 fF load, so drive each input at least as strongly and buffer
+each output that sees more load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Clock
+     - Outside delay, ``func``
+     - Outside delay, ``shift``
+   * - ``smp_``
+     - ``core_clk``
+     - 320 ps
+     - 4.0 ns
+   * - ``rep_``, ``rpt_``
+     - ``core_clk``
+     - 445 ps
+     - 4.0 ns
+   * - ``apb_``
+     - ``apb_pclk``
+     - 2.0 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` 0 to 14
+     - ``core_clk``
+     - 355.6 ps
+     - 4.0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_pclk``
+     - 2.0 ns
+     - 4.0 ns
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 355.6 ps, and 1,777.8 ps to its synchronizer
+     - 4.0 ns, and 10 ns
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 2.0 ns, and 5.0 ns to its synchronizer
+     - 4.0 ns, and 10 ns
+
+The reset ports have no hold check, since their synchronizers release on the
+clock. Inside the block, setup was closed with 27 ps of clock uncertainty and
+5% of on-chip variation on cells and nets, 10% on the macros, and hold with
+8 ps. Run 08 left +20.7 ps of setup slack and +9.0 ps of hold slack, worst over
+both modes and corners. That hold margin is small, so time the block flat in
+the top, with its netlist and the parasitics of each corner, before you rely
+on the timing models for hold.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views into a folder of its own and
+reads each one back. The constraints come one file for each mode and corner.
+Their port delays count from the block's clock pin, so each budget above has
+the mean clock arrival of that corner added on an input and taken off on an
+output. Use them with the timing model or the netlist of the same corner. The
+timing models are for ``func``, and each carries the block's clock insertion
+delay in its arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - View
+     - Base, ``build/handoff/base``
+     - Multipath, ``build/handoff/multipath``
+   * - Layout
+     - ``handari_corr.gds``
+     - **NOT YET BUILT**
+   * - Abstract
+     - ``handari_corr.lef``
+     - **NOT YET BUILT**
+   * - Netlist
+     - ``handari_corr.v``
+     - **NOT YET BUILT**
+   * - Parasitics, maximum RC at the slow corner and minimum at the fast
+     - ``handari_corr_slow.spef``, ``handari_corr_fast.spef``
+     - **NOT YET BUILT**
+   * - Timing models, ``func``
+     - ``handari_corr_slow.lib``, ``handari_corr_fast.lib``
+     - **NOT YET BUILT**
+   * - Constraints
+     - ``handari_corr_func_slow.sdc``, ``handari_corr_func_fast.sdc``,
+       ``handari_corr_shift_slow.sdc``, ``handari_corr_shift_fast.sdc``
+     - **NOT YET BUILT**
+
+Power and clock gating
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Multipath
+   * - Power on the workload, typical corner
+     - 47.8 mW, 30.0 mW of it in the macros (run 08)
+     - **NOT YET SIGNED OFF**
+   * - Static IR drop, VDD
+     - 0.19%, 1.33 mV (run 08)
+     - **NOT YET SIGNED OFF**
+   * - Static IR drop, VSS
+     - 0.31%, 2.18 mV (run 08)
+     - **NOT YET SIGNED OFF**
+   * - Flops behind a clock gate
+     - 57.9%, 6,754 of 11,667 (run 08 netlist)
+     - **NOT YET SIGNED OFF**
+   * - SLVT share of the standard cells
+     - 0%, 10,110 LVT and 44,726 RVT (run 08 layout)
+     - **NOT YET SIGNED OFF**
+
+The power comes from the bench's workload run on the final netlist, with the
+extracted parasitics, at the typical corner and 0.7 V. The macros have only a
+typical timing view, and their Liberty power is taken with 1.5 mW added to
+each of the 13 (19.5 mW in all), so the macro share of the power is an
+assumption. The drop limit is 3% per rail. It was computed with ideal supplies
+at all 64 pin shapes of each net, so the drop of your grid and bumps comes on
+top.
+
+The 6,754 gated flops are all on ``core_clk``, behind 20 clock gates, which is
+58.3% of that domain. The 74 flops on ``apb_pclk`` are not gated, and the
+clock pins of all 13 macros are. ``scripts/clock_gate_share.py`` counted them
+on the final netlist. The SLVT share is from ``make vt-share``.
+
+Revisions
+---------
+
+The block comes in two revisions with the same outline, pins, supply pins,
+clocks, constraints and views. They do not differ at the ports. The multipath
+revision adds a third 64-bit word to every report on the same report stream,
+with the second path and the width of the earliest peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base
+     - Multipath
+   * - Words in a report
+     - 2, ``rpt_tlast`` on the second
+     - 3, ``rpt_tlast`` on the third
+   * - ID register (0x000)
+     - 0x4843_3801, revision byte 0x01
+     - 0x4843_3802, revision byte 0x02
+   * - Views
+     - ``build/handoff/base``
+     - ``build/handoff/multipath``
+   * - Sign-off
+     - SIGNOFF PASS, run 08
+     - **NOT YET SIGNED OFF**
+   * - Utilization of the core
+     - 52.39%, run 08
+     - **NOT YET SIGNED OFF**, about 53.3% estimated from synthesis
+   * - Setup and hold slack
+     - +20.7 ps and +9.0 ps, run 08
+     - **NOT YET SIGNED OFF**
+
+Software tells the revisions apart by the revision byte of the ID register.
+Your report receiver must take ``rpt_tuser`` as the first word and
+``rpt_tlast`` as the last, so that it reads either revision's reports.
+
+Estimates and open items
+------------------------
+
+The SRAM macros have only a typical timing view. The paths into and out of
+them are timed from that view with 10% of derating at the slow and fast
+corners, and their power with a fixed 1.5 mW added. The timing of those paths,
+the power and the static drop are therefore estimates.
+
+These items are open or were not checked for the base:
+
+* The DRC deck of the sign-off run covered 54 of the die's 270 windows.
+* ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
+* 271 of the 36,231 compare points of the RTL check rest on 20,000 random
+  cycles rather than a proof.
+* The mutant check passed with four survivors, which the testbench's notes
+  explain.
+* Capture in scan mode (``scan_mode`` 1, ``scan_en`` 0) is not a timed mode,
+  and neither are changes of ``scan_en`` and ``scan_mode``.
+* The timing models leave out path exceptions given with ``-through`` or
+  ``-to``, so they may be tighter than the netlist. The maximum and minimum RC
+  parasitics are equal, because the kit's extraction rules hold one model.
+* No top level has been built, so the supply joining, the keep-outs and the
+  views have not been tried against a top.
+
+The multipath revision has not been signed off, and its views have not been
+built. Every figure above that it lacks is marked so.

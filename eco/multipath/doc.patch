@@ -13,7 +13,7 @@
  
  The block is one flat level, ``handari_corr``, in ASAP7 at 1.125 GHz, with 13
  SRAM macros. Its ports, registers and reports are in the interface
-@@ -114,6 +116,51 @@
+@@ -114,6 +116,54 @@
  The offset lies between -8 and 8. The denominator is never 0, because ``A`` is
  greater than 0 at every peak the search can choose.
  
@@ -53,7 +53,10 @@
 +  ``M[d] <= M[d - 1]`` to the right.
 +
 +For the run of lanes ``a`` to ``b`` that results, the width is ``b - a + 1``, 1
-+to ``LANES``. Equal neighbours continue the run, so a plateau counts whole. A
++to ``LANES``. The full ``LANES`` can occur only with ``THRESHOLD``
++below 0x10. Otherwise the peak lies above the floor, every lane of the run then
++lies above it too, and the floor is the mean of a set that holds the smallest
++sum. Equal neighbours continue the run, so a plateau counts whole. A
 +run that reaches lane 0 or lane ``LANES`` - 1 may have been cut by the window,
 +and the report then has ``width_edge`` set.
 +
@@ -65,7 +68,7 @@
  Architecture
  ------------
  
-@@ -150,8 +197,9 @@
+@@ -150,8 +200,9 @@
       - Saturating add of the powers over the symbols of a measurement, and the
         search's reads
     * - ``peak_search``
@@ -77,7 +80,7 @@
     * - ``pass_sequencer``
       - Cell registers, the two active sets, measurement and symbol scheduling,
         status, counters and the pass-cycle counter
-@@ -179,6 +227,22 @@
+@@ -179,6 +230,22 @@
  power straight from the final coherent sum. A cell's search starts after its
  last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
  
@@ -117,7 +120,7 @@
  
  Word 0:
  
-@@ -289,14 +290,65 @@
+@@ -289,14 +290,67 @@
       - ``noise_floor``
       - Noise floor that the threshold was applied to
  
@@ -143,7 +146,8 @@
 +     - Lanes in the earliest peak's half-power run, 1 to ``LANES``
 +   * - 48
 +     - ``no_second``
-+     - No lane after the earliest peak qualifies, or there is no earliest peak
++     - No candidate after the earliest peak lies two samples or more beyond it,
++       or there is no earliest peak
 +   * - 47
 +     - ``second_edge``
 +     - The second path is at lane ``LANES`` - 1, and is not interpolated
@@ -167,8 +171,9 @@
 +are 0, ``width`` and ``width_edge`` are 0 and ``no_second`` is set. With ``no_second`` set,
 +``second_edge``, ``second_index``, ``second_delay``, ``second_hypothesis`` and
 +``second_power`` are 0. If no pass completed, ``noise_floor`` is 0 too. With
-+``overrun`` set, the power, delay, floor, width and second-path fields come from
-+whatever the ring held, and mean nothing.
++``overrun`` set, the power, delay, floor, width and second-path fields, and the
++``width_edge``, ``no_second`` and ``second_edge`` flags, come from whatever the
++ring held, and mean nothing.
 +
 +Every field of word 2 has a fixed width, so its layout is the same for every
 +``LANES`` from 48 to 80, and the lane fields are 7 bits wide in words 1 and 2.
@@ -188,7 +193,7 @@
  
  APB
  ---
-@@ -323,7 +375,8 @@
+@@ -323,7 +377,8 @@
     * - 0x000
       - ID
       - RO

@@ -339,11 +339,11 @@ is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
      - East
    * - ``apb_``
      - 2.0 ns of 5.0 ns
-     - 2,830 ps
+     - 2,736 ps
      - North
    * - ``scan_`` (``shift``)
      - 40% of 10 ns
-     - 5,690 ps
+     - 5,498 ps
      - North
 
 The inside figure is ``(period - 27) / 1.05 - outside delay``. Every port is
@@ -451,8 +451,8 @@ least 18 um apart, so that every channel row is long enough for taps.
 
 Pins are grouped by interface: ``smp_`` on the west edge, ``rep_`` and ``rpt_``
 on the east edge, and APB, clocks, resets and scan on the north edge. The
-macros block M1 to M4, so west and east pins are on M6, and north pins on M5
-and M7.
+macros block M1 to M4, so west and east pins are on M6. North pins may use M5
+or M7, and the pin placer put all 119 on M5.
 
 Power grid
 ----------

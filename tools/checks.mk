@@ -15,10 +15,11 @@ UTILIZATION_BAND ?= --min 51.5 --max 52.4
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \
-	scan-shift scan-shift-fault utilization utilization-fault
+	scan-shift scan-shift-fault utilization utilization-fault clock-gate-share clock-gate-share-fault
 
-checks: reset-xcheck vt-share clock-report scan-shift utilization
-checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault utilization-fault
+checks: reset-xcheck vt-share clock-report scan-shift utilization clock-gate-share
+checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault utilization-fault \
+	clock-gate-share-fault
 
 # Four-state reset simulation of the RTL
 reset-xcheck:
@@ -100,3 +101,17 @@ utilization-fault:
 	@grep "FAIL utilization" $(CHECKS_WORK)/utilization_fault/check.log || \
 		{ cat $(CHECKS_WORK)/utilization_fault/check.log; echo "checks: the utilization check failed for another reason"; exit 1; }
 	@echo "checks: the utilization check failed the small core, as it should"
+
+# Share of the flops behind a clock gate, counted from the final netlist
+clock-gate-share:
+	python3 scripts/clock_gate_share.py --netlist $(SCAN_SHIFT_NETLIST)
+
+# See it fail on a netlist that it cannot parse
+clock-gate-share-fault:
+	@mkdir -p $(CHECKS_WORK)/gate_fault
+	@if python3 scripts/clock_gate_share.py --netlist tests/cases/checks/clock_gate_unparsed.v \
+		> $(CHECKS_WORK)/gate_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/gate_fault/check.log; echo "checks: the clock-gate count passed a broken netlist"; exit 1; fi
+	@grep "cannot parse" $(CHECKS_WORK)/gate_fault/check.log || \
+		{ cat $(CHECKS_WORK)/gate_fault/check.log; echo "checks: the clock-gate count failed for another reason"; exit 1; }
+	@echo "checks: the clock-gate count failed the broken netlist, as it should"

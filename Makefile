@@ -23,7 +23,7 @@ help:
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
-	@echo "make handoff        the flow to GDS and the hand-off views in build/handoff"
+	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
 
@@ -67,8 +67,8 @@ multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multi
 # What CI runs
 check: bench flow-place equivalence early floorplan-check multipath-check
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-handoff: flow-handoff
+# Hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
+handoff: flow-handoff multipath-flow-handoff
 
 # The whole sign-off run on the built layout
 signoff-run:

@@ -203,3 +203,82 @@ Second set of cases
      - Serious
      - Two active sets, chosen by bit 0 of the measurement number
      - ``test=config``
+
+Multipath revision
+------------------
+
+The multipath revision changes the peak search, so its specification and
+interface were reviewed in the same way, against the requirements alone, with
+``LANES`` 56 and ``THRESHOLD`` 0x40. The revision's testbench runs are in its
+patched copy (``make multipath-sim TEST=name``), and each case below is one of
+the comma-separated cases of a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The two-sample spacing held between lane numbers only. With
+       ``M[19..23]`` = 200, 1000, 700, 900, 150 the earliest peak reports
+       1,924 and the next local maximum 1,947, 1.44 samples later, and a
+       shoulder ripple could hide a real path further on
+     - Serious
+     - A candidate whose ``second_delay`` is less than ``delay`` + 32 is passed
+       over and the next candidate is tried. The fourth read pauses while the
+       shared divider interpolates each candidate
+     - ``test=second_path`` (both shapes of the case, spacings of 31/16 and
+       32/16, the last lane)
+   * - M2
+     - The half-power run crossed a valley into the next path
+     - Serious
+     - The run stops where the sums rise again on the way out from the peak
+     - ``test=width``
+   * - M3
+     - The half-power test ignored the noise floor, so a weak path always had
+       width 1 and a strong one of the same shape too
+     - Moderate
+     - Half power is measured above the floor, ``2 * M[d] >= M[p] + floor``.
+       The case's weaker path (S = 320) lies below the level at 0x40 and gives
+       no path at all, so the test also runs it at 0x30
+     - ``test=width``
+   * - M4
+     - The revision could be neither verified nor signed off: the base
+       testbench reads two words a report, and there was no configuration or
+       make target
+     - Serious
+     - Testbench patch for three-word reports, make targets that build and
+       sign off a patched copy, and the revision's sign-off configuration
+     - Bench of the revision; run 10
+   * - M5
+     - A width cut off by the window edge was not flagged
+     - Moderate
+     - ``width_edge`` in word 2 bit 56
+     - ``test=width``
+   * - M6
+     - The interface did not say when a FIFO slot is freed, so REPORTS_LOST
+       could not be predicted
+     - Moderate
+     - Already built as it is now specified: a slot is freed one edge after
+       the report's word 2 is loaded into the port register
+     - ``test=report_fifo`` (held before report 0, report 4 lost; held after
+       word 1, report 5 lost)
+   * - M7
+     - Word 2's layout depended on the lane index width
+     - Moderate
+     - Already built with fixed 7-bit lane fields; the layout is now
+       specified, and elaboration stops on a ``LANES`` outside 48 to 80 or a
+       report word other than 64 bits. A full-window width needs a
+       ``THRESHOLD`` below 0x10, so the test uses 0x0F
+     - ``test=word2_fields``, ``test=width``
+
+The review found no fault in the search time, macro port conflicts, the second
+interpolation's divisor or the report port's word counters. The search takes
+at most 379 cycles, or 491 with the noncoherent updates' hold-offs, against
+2,104 cycles a pass (specification, section Second path and width, in the
+patched copy). ``test=report_stalls`` checks the word counters under random and
+bursty stalls, and ``test=report_reset`` a core reset with a report half sent.

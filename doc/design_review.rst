@@ -279,6 +279,6 @@ the comma-separated cases of a bench run.
 The review found no fault in the search time, macro port conflicts, the second
 interpolation's divisor or the report port's word counters. The search takes
 at most 379 cycles, or 491 with the noncoherent updates' hold-offs, against
-2,104 cycles a pass (specification, section Second path and width, in the
+2,104 cycles a pass (specification, section Pass timing, in the
 patched copy). ``test=report_stalls`` checks the word counters under random and
 bursty stalls, and ``test=report_reset`` a core reset with a report half sent.

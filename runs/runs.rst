@@ -94,9 +94,29 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 52.39%
+   * - 09
+     - Multipath revision before its review fixes: pins, grid and frozen layers
+       held to the base
+     - GDS, sign-off ``frozen``
+     - +31.3
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 52.71%
+   * - 10
+     - Multipath revision, whole sign-off; M6 reserve freed over the register
+       files after one track of overflow
+     - Sign-off, all passed but the missing record row
+     - +21.9
+     - 0
+     - +9.2
+     - 0 (first pass 1)
+     - 0
+     - 53.14%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
-and the multipath revision's
-``multipath_trial.rst``.
+and the multipath revision's ``multipath_trial.rst``,
+``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``.

@@ -793,6 +793,62 @@ def edges(seed=808):
     return case
 
 
+# A search that reads the store while the next pass's last segment drains
+def search_overlap(seed=1010):
+    case = Case("search_overlap", seed)
+    rng = case.rng
+    lead = 32
+    spacing = 4000
+    bases = [lead + spacing * m for m in range(3)]
+    cells = [0, 1]
+    active = hm.ActiveSet([0, 1500] + [0] * 10, [29, 66] + [0] * 10, None, [1, 1] + [0] * 10, nsym=2, pshift=12)
+    outcomes = all_run(3)
+    outcomes[2][0] = "skip"
+    length = bases[2] + active.windows[1] + PASS_TRIGGER + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(3), cells)
+    del replicas[(2, 0)]
+    for c in cells:
+        paths = random_paths(rng, 3)
+        for m in range(3):
+            if (m, c) in replicas:
+                epoch.add_paths(bases[m], active.windows[c], replicas[(m, c)], paths, active.steps[c])
+    epoch.render()
+
+    # Cell 0 is skipped in symbol 2 only when cell 1's pass of symbol 1 ends, and its search starts then
+    schedule = Schedule(1)
+    schedule.symbol("symbol 0", bases[0], active.windows, cells)
+    schedule.symbol("symbol 1", bases[1], active.windows, cells)
+    schedule.symbol("symbol 2", bases[2], active.windows, [1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=300)
+    ready = schedule.arrival(bases[2] + active.windows[0] + PASS_TRIGGER)
+    assert schedule.symbols[1][3] > ready + 300
+    expect_measurement(case, epoch, 0, active, bases, outcomes, pass_replicas(replicas, range(3)), "search_overlap")
+
+    prologue(case, 60, "search_overlap: a search reads the store during the last drain of an accumulating pass")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[1] + 100)
+    load_tag(case, replicas, 1, cells)
+    case.cmd("wait_smp", bases[2] + 100)
+    case.packet(replicas[(2, 1)], 1, 2)
+    case.cmd("wait_rpt", 2)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 1)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.rd(SYMBOLS, 3)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1178,7 +1234,7 @@ def random_3():
 
 
 TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-         random_3]
+         random_3, search_overlap]
 
 
 def main():

@@ -27,8 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4*
 
 # Floorplan: frozen outline, macros, taps and grid
 # The core was sized from the routed passes: 8,701 um2 of cells at 51.55% in 173.88 x 144.72 um gave a core of
-# 25,018 um2 for 52.0%, snapped to 173.286 x 144.18 um (1.20:1). The multipath revision adds 1.74% of cell area,
-# about 52.9%, in the same core.
+# 25,018 um2 for 52.0%, snapped to 173.286 x 144.18 um (1.20:1). The multipath revision routed at 53.14% in the
+# same core (run 10), under its limit of 56%.
 export CORE_TARGET_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.2
 export CORE_CELL_GROWTH = 1.12

@@ -94,6 +94,15 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 52.39%
+   * - 08a
+     - DRC of run 08's GDS on the windows of seeds 1 and 2
+     - Sign-off drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in 113 of 270 windows
+     - 52.39%
    * - 09
      - Multipath revision before its review fixes: pins, grid and frozen layers
        held to the base

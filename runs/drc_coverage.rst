@@ -1,0 +1,128 @@
+DRC coverage of the base
+========================
+
+Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
+rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
+windows in a run. The windows are drawn from the run's seed (``--seed``, 0 when
+it is not given), and windows that hold more signal wire are drawn more often.
+Run 08 used seed 0. Its GDS in ``build/flow_final`` was checked again with
+seeds 1 and 2, each into its own folder, for example::
+
+    signoff run signoff/handari_corr.toml --only drc -D flow=build/flow_final \
+        --out build/signoff/drc_seed1 -j 2 --seed 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Not checked before
+     - Markers judged
+     - Stock markers, not judged
+     - Time
+   * - 08
+     - 0
+     - 54
+     - 54
+     - 0
+     - 58,668 in 15 rules
+     - 1,328 s in the whole run
+   * - Seed 1
+     - 1
+     - 54
+     - 38
+     - 0
+     - 57,315 in 17 rules
+     - 2,316 s at 2 cores
+   * - Seed 2
+     - 2
+     - 54
+     - 21
+     - 0
+     - 58,695 in 17 rules
+     - 2,386 s at 2 cores
+
+The three runs checked 113 different windows, 41.9% of the die. No marker was
+found in a rule that sign-off judges, so the DRC check passed each time::
+
+    PASS  drc          3 of 3 items passed, 2316 s
+            note: the deck ran on 54 of the die's 270 windows; --seed draws others
+            note: 57315 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The two rules that seeds 1 and 2 add to run 08's fifteen are ``LIG.SDT.S.8``
+and ``V1.S.4``, one marker each, at the same place near the top row (69.08,
+145.72 um, in window 7,14). Both are among the cell rules that sign-off leaves
+unjudged because stock blocks break them.
+
+Windows
+-------
+
+A window is named by its column from the left and its row from the bottom, so
+window 7,14 has its lower left corner at 7 x 9.867 um and 14 x 9.9 um. The run
+reports number their windows but do not give their places, so each window was
+placed from its cut in the run's ``drc`` folder. A cut holds the shapes that
+touch its window and a small margin around it, and the grid square that holds
+most of its small shapes was taken as its window. In every run the 54 cuts fell
+in 54 different squares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - Windows
+   * - 08
+     - 0,4 1,2 1,3 1,5 2,0 2,4 2,5 2,10 2,12 3,4 3,7 3,11 3,13 3,14 4,0 4,3
+       4,4 5,4 6,3 6,4 6,6 7,4 7,5 7,10 7,12 7,13 8,5 8,6 8,9 8,12 8,13 8,14
+       9,8 9,10 9,11 10,6 10,10 10,13 11,0 11,2 11,5 11,6 12,0 12,4 12,10
+       13,5 14,6 14,14 15,7 15,10 15,13 16,4 17,1 17,14
+   * - Seed 1
+     - 0,4 1,4 1,10 2,2 2,5 2,6 2,7 2,9 2,10 3,5 3,11 4,0 4,14 5,0 5,4 5,10
+       6,0 6,1 6,6 6,7 6,9 7,6 7,8 7,9 7,10 7,14 8,13 8,14 9,5 9,7 9,9 9,12
+       10,4 10,7 10,9 10,10 10,11 10,12 11,0 11,6 11,7 12,8 12,12 12,13 12,14
+       13,6 14,6 14,8 15,13 16,2 16,3 16,4 16,5 17,3
+   * - Seed 2
+     - 1,2 1,3 1,4 1,5 2,2 3,1 3,5 3,6 3,7 3,8 4,4 4,5 4,14 5,0 5,3 5,4 5,5
+       6,0 6,2 6,3 6,4 6,8 6,10 7,3 7,11 7,12 7,14 8,5 8,9 8,11 8,14 9,8 9,11
+       10,7 10,8 10,11 11,0 11,1 11,5 11,11 12,1 12,3 12,13 13,4 13,9 14,6
+       15,7 15,10 15,12 15,13 16,2 16,3 17,3 17,5
+
+In the map below, row 14 is at the top. A digit marks a window that only
+that run checked (8 for run 08), ``+`` one that two or three runs checked,
+``m`` an unchecked window of which macros cover more than half, and ``.`` any
+other unchecked window::
+
+       column 012345678901234567
+    row 14    mm.8+m.++...1m8.m8
+        13    mm.8mm.8+.8.+m.+mm
+        12    mm8.mm.+811.1m.2mm
+        11    mm.+mm.22++2.m..mm
+        10    m1+.m12+.8+.8m.+mm
+         9    mm1.mm11+11..2..mm
+         8    mm.2mm21.+2.1m1.mm
+         7    mm1+mm1..1+1.m.+mm
+         6    mm12m.+18.8+.1+.mm
+         5    .+++22.8+1.+.8..12
+         4    ++88+++8..1.82..+.
+         3    .+..82+2mmm.2mmm++
+         2    .++...2mmmm8mmmm+.
+         1    ...2..1mmmm22mmm.8
+         0    ..8.+++mmmm+8mmm..
+
+What stays unchecked
+--------------------
+
+157 windows, 58.1% of the die, were checked by none of the three runs. Of the
+178 windows in which standard cells cover the greater part, 105 (59%) were
+checked. The other 73 are spread over the core, and the largest group is in
+the lower left corner (columns 0 to 5, rows 0 to 3), where 15 of 24 windows
+were not checked. Of the 92 windows that lie mostly over the thirteen macros,
+only 8 were checked, since the draw favours signal wire. There the deck sees
+only the macros' LEF pins and the wires above them.
+
+Multipath revision
+------------------
+
+Not yet run. The multipath revision's DRC windows, with the seeds used and what
+they found, will be recorded here in the same form as the base's.

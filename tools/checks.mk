@@ -15,11 +15,12 @@ UTILIZATION_BAND ?= --min 51.5 --max 52.4
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \
-	scan-shift scan-shift-fault utilization utilization-fault clock-gate-share clock-gate-share-fault
+	scan-shift scan-shift-fault utilization utilization-fault clock-gate-share clock-gate-share-fault \
+	hold-buffers hold-buffers-fault
 
-checks: reset-xcheck vt-share clock-report scan-shift utilization clock-gate-share
+checks: reset-xcheck vt-share clock-report scan-shift utilization clock-gate-share hold-buffers
 checks-fault: reset-xcheck-fault vt-share-fault clock-report-fault scan-shift-fault utilization-fault \
-	clock-gate-share-fault
+	clock-gate-share-fault hold-buffers-fault
 
 # Four-state reset simulation of the RTL
 reset-xcheck:
@@ -115,3 +116,17 @@ clock-gate-share-fault:
 	@grep "cannot parse" $(CHECKS_WORK)/gate_fault/check.log || \
 		{ cat $(CHECKS_WORK)/gate_fault/check.log; echo "checks: the clock-gate count failed for another reason"; exit 1; }
 	@echo "checks: the clock-gate count failed the broken netlist, as it should"
+
+# Hold buffers of the routed design by the class of endpoint they serve
+hold-buffers:
+	python3 scripts/hold_buffers.py $(UTILIZATION_DEF)
+
+# See it fail on a copy of the routed design cut off inside its nets
+hold-buffers-fault:
+	@mkdir -p $(CHECKS_WORK)/hold_fault
+	python3 $(CHECKS_FAULTS) hold $(UTILIZATION_DEF) $(CHECKS_WORK)/hold_fault/truncated.def
+	@if python3 scripts/hold_buffers.py $(CHECKS_WORK)/hold_fault/truncated.def > $(CHECKS_WORK)/hold_fault/check.log 2>&1; then \
+		cat $(CHECKS_WORK)/hold_fault/check.log; echo "checks: the hold-buffer count passed a cut DEF"; exit 1; fi
+	@grep "ends inside NETS" $(CHECKS_WORK)/hold_fault/check.log || \
+		{ cat $(CHECKS_WORK)/hold_fault/check.log; echo "checks: the hold-buffer count failed for another reason"; exit 1; }
+	@echo "checks: the hold-buffer count failed the cut DEF, as it should"

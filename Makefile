@@ -70,9 +70,10 @@ check: bench flow-place equivalence early floorplan-check multipath-check
 # Hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
 handoff: flow-handoff multipath-flow-handoff
 
-# The whole sign-off run on the built layout
+# The whole sign-off run on the built layout; SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 signoff-run:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Both revisions to GDS, the whole sign-off run on each, then the project's own checks on each
 # Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.

@@ -7,7 +7,8 @@ MULTIPATH_RESULTS = $(MULTIPATH_WORK)/results/asap7/handari_corr/base
 MULTIPATH_REPORTS = $(MULTIPATH_WORK)/reports/asap7/handari_corr/base
 MULTIPATH_PATCHES = $(addprefix eco/multipath/,rtl.patch doc.patch model.patch tb.patch)
 MULTIPATH_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_SRC) THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS) \
-	SIGNOFF_CONFIG=signoff/handari_corr_multipath.toml FLOW_CONFIG=eco/multipath/config.mk \
+	SIGNOFF_CONFIG=signoff/handari_corr_multipath.toml SIGNOFF_OUT=$(abspath build/signoff/handari_corr_multipath) \
+	FLOW_CONFIG=eco/multipath/config.mk \
 	FLOW_WORK=$(MULTIPATH_WORK) FLOW_HANDOFF=$(abspath build/handoff/multipath) \
 	MULTIPATH_BASE_DEF=$(abspath $(FLOW_RESULTS))/3_place.def \
 	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/pins_from_base.tcl eco/multipath/grt_layers.tcl $(abspath $(FLOW_RESULTS))/3_place.def" \

@@ -18,7 +18,7 @@ resolve, or a loaded net without parasitics fails the stage.
      - Built from the routed layout of run 08 and read back, below
    * - Multipath
      - ``build/handoff/multipath``
-     - Not yet built
+     - Built from the routed layout of run 10 and read back, below
 
 Base
 ----
@@ -143,6 +143,27 @@ pins stop the model read-back, and a copy of the slow SPEF without the
    * - Read-back
      - None
      - GDS, abstract with models and constraints, parasitics on the netlist
+
+Multipath revision
+------------------
+
+The revision's views were built by ``make multipath-flow-handoff`` at 8
+threads, from the routed layout of run 10 in ``build/multipath/flow``, by the
+same stage and scripts. The read-backs gave::
+
+    handoff: func mean arrival of core_clk: 289.7 ps slow, 158.1 ps fast
+    handoff: func mean arrival of apb_pclk: 79.4 ps slow, 41.5 ps fast
+    handoff: handari_corr.gds: top cell handari_corr, 177.606 x 148.500 um, 198 cells
+    handoff: abstract handari_corr, 177.606 x 148.500 um, 281 signal pins and 2 supply pins
+    handoff: slow model in func: worst setup slack 96.7 ps, worst hold slack 37.6 ps
+    handoff: fast model in func: worst setup slack 242.3 ps, worst hold slack 13.5 ps
+    handoff: handari_corr_slow.spef on handari_corr.v: 0 unannotated drivers of loaded nets (221 more drive no load), 0 partially annotated
+    handoff: slow netlist in func: worst setup slack 21.9 ps, worst hold slack 28.7 ps
+    handoff: fast netlist in func: worst setup slack 242.5 ps, worst hold slack 9.2 ps
+
+The netlist timed flat with the hand-off constraints gives run 10's worst
+setup (+21.9 ps) and hold (+9.2 ps). The abstract has the base's size and
+pins, as the frozen check requires.
 
 What was not checked
 --------------------

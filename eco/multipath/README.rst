@@ -41,29 +41,46 @@ Patches
    * - ``tb.patch``
      - The testbench for three words a report, ``rpt_tuser`` on word 0 and
        ``rpt_tlast`` on word 2, six lines a report in ``expected.hex``, more
-       report back-pressure modes, runs that chain several cases, and
-       ``design.json``'s runs with the directed cases added
+       report back-pressure modes, and ``design.json``'s runs with the
+       directed cases added to the base's chained runs
 
 The outline, pins, macro placement, power grid, constraints and flow scripts
-are those of the base. No port changes.
+are those of the base. No port changes. The layout settings beside the patches
+add only what the revision needs in the base's floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``config.mk``
+     - The base's settings, with the two hooks below and the revision's
+       utilization band for the floorplan check (up to 56%)
+   * - ``pins_from_base.tcl``
+     - Each signal pin drawn with the shape, layer and place it has in the
+       base's placed design, and held there, since the pin placer follows the
+       cells and would move them
+   * - ``grt_layers.tcl``
+     - The base's global route layers, with the M6 reserve freed over the two
+       abutted register files, which ended the revision's first global route
+       with one track of overflow (run 10)
+   * - ``multipath.mk``
+     - Make targets that copy the checkout, apply the patches and run any
+       target of the copy (``make multipath-X``), and the comparison of the
+       revision's floorplan with the base's
 
 Applying the patches
 --------------------
 
-The patches apply with ``patch -p1`` to a copy of the checkout, so that the
-base RTL and scripts stay as they are. From the repository root::
-
-    mkdir -p build/multipath/src
-    tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C build/multipath/src
-    cd build/multipath/src
-    patch -p1 < ../../../eco/multipath/rtl.patch
-    patch -p1 < ../../../eco/multipath/doc.patch
-    patch -p1 < ../../../eco/multipath/model.patch
-    patch -p1 < ../../../eco/multipath/tb.patch
-
-The copy then builds like the base. Run ``make cases`` in it to write the
-expected reports of the revision, which have six lines each (three words and
-three masks).
+``make multipath-source`` copies the checkout to ``build/multipath/src``,
+applies the four patches with ``patch -p1`` and writes the revision's
+testbench cases with ``make cases`` in the copy, so that the base RTL and
+scripts stay as they are. The copy then builds like the base, with its layout
+in ``build/multipath/flow``: ``make multipath-flow-finish`` lays it out in the
+base's floorplan, after the base's placement, and ``make multipath-sim
+TEST=width`` runs one testbench run. The revision's sign-off configuration,
+``signoff/handari_corr_multipath.toml``, runs from the copy.
 
 Testbench
 ---------
@@ -82,7 +99,8 @@ spacing, the candidates, the half-power run above the floor and
 ``report_fifo``, ``report_reset`` and ``report_stalls`` check the FIFO slot
 rule with REPORTS_LOST, a core reset in the middle of a report, and the word
 framing under random stalls. Sign-off allows twelve runs, all taken by the
-base, so each directed case runs after the base case of the same subject.
+base, so each directed case is chained after the base case of the same
+subject.
 
 On the revision's RTL, sign-off's design, bench, coverage and mutant checks
 pass. The runs reach 99.2% of the RTL's lines and 98.8% of its branches, and

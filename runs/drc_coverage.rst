@@ -124,5 +124,138 @@ only the macros' LEF pins and the wires above them.
 Multipath revision
 ------------------
 
-Not yet run. The multipath revision's DRC windows, with the seeds used and what
-they found, will be recorded here in the same form as the base's.
+The multipath revision keeps the base's die and macro places, so its windows
+are named and mapped as above. Its final GDS, the layout of run 10 in
+``build/multipath/flow/results/asap7/handari_corr/base/6_final.gds``, was
+checked with seeds 0, 1 and 2. Seed 0 is run 10's whole sign-off run. Seeds 1
+and 2 ran the DRC check alone from the revision's copy of the sources, each into
+its own folder under ``build/signoff``, for example::
+
+    cd build/multipath/src
+    signoff run signoff/handari_corr_multipath.toml --only drc --seed 1 -j 3 \
+        --out ../../signoff/mp_drc_seed1
+
+The three reports give the same checksums for the revision's GDS and
+database, so all three runs read the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Not checked before
+     - Markers judged
+     - Stock markers, not judged
+     - Time
+   * - 10
+     - 0
+     - 54
+     - 54
+     - 0
+     - 58,524 in 15 rules
+     - 2,045 s in the whole run
+   * - Seed 1
+     - 1
+     - 54
+     - 37
+     - 0
+     - 57,190 in 17 rules
+     - 1,878 s at 3 cores
+   * - Seed 2
+     - 2
+     - 54
+     - 22
+     - 0
+     - 58,990 in 17 rules
+     - 1,941 s at 3 cores
+
+The three runs checked 113 different windows, 41.9% of the die. No marker was
+found in a rule that sign-off judges, so the DRC check passed each time::
+
+    PASS  drc          3 of 3 items passed, 1878 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
+            note: the deck ran on 54 of the die's 270 windows; --seed draws others
+            note: 57190 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Run 10 found markers in the same fifteen rules as run 08. Seeds 1 and 2 add
+``LIG.SDT.S.8`` with 4 markers and ``V1.S.4`` with 8, the same twelve in both
+runs. All of them lie in window 7,14, which both seeds drew and run 10 did not,
+inside the four ``DFFASRHQNx1`` flops of the two reset synchronizers
+(``u_core_reset`` and ``u_apb_reset``, two stages each). Each flop has one
+``LIG.SDT.S.8`` and two ``V1.S.4`` markers at the same place in the cell,
+whatever its orientation, and the ``V1.S.4`` markers lie between the stock
+cell's own V1 cuts. Both rules are among the cell rules that sign-off leaves
+unjudged because stock blocks break them, and they are the two rules that the
+extra draws added for the base.
+
+The base has the same four flops at the top edge, but mostly in window 6,14,
+which none of its runs checked, so its draws found only one marker of each
+rule, where two of the flops reach into window 7,14. Window 6,14 was not
+checked in the revision either.
+
+Windows of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each window was placed from its cut in the run's ``drc`` folder as for the
+base. In every run the 54 cuts fell in 54 different squares. One cut of seed 2
+(its window 51) has only 49% of its small shapes in its square, 7,3, because
+the window lies mostly over an SRAM, and most of the rest in 6,3, which
+another cut of the same run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Run
+     - Windows
+   * - 10
+     - 0,4 1,0 1,2 1,3 1,5 2,0 2,2 2,4 2,10 2,12 3,4 3,7 3,8 3,13 3,14
+       4,0 4,3 4,4 5,4 6,3 6,4 6,6 7,4 7,5 7,10 7,12 8,5 8,6 8,9 8,12
+       8,13 8,14 9,8 9,10 9,11 10,6 10,10 10,13 10,14 11,0 11,2 11,5
+       11,6 12,0 13,5 14,6 14,13 14,14 15,7 15,10 15,13 16,4 16,5 17,14
+   * - Seed 1
+     - 0,3 0,4 1,4 1,10 2,2 2,5 2,6 2,7 2,9 2,10 3,5 3,11 4,0 4,14 5,0
+       5,4 5,10 6,0 6,6 6,7 7,6 7,8 7,9 7,10 7,14 8,13 8,14 9,5 9,7 9,9
+       9,12 9,13 10,4 10,9 10,10 10,11 10,12 10,14 11,0 11,6 11,7 12,8
+       12,12 12,13 12,14 13,6 14,6 14,8 15,13 16,2 16,3 16,4 16,5 17,3
+   * - Seed 2
+     - 1,2 1,4 1,5 2,2 2,7 3,1 3,2 3,6 3,7 3,8 4,2 4,4 4,5 4,14 5,0 5,3
+       5,4 5,5 6,0 6,2 6,3 6,4 6,8 6,10 7,3 7,11 7,12 7,14 8,5 8,9 8,11
+       8,14 9,8 9,11 9,14 10,8 10,11 11,0 11,1 11,5 12,3 12,13 13,4 13,9
+       14,6 15,5 15,7 15,10 15,12 15,13 16,2 16,3 17,3 17,5
+
+The map uses the base's marks, with 0 for a window that only run 10 checked::
+
+       column 012345678901234567
+    row 14    mm.0+m.++2+.1m0.m0
+        13    mm.0mm..+10.+m0+mm
+        12    mm0.mm.+011.1m.2mm
+        11    mm.1mm.22++..m..mm
+        10    m1+.m12+.0+..m.+mm
+         9    mm1.mm.1+11..2..mm
+         8    mm.+mm21.+2.1m1.mm
+         7    mm++mm1..1.1.m.+mm
+         6    mm12m.+10.0+.1+.mm
+         5    .+1122.0+1.+.0.2+2
+         4    ++00+++0..1..2..+.
+         3    10..02+2mmm.2mmm++
+         2    .++22.2mmmm0mmmm+.
+         1    ...2...mmmm2mmmm..
+         0    .00.+++mmmm+0mmm..
+
+What stays unchecked in the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+157 windows, 58.1% of the die, were checked by none of the three runs. Of the
+178 windows in which standard cells cover the greater part, 106 (60%) were
+checked. The largest unchecked group is in columns 11 and 12 from row 8 to the
+top edge, beside the register files and the RAM above them, where 10 windows
+were not checked. The lower left corner (columns 0 to 5, rows 0 to 3) has 11
+unchecked windows of 24. Of the 92 windows that lie mostly over the macros,
+only 7 were checked.
+
+The draw follows the seed and the wiring, and the revision's wiring is close to
+the base's, so each seed drew 48 to 51 of the windows it drew for the base.
+Together the three runs checked 104 of the 113 windows checked in the base.
+More coverage of the revision needs other seeds.

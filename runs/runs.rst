@@ -127,5 +127,6 @@ give the paths, the diagnosis and the fix.
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
-and the multipath revision's ``multipath_trial.rst``,
-``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``.
+the multipath revision's ``multipath_trial.rst``,
+``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, and
+``drc_coverage.rst`` and ``handoff_views.rst``.

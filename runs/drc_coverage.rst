@@ -51,9 +51,10 @@ found in a rule that sign-off judges, so the DRC check passed each time::
             note: 57315 markers lie in 17 rules that stock blocks break too, and are not judged
 
 The two rules that seeds 1 and 2 add to run 08's fifteen are ``LIG.SDT.S.8``
-and ``V1.S.4``, one marker each, at the same place near the top row (69.08,
-145.72 um, in window 7,14). Both are among the cell rules that sign-off leaves
-unjudged because stock blocks break them.
+and ``V1.S.4``, one marker each, near the top row in window 7,14
+(``LIG.SDT.S.8`` at 69.08, 145.72 um and ``V1.S.4`` at 69.43, 144.81 um). Both
+are among the cell rules that sign-off leaves unjudged because stock blocks
+break them.
 
 Windows
 -------

@@ -1,5 +1,5 @@
 Run 10: multipath revision in the frozen floorplan, whole sign-off
-=================================================================
+==================================================================
 
 The multipath revision with its review fixes (second path at least two samples
 after the earliest, width on the earliest peak's own lobe above the floor,

@@ -123,10 +123,21 @@ give the paths, the diagnosis and the fix.
      - 0 (first pass 1)
      - 0
      - 53.14%
+   * - 11
+     - Release 1.0: both revisions from a clean checkout, ``make signoff``
+       with the release bars
+     - SIGNOFF PASS on both, own checks passed
+     - +20.7 / +21.9
+     - 0
+     - +9.0 / +9.2
+     - 0
+     - 0
+     - 52.39% / 53.14%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
 the multipath revision's ``multipath_trial.rst``,
-``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, and
-``drc_coverage.rst`` and ``handoff_views.rst``.
+``09_multipath_first_layout.rst``, ``10_multipath_signoff.rst`` and the
+release run's ``11_release.rst``. ``drc_coverage.rst`` records the DRC windows
+of both revisions, and ``handoff_views.rst`` the hand-off views' read-back.

@@ -9,9 +9,8 @@ supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
 Figures of the base revision are from run 08, the whole sign-off run of the
-frozen base, which gave SIGNOFF PASS. Figures of the multipath revision are
-marked **NOT YET SIGNED OFF**, and its views **NOT YET BUILT**, until that
-revision has been signed off.
+frozen base, and were given again by run 11, the release run. Figures of the
+multipath revision are from run 11. Both revisions gave SIGNOFF PASS there.
 
 Outline and pins
 ----------------
@@ -434,23 +433,23 @@ delay in its arcs.
      - Multipath, ``build/handoff/multipath``
    * - Layout
      - ``handari_corr.gds``
-     - **NOT YET BUILT**
+     - ``handari_corr.gds``
    * - Abstract
      - ``handari_corr.lef``
-     - **NOT YET BUILT**
+     - ``handari_corr.lef``
    * - Netlist
      - ``handari_corr.v``
-     - **NOT YET BUILT**
+     - ``handari_corr.v``
    * - Parasitics, maximum RC at the slow corner and minimum at the fast
      - ``handari_corr_slow.spef``, ``handari_corr_fast.spef``
-     - **NOT YET BUILT**
+     - ``handari_corr_slow.spef``, ``handari_corr_fast.spef``
    * - Timing models, ``func``
      - ``handari_corr_slow.lib``, ``handari_corr_fast.lib``
-     - **NOT YET BUILT**
+     - ``handari_corr_slow.lib``, ``handari_corr_fast.lib``
    * - Constraints
      - ``handari_corr_func_slow.sdc``, ``handari_corr_func_fast.sdc``,
        ``handari_corr_shift_slow.sdc``, ``handari_corr_shift_fast.sdc``
-     - **NOT YET BUILT**
+     - The same four names
 
 Power and clock gating
 ----------------------
@@ -464,19 +463,19 @@ Power and clock gating
      - Multipath
    * - Power on the workload, typical corner
      - 47.8 mW, 30.0 mW of it in the macros (run 08)
-     - **NOT YET SIGNED OFF**
+     - 48.6 mW, 30.1 mW of it in the macros (run 11)
    * - Static IR drop, VDD
      - 0.19%, 1.33 mV (run 08)
-     - **NOT YET SIGNED OFF**
+     - 0.35%, 2.47 mV (run 11)
    * - Static IR drop, VSS
      - 0.31%, 2.18 mV (run 08)
-     - **NOT YET SIGNED OFF**
+     - 0.24%, 1.68 mV (run 11)
    * - Flops behind a clock gate
      - 57.9%, 6,754 of 11,667 (run 08 netlist)
-     - **NOT YET SIGNED OFF**
+     - 56.8%, 6,754 of 11,891 (run 11 netlist)
    * - SLVT share of the standard cells
      - 0%, 10,110 LVT and 44,726 RVT (run 08 layout)
-     - **NOT YET SIGNED OFF**
+     - 0% (run 11 layout)
 
 The power comes from the bench's workload run on the final netlist, with the
 extracted parasitics, at the typical corner and 0.7 V. The macros have only a
@@ -516,14 +515,14 @@ with the second path and the width of the earliest peak.
      - ``build/handoff/base``
      - ``build/handoff/multipath``
    * - Sign-off
-     - SIGNOFF PASS, run 08
-     - **NOT YET SIGNED OFF**
+     - SIGNOFF PASS, run 08 and run 11
+     - SIGNOFF PASS, run 11
    * - Utilization of the core
      - 52.39%, run 08
-     - **NOT YET SIGNED OFF**, about 53.3% estimated from synthesis
+     - 53.14%, run 11
    * - Setup and hold slack
      - +20.7 ps and +9.0 ps, run 08
-     - **NOT YET SIGNED OFF**
+     - +21.9 ps and +9.2 ps, run 11
 
 Software tells the revisions apart by the revision byte of the ID register.
 Your report receiver must take ``rpt_tuser`` as the first word and
@@ -539,7 +538,8 @@ the power and the static drop are therefore estimates.
 
 These items are open or were not checked for the base:
 
-* The DRC deck of the sign-off run covered 54 of the die's 270 windows.
+* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Three
+  draws covered 113 of them, 41.9% of the die, with no judged marker.
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
 * 271 of the 36,231 compare points of the RTL check rest on 20,000 random
   cycles rather than a proof.
@@ -553,5 +553,6 @@ These items are open or were not checked for the base:
 * No top level has been built, so the supply joining, the keep-outs and the
   views have not been tried against a top.
 
-The multipath revision has not been signed off, and its views have not been
-built. Every figure above that it lacks is marked so.
+The same items stand for the multipath revision, with 269 of its 36,903
+compare points resting on random cycles. Three draws of the DRC deck covered
+113 of each revision's 270 windows and found no judged marker.

@@ -1,6 +1,7 @@
 # Macro clock taps and timing repair after the clock tree
 
 source [file join [file dirname [file normalize [info script]]] stage_timing.tcl]
+source [file join [file dirname [file normalize [info script]]] scan_chains.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -13,15 +14,39 @@ foreach entry $::macro_clock_pins {
 
 # Tap the macros from their clock gate's output through a branch of their own, a buffer beside the gate and one
 # beside each macro's clock pins. Hung on the register tree's leaf nets, a macro pin of 25 fF would slow the
-# registers there. The gate's output is only two stages above its registers, so the branch reaches the macros
-# within about 20 ps of the registers' mean arrival, and hold repair pads the macro inputs for the rest of the 50 ps.
+# registers there. The macros lie 30 to 100 um from their gates, so a branch from the gate's output reaches them
+# 14 to 35 ps after the registers that write them, while the macros ask 50 ps of hold. The gates named in
+# MACRO_CLOCK_CLONES are therefore cloned one level up the tree, beside the buffer that feeds them, and the clone
+# drives the macros' branch alone, so that the macros are clocked about one buffer earlier.
 set trunk_buffer BUFx8_ASAP7_75t_L
 set leaf_buffer BUFx16f_ASAP7_75t_L
 set taps {}
+set clone_count 0
 dict for {driver_name pin_names} $roots {
   set root [get_nets -of_objects [get_pins $driver_name]]
   set gate [[[sta::sta_to_db_net $root] getFirstOutput] getInst]
   lassign [$gate getLocation] gate_x gate_y
+
+  # Clone the gate one level up the tree, beside the buffer that feeds it
+  if {[string map {\\ {}} [$gate getName]] in $::env(MACRO_CLOCK_CLONES)} {
+    set feed [net_driver [[$gate findITerm CLK] getNet]]
+    set feed_inst [$feed getInst]
+    if {![regexp {^BUF} [[$feed_inst getMaster] getName]]} {
+      utl::error FLW 946 "The clock gate [$gate getName] is not fed by a buffer."
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "macro_clock_gate_$clone_count"]
+    lassign [$feed_inst getLocation] gate_x gate_y
+    $clone setLocation $gate_x $gate_y
+    $clone setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm CLK] connect [[$feed_inst findITerm A] getNet]
+    set clone_net [odb::dbNet_create $block "macro_clock_gated_$clone_count"]
+    [$clone findITerm GCLK] connect $clone_net
+    set root [get_nets [$clone_net getName]]
+    incr clone_count
+  }
   foreach pin_name $pin_names {
     connect_pin [get_full_name $root] [get_pins $pin_name]
   }
@@ -77,6 +102,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [file normalize [info script]]] scan_reorder.tcl]
 report_stage_timing 4_cts_tree
 
 # Repair setup and hold at both corners, then legalize

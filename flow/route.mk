@@ -7,7 +7,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -max_skew 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Macro clock taps: gates whose macros, tapped at the gate's output, were clocked 14 to 35 ps after the registers'
+# mean arrival. The ring's macros came 8 to 17 ps before it and keep their gate.
+export MACRO_CLOCK_CLONES = u_combiner/u_regfile_gate/u_icg u_noncoherent/u_sram_gate/u_icg u_replica/u_replica_gate/u_icg
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Global route: layer capacities from the congestion map, antenna repair, timing at both corners

@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on scan links between leaves of the clock tree whose hold the chain order could not meet; they sit on the scan path alone"
+
 # Ports the function leaves unread
 [[allow]]
 what = "unread_input"

@@ -284,10 +284,21 @@ Scan and clock gating
 
 Scan is full: every flop but the reset synchronizer's is replaced by a scan
 flop after the floorplan. There are 16 chains, 15 on ``core_clk`` of about
-equal length and one on ``apb_pclk``, stitched by location after a first global
-placement. No chain mixes clocks or ends on a synchronizer's first stage. The
-scan ports stand in the RTL, ``scan_out`` tied low, and are listed as inserted.
-ASAP7's scan flop has only an inverted output, which the stitching allows for.
+equal length and one on ``apb_pclk``. No chain mixes clocks or ends on a
+synchronizer's first stage. The scan ports stand in the RTL, ``scan_out`` tied
+low, and are listed as inserted. ASAP7's scan flop has only an inverted output,
+which the stitching allows for.
+
+The chains follow the clock tree, so that a shift link joins two flops whose
+clocks share as much of the tree as possible. After a first global placement
+they run through the flops of each clock gate in turn, which keeps each gate's
+flops together for the tree builder. Once the tree is built, each clock's flops
+are ordered depth first along it, nearest branch first, and the order is cut
+into the chains. A link between two leaf nets whose hold slack stays under the
+repair margin plus 5 ps takes a lockup latch (``DLLx1``, open while the
+launching flop's clock is low, named ``scan_lockup_N``), so that the capturing
+flop sees the data half a cycle later. A latch does not count as a chain
+position and does not invert.
 
 Clock gates (ICG cells with the test enable on ``scan_en``) gate the lane
 accumulators and the delay line while no pass runs, the shift chain while
@@ -350,13 +361,17 @@ The inside figure is ``(period - 27) / 1.05 - outside delay``. Every port is
 registered next to its pin, so the inside path is one buffer and the wire to
 the pin.
 
-The SRAMs need about 50 ps of input hold at every corner. Each group's clock
-gate sits only two buffer stages above its registers, so the macros' clock pins
-cannot be tapped much earlier than the registers. They are taken off the net
-before the tree is built and hung back on it beside their clock gate, and they
-land within about 20 ps of the registers' mean arrival. Hold repair covers the
-rest with about 460 buffers at the macro inputs, inside the 300 to 500 um2 set
-aside for it.
+The SRAMs need 50 ps of input hold at every corner, against about 40 ps of
+clock-to-output and one gate in the registers that write them. Their clock pins
+are taken off the net before the tree is built and tapped back after it through
+a branch of their own, a buffer beside the group's clock gate and one beside
+each macro. Tapped at the gate's output, most macros were clocked 14 to 35 ps
+after the registers' mean arrival, because they lie 30 to 100 um from their
+gate. Each group's gate is therefore cloned one level up the tree, beside the
+buffer that feeds it, and the clone, with the same enable and test enable,
+clocks the macros alone. Hold repair covers what remains at the macro inputs,
+mostly the register files' write data, whose input setup slack leaves no room
+to clock them earlier still.
 
 Lane count
 ----------

@@ -12,12 +12,11 @@ foreach entry $::macro_clock_pins {
   dict lappend roots $driver_name $pin_name
 }
 
-# Tap the macros from their clock gate's output through a branch of their own, a buffer beside the gate and one
-# beside each macro's clock pins. Hung on the register tree's leaf nets, a macro pin of 25 fF would slow the
-# registers there. The macros lie 30 to 100 um from their gates, so a branch from the gate's output reaches them
-# 14 to 35 ps after the registers that write them, while the macros ask 50 ps of hold. The gates named in
-# MACRO_CLOCK_CLONES are therefore cloned one level up the tree, beside the buffer that feeds them, and the clone
-# drives the macros' branch alone, so that the macros are clocked about one buffer earlier.
+# Tap the macros through a branch of their own, a buffer beside their clock gate and one beside each macro's
+# clock pins. Hung on the register tree's leaf nets, a macro pin of 25 fF would slow the registers there.
+# The macros lie 30 to 100 um from their gates, and a branch from the gate's output reached most of them 14 to 35 ps
+# after the registers that write them, while the macros ask 50 ps of hold. Each gate is therefore cloned one level
+# up the tree, beside the buffer that feeds it, and the clone, with the same enable, drives the macros' branch alone.
 set trunk_buffer BUFx8_ASAP7_75t_L
 set leaf_buffer BUFx16f_ASAP7_75t_L
 set taps {}
@@ -28,25 +27,24 @@ dict for {driver_name pin_names} $roots {
   lassign [$gate getLocation] gate_x gate_y
 
   # Clone the gate one level up the tree, beside the buffer that feeds it
-  if {[string map {\\ {}} [$gate getName]] in $::env(MACRO_CLOCK_CLONES)} {
-    set feed [net_driver [[$gate findITerm CLK] getNet]]
-    set feed_inst [$feed getInst]
-    if {![regexp {^BUF} [[$feed_inst getMaster] getName]]} {
-      utl::error FLW 946 "The clock gate [$gate getName] is not fed by a buffer."
-    }
-    set clone [odb::dbInst_create $block [$gate getMaster] "macro_clock_gate_$clone_count"]
-    lassign [$feed_inst getLocation] gate_x gate_y
-    $clone setLocation $gate_x $gate_y
-    $clone setPlacementStatus PLACED
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$clone findITerm CLK] connect [[$feed_inst findITerm A] getNet]
-    set clone_net [odb::dbNet_create $block "macro_clock_gated_$clone_count"]
-    [$clone findITerm GCLK] connect $clone_net
-    set root [get_nets [$clone_net getName]]
-    incr clone_count
+  set feed [net_driver [[$gate findITerm CLK] getNet]]
+  set feed_inst [$feed getInst]
+  if {![regexp {^BUF} [[$feed_inst getMaster] getName]]} {
+    utl::error FLW 946 "The clock gate [$gate getName] is not fed by a buffer."
   }
+  set clone [odb::dbInst_create $block [$gate getMaster] "macro_clock_gate_$clone_count"]
+  lassign [$feed_inst getLocation] gate_x gate_y
+  $clone setLocation $gate_x $gate_y
+  $clone setPlacementStatus PLACED
+  foreach pin {ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm CLK] connect [[$feed_inst findITerm A] getNet]
+  set clone_net [odb::dbNet_create $block "macro_clock_gated_$clone_count"]
+  [$clone findITerm GCLK] connect $clone_net
+  set root [get_nets [$clone_net getName]]
+  incr clone_count
+
   foreach pin_name $pin_names {
     connect_pin [get_full_name $root] [get_pins $pin_name]
   }

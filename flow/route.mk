@@ -7,10 +7,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_ARGS = -max_skew 64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-
-# Macro clock taps: gates whose macros, tapped at the gate's output, were clocked 14 to 35 ps after the registers'
-# mean arrival. The ring's macros came 8 to 17 ps before it and keep their gate.
-export MACRO_CLOCK_CLONES = u_combiner/u_regfile_gate/u_icg u_noncoherent/u_sram_gate/u_icg u_replica/u_replica_gate/u_icg
+# Hold repair keeps 12 ps, because sign-off read hold 1.3 ps below the flow's final report on the same layout, and
+# detailed routing took up to 4 ps off paths that global routing had left at the margin.
 export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 

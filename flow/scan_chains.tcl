@@ -87,7 +87,8 @@ proc scan_flops_by_clock {block} {
   return $domains
 }
 
-# Mark synchronizer first stages: a flop whose data comes straight from a flop on another clock
+# Mark synchronizer first stages: a flop whose data cone, three cells deep, holds a flop on another clock
+# The cone is searched through any logic, since a synchronous reset puts a gate in front of the first stage.
 proc synchronizer_first_stages {domains} {
   set domain [dict create]
   dict for {port insts} $domains {
@@ -97,13 +98,31 @@ proc synchronizer_first_stages {domains} {
   }
   set first_stage [dict create]
   dict for {inst port} $domain {
-    set source [through_buffers [[$inst findITerm D] getNet]]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set other [$source getInst]
-    if {[dict exists $domain $other] && [dict get $domain $other] ne $port} {
-      dict set first_stage $inst 1
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets] && ![dict exists $first_stage $inst]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set source [$driver getInst]
+        if {[dict exists $domain $source]} {
+          if {[dict get $domain $source] ne $port} {
+            dict set first_stage $inst 1
+          }
+          continue
+        }
+        foreach iterm [$source getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+      set nets $next
     }
   }
   return $first_stage

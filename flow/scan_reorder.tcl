@@ -50,6 +50,24 @@ proc tree_centre {net} {
   return $centre
 }
 
+# Distance between two points, with a link across a macro priced as a detour round it
+# A scan wire over a macro has only M5 to M7 there, where the register files' own nets already crowd M6.
+proc link_distance {x1 y1 x2 y2} {
+  set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  if {$distance < $::macro_span} {
+    return $distance
+  }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {max($x1, $x2) > $right && min($x1, $x2) < $left && max($y1, $y2) > $bottom && min($y1, $y2) < $top} {
+      set distance [expr {$distance + 2 * ($top - $bottom)}]
+    } elseif {max($y1, $y2) > $top && min($y1, $y2) < $bottom && max($x1, $x2) > $left && min($x1, $x2) < $right} {
+      set distance [expr {$distance + 2 * ($right - $left)}]
+    }
+  }
+  return $distance
+}
+
 # Walk the tree depth first, each net's nearest load first, and list its scan flops in that order
 # Neighbours in this order share the deepest common branch of the tree, so that a link between them sees the least
 # skew and the least on-chip variation on the clock paths that they do not share.
@@ -75,7 +93,7 @@ proc tree_order {net cursor_name} {
     set best_distance inf
     set index 0
     foreach item $pending {
-      set distance [expr {abs([lindex $item 2] - $cursor_x) + abs([lindex $item 3] - $cursor_y)}]
+      set distance [link_distance $cursor_x $cursor_y [lindex $item 2] [lindex $item 3]]
       if {$distance < $best_distance} {
         set best $index
         set best_distance $distance
@@ -142,6 +160,15 @@ while {[llength $old_nets]} {
 utl::info FLW 930 "Took the scan links off, with $removed buffers that served only them."
 
 # Order each clock's flops along its tree and cut the core sequence into equal chains
+set ::macro_boxes {}
+set ::macro_span inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set ::macro_span [expr {min($::macro_span, min([$box getDX], [$box getDY]))}]
+  }
+}
 set sequences [dict create]
 foreach port {core_clk apb_pclk} {
   set ::centres [dict create]
@@ -183,7 +210,8 @@ estimate_parasitics -placement
 
 # Put a lockup latch on each link between leaf nets whose hold slack falls short of the repair margin and 5 ps more
 # for routing. The latch is open while its launching flop's clock is low, so the capturing flop sees the data
-# half a cycle later, and hold repair leaves the link alone.
+# half a cycle later, and hold repair leaves the link alone. A synchronizer's first stage gets none, since it may
+# feed no other timed input than its second stage.
 set lockup_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 set lockups [dict create]
 set slacks {}
@@ -195,7 +223,7 @@ foreach chain $chains {
       set launch_clock [[$launch findITerm CLK] getNet]
       if {$launch_clock ne [[$inst findITerm CLK] getNet]} {
         lappend slacks $slack
-        if {$slack < $lockup_margin} {
+        if {$slack < $lockup_margin && ![dict exists $first_stage $launch]} {
           set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] \
             "scan_lockup_[dict size $lockups]"]
           lassign [$launch getLocation] x y

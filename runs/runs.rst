@@ -133,11 +133,21 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 52.39% / 53.14%
+   * - 12
+     - Hold buffers at their causes: chains along the clock tree with lockup
+       latches, SRAM gates cloned up the tree; trials A to L of the base
+     - GDS (trial K), sign-off of trial J
+     - +33.9 (K)
+     - 0
+     - +10.3 (K)
+     - 0 (J and L of the revision: 7 and 1)
+     - 0
+     - 51.15% (K)
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
 the multipath revision's ``multipath_trial.rst``,
 ``09_multipath_first_layout.rst``, ``10_multipath_signoff.rst`` and the
-release run's ``11_release.rst``. ``drc_coverage.rst`` records the DRC windows
+release run's ``11_release.rst``, and ``12_hold_buffer_recovery.rst``. ``drc_coverage.rst`` records the DRC windows
 of both revisions, and ``handoff_views.rst`` the hand-off views' read-back.

@@ -158,14 +158,20 @@ def main():
     print("cells %.1f um2, core %.1f um2, macros %.1f um2, utilization %.2f%%" % (cells, core, macros, percent))
 
     # Hold the figure to its band when one is given
-    low = args.min if args.min is not None else float("-inf")
-    high = args.max if args.max is not None else float("inf")
     if args.min is None and args.max is None:
         return 0
+    low = args.min if args.min is not None else float("-inf")
+    high = args.max if args.max is not None else float("inf")
+    if args.min is None:
+        bound = "at most %s%%" % args.max
+    elif args.max is None:
+        bound = "at least %s%%" % args.min
+    else:
+        bound = "within %s to %s%%" % (args.min, args.max)
     if low <= percent <= high:
-        print("PASS utilization %.2f%% within %s to %s%%" % (percent, args.min, args.max))
+        print("PASS utilization %.2f%%, %s" % (percent, bound))
         return 0
-    print("FAIL utilization %.2f%% outside %s to %s%%" % (percent, args.min, args.max))
+    print("FAIL utilization %.2f%%, not %s" % (percent, bound))
     return 1
 
 

@@ -49,11 +49,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement: scan chains after the first global placement, pins, checks
+# Every signal pin is drawn from the frozen floorplan table and held there. The pin placer follows the cells, so
+# running it again would move the pins with any change of logic.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5 M7
+export FROZEN_FLOORPLAN = $(FLOW_DIR)/frozen_floorplan.txt
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 

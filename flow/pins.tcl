@@ -1,40 +1,58 @@
 # Pin placement
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
-# Collect port names by pattern, in name order
-proc ports_like {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# Read the frozen floorplan table
+set path $::env(FROZEN_FLOORPLAN)
+if {![file exists $path]} {
+  error "the frozen floorplan table $path is missing"
+}
+set handle [open $path]
+set lines [split [read $handle] "\n"]
+close $handle
+
+# Give every signal pin its frozen shape, layer and place, held for the pin placer
+# place_pin would centre each shape on its location, and the frozen shapes are not all centred. Supply pins are
+# left to the grid script, which draws them on every M9 strap.
+set number {(-?\d+)}
+set pattern "^pin\\s+(\\S+)\\s+(\\S+)\\s+$number\\s+$number\\s+$number\\s+$number\\s+$number\\s+$number\\s+(\\S+)\\s*$"
+set count 0
+foreach line $lines {
+  if {![string match "pin *" $line]} {
+    continue
   }
-  return [lsort -dictionary $names]
+  if {![regexp $pattern $line -> name layer x1 y1 x2 y2 x y orient]} {
+    error "cannot parse the table line: $line"
+  }
+  if {$orient ne "N"} {
+    error "pin $name has orientation $orient in the table; only N is read"
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of the table is not a port of the design"
+  }
+  set routing_layer [$tech findLayer $layer]
+  if {$routing_layer eq "NULL"} {
+    error "pin $name is on layer $layer, which the technology lacks"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $routing_layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  $bpin setPlacementStatus FIRM
+  incr count
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-
-# Sample stream on the west edge, beside the ring
-set_io_pin_constraint -pin_names [ports_like $block {smp_*}] -region left:* -group -order
-
-# Replica load on the east edge beside the replica store, reports below it beside the peak search
-set_io_pin_constraint -pin_names [ports_like $block {rep_*}] \
-  -region [format "right:%.2f-%.2f" [expr {$height * 0.45}] [expr {$height - 2.0}]] -group -order
-set_io_pin_constraint -pin_names [ports_like $block {rpt_*}] \
-  -region [format "right:%.2f-%.2f" 2.0 [expr {$height * 0.42}]] -group -order
-
-# APB, clocks, resets and scan on the north edge, each interface grouped
-set_io_pin_constraint -pin_names [ports_like $block {core_clk core_rst_n}] \
-  -region [format "top:%.2f-%.2f" [expr {$width * 0.30}] [expr {$width * 0.40}]] -group -order
-set_io_pin_constraint -pin_names [ports_like $block {apb_*}] \
-  -region [format "top:%.2f-%.2f" [expr {$width * 0.40}] [expr {$width * 0.75}]] -group -order
-set_io_pin_constraint -pin_names [ports_like $block {scan_*}] \
-  -region [format "top:%.2f-%.2f" [expr {$width * 0.05}] [expr {$width * 0.30}]] -group -order
+# Stop on a port that neither the table nor the grid script placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIRM FIXED COVER}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "ports not in the frozen floorplan table: $unplaced"
+}
+puts "Placed $count pins from the frozen floorplan table"

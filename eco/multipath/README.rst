@@ -45,8 +45,9 @@ Patches
        directed cases added to the base's chained runs
 
 The outline, pins, macro placement, power grid, constraints and flow scripts
-are those of the base. No port changes. The layout settings beside the patches
-add only what the revision needs in the base's floorplan:
+are those of the base. The pins are drawn from the frozen floorplan table, as
+in the base. No port changes. The layout settings beside the patches add only
+what the revision needs in the base's floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -55,12 +56,8 @@ add only what the revision needs in the base's floorplan:
    * - File
      - Contents
    * - ``config.mk``
-     - The base's settings, with the two hooks below and the revision's
+     - The base's settings, with the hook below and the revision's
        utilization band for the floorplan check (up to 56%)
-   * - ``pins_from_base.tcl``
-     - Each signal pin drawn with the shape, layer and place it has in the
-       base's placed design, and held there, since the pin placer follows the
-       cells and would move them
    * - ``grt_layers.tcl``
      - The base's global route layers, with the M6 reserve freed over the two
        abutted register files, which ended the revision's first global route
@@ -78,7 +75,7 @@ applies the four patches with ``patch -p1`` and writes the revision's
 testbench cases with ``make cases`` in the copy, so that the base RTL and
 scripts stay as they are. The copy then builds like the base, with its layout
 in ``build/multipath/flow``: ``make multipath-flow-finish`` lays it out in the
-base's floorplan, after the base's placement, and ``make multipath-sim
+base's floorplan, and ``make multipath-sim
 TEST=width`` runs one testbench run. The revision's sign-off configuration,
 ``signoff/handari_corr_multipath.toml``, runs from the copy.
 

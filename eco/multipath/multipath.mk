@@ -1,4 +1,4 @@
-# Multipath revision: a patched copy of the checkout, laid out and signed off in the base's frozen floorplan
+# Multipath revision: a patched copy of the checkout, laid out and signed off in the frozen floorplan
 
 MULTIPATH_DIR = build/multipath
 MULTIPATH_SRC = $(MULTIPATH_DIR)/src
@@ -10,8 +10,7 @@ MULTIPATH_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_SRC) THREADS=$(THRE
 	SIGNOFF_CONFIG=signoff/handari_corr_multipath.toml SIGNOFF_OUT=$(abspath build/signoff/handari_corr_multipath) \
 	FLOW_CONFIG=eco/multipath/config.mk \
 	FLOW_WORK=$(MULTIPATH_WORK) FLOW_HANDOFF=$(abspath build/handoff/multipath) \
-	MULTIPATH_BASE_DEF=$(abspath $(FLOW_RESULTS))/3_place.def \
-	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/pins_from_base.tcl eco/multipath/grt_layers.tcl $(abspath $(FLOW_RESULTS))/3_place.def" \
+	FLOW_PLACE_EXTRA_INPUTS="eco/multipath/grt_layers.tcl" \
 	CHECKS_WORK=$(abspath $(MULTIPATH_DIR))/checks CHECKS_RESULTS=$(MULTIPATH_RESULTS) CHECKS_REPORTS=$(MULTIPATH_REPORTS) \
 	UTILIZATION_BAND="--max 56.0"
 
@@ -29,11 +28,7 @@ multipath-source:
 		{ tail -20 $(MULTIPATH_DIR)/cases.log; exit 1; }
 	@echo "multipath: source ready in $(MULTIPATH_SRC)"
 
-# Flow stages of the revision need the base's placed pins
-multipath-flow-%: multipath-source flow-place
-	$(MULTIPATH_MAKE) flow-$*
-
-# Any other target of the revision's copy, e.g. multipath-bench or multipath-sim TEST=edges
+# Any target of the revision's copy, e.g. multipath-flow-place, multipath-bench or multipath-sim TEST=edges
 multipath-%: multipath-source
 	$(MULTIPATH_MAKE) $* $(if $(TEST),TEST=$(TEST))
 

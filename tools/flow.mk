@@ -35,7 +35,9 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) tools/synth.tcl
 FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/scan_replace.tcl \
 	flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
+FLOW_FROZEN_TABLE = flow/frozen_floorplan.txt
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_stitch.tcl flow/pins.tcl $(FLOW_FROZEN_TABLE) \
+	flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl flow/cts_prepare.tcl flow/cts_repair.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.hash flow/grt_layers.tcl flow/grt_report.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.hash

@@ -50,7 +50,8 @@ FLOW_TIMES = $(FLOW_WORK)/stage_times.log
 FLOW_HANDOFF ?= build/handoff/base
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
-	flow-check-floorplan flow-check-floorplan-fault flow-image flow-layout-picture flow-clean FORCE
+	flow-check-floorplan flow-check-floorplan-fault flow-floorplan-compare flow-floorplan-compare-final \
+	flow-floorplan-compare-fault flow-image flow-layout-picture flow-clean FORCE
 
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -192,6 +193,27 @@ flow-check-floorplan-fault: flow-place
 		--lef-dir $(FLOW_PLATFORM_DIR)/lef > $(FLOW_WORK)/fault/check.log 2>&1; then \
 		cat $(FLOW_WORK)/fault/check.log; echo "flow: the check passed a broken floorplan"; exit 1; \
 	else grep FAIL $(FLOW_WORK)/fault/check.log; echo "flow: the check failed the broken floorplan, as it should"; fi
+
+# Hold the placed design to the frozen floorplan table
+flow-floorplan-compare: flow-place
+	python3 scripts/compare_floorplan.py --table $(FLOW_FROZEN_TABLE) --def $(FLOW_RESULTS)/3_place.def
+
+# Hold the final design to the same table, which routing leaves as it is
+flow-floorplan-compare-final: flow-finish
+	python3 scripts/compare_floorplan.py --table $(FLOW_FROZEN_TABLE) --def $(FLOW_RESULTS)/6_final.def
+
+# See the comparison fail on copies of the placed design, one with macros moved and one with a pin moved
+flow-floorplan-compare-fault: flow-place
+	@rm -rf $(FLOW_WORK)/compare_fault
+	python3 tests/cases/floorplan/break_floorplan.py $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/compare_fault/macros
+	python3 tests/cases/floorplan/break_floorplan.py --move-pin $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/compare_fault/pins
+	@for case in macros pins; do \
+		log=$(FLOW_WORK)/compare_fault/$$case/compare.log; \
+		if python3 scripts/compare_floorplan.py --table $(FLOW_FROZEN_TABLE) \
+			--def $(FLOW_WORK)/compare_fault/$$case/3_place.def > $$log 2>&1; then \
+			cat $$log; echo "flow: the comparison passed the moved $$case"; exit 1; fi; \
+		grep -A1 "^FAIL $$case " $$log || { cat $$log; echo "flow: the comparison failed for another reason"; exit 1; }; \
+		echo "flow: the comparison failed the moved $$case, as it should"; done
 
 # Draw the placed design
 flow-image: flow-place

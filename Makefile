@@ -23,6 +23,7 @@ help:
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
+	@echo "make floorplan-check  floorplan and scan targets and the frozen floorplan table, with their faults"
 	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
@@ -54,8 +55,8 @@ sim: build/sim/handari_corr_tb
 early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Floorplan and scan targets, and the check seen failing on a broken copy
-floorplan-check: flow-check-floorplan flow-check-floorplan-fault
+# Floorplan and scan targets, the frozen floorplan table, and each check seen failing on broken copies
+floorplan-check: flow-check-floorplan flow-check-floorplan-fault flow-floorplan-compare flow-floorplan-compare-fault
 
 # The multipath revision's lock, which only the checkout's root can compare, and its checks up to placement
 # The design check runs beside the lock because a run that judges nothing fails. Without ../shared/lock beside the
@@ -63,8 +64,7 @@ floorplan-check: flow-check-floorplan flow-check-floorplan-fault
 multipath-lock:
 	$(SIGNOFF) run signoff/handari_corr_multipath.toml --only lock,design --out build/signoff/multipath_lock
 
-multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check \
-	multipath-floorplan-compare multipath-floorplan-compare-fault
+multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check
 
 # What CI runs
 check: bench flow-place equivalence early floorplan-check multipath-check
@@ -77,18 +77,19 @@ SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Both revisions to GDS, the whole sign-off run on each, then the project's own checks on each
+# Both revisions to GDS, the whole sign-off run on each, then the project's own checks on each, with the final
+# layout held to the frozen floorplan table
 # Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.
 signoff:
 	@status=0; \
 	$(MAKE) flow-handoff || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k checks checks-fault floorplan-check || status=1; \
+	$(MAKE) -k checks checks-fault floorplan-check flow-floorplan-compare-final || status=1; \
 	$(MAKE) multipath-flow-handoff || status=1; \
 	$(MAKE) multipath-lock || status=1; \
 	$(MAKE) multipath-signoff-run || status=1; \
-	$(MAKE) -k multipath-checks multipath-checks-fault multipath-floorplan-check multipath-floorplan-compare \
-		multipath-floorplan-compare-fault || status=1; \
+	$(MAKE) -k multipath-checks multipath-checks-fault multipath-floorplan-check \
+		multipath-flow-floorplan-compare-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed, see above"; fi; exit $$status
 
 clean:

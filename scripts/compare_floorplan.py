@@ -1,114 +1,65 @@
 #!/usr/bin/env python3
-# Frozen floorplan comparison of two placed designs
+# Frozen floorplan comparison of a placed or routed design
 
 import argparse
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from utilization import statements  # noqa: E402
+from pin_table import read_table, records  # noqa: E402
 
-MACROS = ("fakeram_256x64", "fakeregfile_128x64")
-SUPPLIES = ("VDD", "VSS")
-
-
-class Frozen:
-    """Outline, rows, macros, pin shapes and supply wiring of a DEF."""
-
-    def __init__(self, path):
-        with open(path) as handle:
-            text = handle.read()
-        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-        die = re.search(r"^DIEAREA .*?;", text, re.M)
-        if not units or not die:
-            raise ValueError("%s has no units or die area" % path)
-        self.units = units.group(1)
-        self.die = " ".join(die.group(0).split())
-        self.rows = sorted(" ".join(line.split()[2:]) for line in re.findall(r"^ROW .*?;", text, re.M))
-
-        # Macros by instance, with origin and orientation
-        self.macros = {}
-        for words in statements(text, "COMPONENTS"):
-            if words[2] in MACROS:
-                place = [word for word in words[3:] if word not in ("+", "(", ")", "SOURCE", "NETLIST", "DIST",
-                                                                       "TIMING", "USER")]
-                self.macros[words[1]] = " ".join(place)
-
-        # Pins by name: layer, shape, position and orientation, without the placement status
-        self.pins = {}
-        for words in statements(text, "PINS"):
-            shape = []
-            for index, word in enumerate(words):
-                if word in ("LAYER", "PLACED", "FIXED", "COVER"):
-                    shape += words[index + 1:index + 10] if word == "LAYER" else words[index + 1:index + 6]
-            self.pins[words[1]] = " ".join(shape)
-
-        # Supply wiring: every segment and via of each supply net, in order of appearance
-        self.grid = {}
-        for words in statements(text, "SPECIALNETS"):
-            if words[1] in SUPPLIES:
-                wiring = " ".join(words[2:])
-                wiring = wiring[wiring.find("+ ROUTED"):] if "+ ROUTED" in wiring else ""
-                self.grid[words[1]] = sorted(part.strip() for part in re.split(r"\+ ROUTED|NEW", wiring) if part.strip())
+# Groups of the table, in the order they are reported
+GROUPS = (("units", "units"), ("die", "die"), ("rows", "rows"), ("pin", "pins"), ("macro", "macros"),
+          ("grid", "grid"), ("supply", "supply pins"))
 
 
-def compare(report, name, base, revision):
-    if base == revision:
-        print("PASS %-10s %s" % (name, "unchanged"))
-        return
-    report.append(name)
-    print("FAIL %-10s %s" % (name, "differs"))
+def by_kind(entries, kind):
+    return {name or kind: fields for entry_kind, name, fields in entries if entry_kind == kind}
 
 
-def compare_items(report, name, base, revision, limit=5):
-    missing = sorted(set(base) - set(revision))
-    added = sorted(set(revision) - set(base))
-    changed = sorted(key for key in set(base) & set(revision) if base[key] != revision[key])
-    if not base:
-        report.append(name)
-        print("FAIL %-10s the base has none" % name)
+def compare_items(report, label, frozen, built, limit=5):
+    missing = sorted(set(frozen) - set(built))
+    added = sorted(set(built) - set(frozen))
+    changed = sorted(key for key in set(frozen) & set(built) if frozen[key] != built[key])
+    if not frozen:
+        report.append(label)
+        print("FAIL %-12s the table has none" % label)
         return
     if not (missing or added or changed):
-        print("PASS %-10s %d unchanged" % (name, len(base)))
+        print("PASS %-12s %d unchanged" % (label, len(frozen)))
         return
-    report.append(name)
-    print("FAIL %-10s %d missing, %d added, %d changed of %d" % (name, len(missing), len(added), len(changed), len(base)))
+    report.append(label)
+    print("FAIL %-12s %d missing, %d added, %d changed of %d" % (label, len(missing), len(added), len(changed),
+                                                                 len(frozen)))
     for key in changed[:limit]:
-        print("     %s: base %s, revision %s" % (key, base[key], revision[key]))
+        print("     %s: table %s, built %s" % (key, frozen[key], built[key]))
     for key in (missing + added)[:limit]:
-        print("     %s: only in the %s" % (key, "base" if key in base else "revision"))
+        print("     %s: only %s" % (key, "in the table" if key in frozen else "in the built design"))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare a revision's placed floorplan with the frozen base")
-    parser.add_argument("--base", required=True, help="the base's placed or final DEF")
-    parser.add_argument("--revision", required=True, help="the revision's placed or final DEF")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed design to the frozen floorplan table")
+    parser.add_argument("--table", required=True, help="the frozen floorplan table")
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed or final DEF")
     args = parser.parse_args()
 
-    print("Reading %s and %s" % (args.base, args.revision))
-    base = Frozen(args.base)
-    revision = Frozen(args.revision)
+    print("Reading %s and %s" % (args.table, args.def_file))
+    try:
+        frozen = read_table(args.table)
+        built = records(args.def_file)
+    except (OSError, ValueError) as error:
+        print("FAIL cannot compare: %s" % error)
+        return 1
+
+    # Compare each group, every item by name
     report = []
-
-    # Compare outline and rows
-    compare(report, "units", base.units, revision.units)
-    compare(report, "die", base.die, revision.die)
-    compare(report, "rows", base.rows, revision.rows)
-
-    # Compare macros, pins and the grid
-    compare_items(report, "macros", base.macros, revision.macros)
-    compare_items(report, "pins", base.pins, revision.pins)
-    grid_base = {"%s %d" % (net, index): segment for net, segments in base.grid.items()
-                 for index, segment in enumerate(segments)}
-    grid_revision = {"%s %d" % (net, index): segment for net, segments in revision.grid.items()
-                     for index, segment in enumerate(segments)}
-    compare_items(report, "grid", grid_base, grid_revision)
+    for kind, label in GROUPS:
+        compare_items(report, label, by_kind(frozen, kind), by_kind(built, kind))
 
     if report:
-        print("%d comparisons failed: %s" % (len(report), ", ".join(report)))
+        print("FAIL %d of %d groups differ from the table: %s" % (len(report), len(GROUPS), ", ".join(report)))
         return 1
-    print("The revision's floorplan equals the frozen base")
+    print("The floorplan equals the frozen table")
     return 0
 
 

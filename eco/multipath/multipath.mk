@@ -32,15 +32,9 @@ multipath-source:
 multipath-%: multipath-source
 	$(MULTIPATH_MAKE) $* $(if $(TEST),TEST=$(TEST))
 
-# Hold the revision's macros, pins, rows and grid to the base's
-multipath-floorplan-compare: multipath-flow-place
-	python3 scripts/compare_floorplan.py --base $(FLOW_RESULTS)/3_place.def --revision $(MULTIPATH_RESULTS)/3_place.def
+# Hold the revision's placed floorplan to the frozen table, and see the comparison fail on broken copies
+multipath-floorplan-compare: multipath-source
+	$(MULTIPATH_MAKE) flow-floorplan-compare
 
-# See the comparison fail on a copy of the revision with a macro moved
-multipath-floorplan-compare-fault: multipath-flow-place
-	python3 tests/cases/floorplan/break_floorplan.py $(MULTIPATH_RESULTS)/3_place.def $(MULTIPATH_DIR)/fault
-	@if python3 scripts/compare_floorplan.py --base $(FLOW_RESULTS)/3_place.def --revision $(MULTIPATH_DIR)/fault/3_place.def \
-		> $(MULTIPATH_DIR)/fault/compare.log 2>&1; then cat $(MULTIPATH_DIR)/fault/compare.log; \
-		echo "multipath: the comparison passed a moved macro"; exit 1; fi
-	@grep -A1 "FAIL macros" $(MULTIPATH_DIR)/fault/compare.log
-	@echo "multipath: the comparison failed the moved macro, as it should"
+multipath-floorplan-compare-fault: multipath-source
+	$(MULTIPATH_MAKE) flow-floorplan-compare-fault

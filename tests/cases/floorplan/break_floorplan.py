@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
-# Broken floorplan for the floorplan check
+# Broken floorplan for the floorplan check and comparison
 
+import argparse
 import os
 import re
 import sys
 
 
-def main():
-    source, folder = sys.argv[1], sys.argv[2]
-    os.makedirs(folder, exist_ok=True)
-    with open(source) as handle:
-        text = handle.read()
-
+def break_macros(text):
     # Turn the outer ring column to face west
     text, turned = re.subn(r"(- u_ring\\/\S+ fakeram_256x64 \+ \w+ \( -?\d+ -?\d+ \) )FN", r"\1N", text)
 
@@ -28,10 +24,33 @@ def main():
     text, relayered = re.subn(r"(- smp_tvalid .*?LAYER )M6", r"\1M4", text, flags=re.S)
 
     print("Broken copy: %d ring macros turned, %d replica macro moved, %d pin moved to M4" % (turned, moved, relayered))
-    if not (turned and moved and relayered):
+    return text, turned and moved and relayered
+
+
+def move_pin(text):
+    # Move the APB clock pin two M5 tracks east along the north edge, and leave the rest as it is
+    pattern = r"(- apb_pclk \+ NET apb_pclk [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) N ;)"
+    text, moved = re.subn(pattern, lambda match: "%s%d%s" % (match.group(1), int(match.group(2)) + 96, match.group(3)),
+                          text, flags=re.S)
+    print("Broken copy: %d pin moved by 96 DEF units" % moved)
+    return text, moved == 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a broken copy of a placed DEF")
+    parser.add_argument("source")
+    parser.add_argument("folder")
+    parser.add_argument("--move-pin", action="store_true", help="only move apb_pclk two tracks east")
+    args = parser.parse_args()
+    os.makedirs(args.folder, exist_ok=True)
+    with open(args.source) as handle:
+        text = handle.read()
+
+    text, broken = move_pin(text) if args.move_pin else break_macros(text)
+    if not broken:
         print("FAIL the placed design did not have what this test breaks")
         return 1
-    with open(os.path.join(folder, "3_place.def"), "w") as handle:
+    with open(os.path.join(args.folder, "3_place.def"), "w") as handle:
         handle.write(text)
     return 0
 

@@ -46,8 +46,9 @@ Patches
 
 The outline, pins, macro placement, power grid, constraints and flow scripts
 are those of the base. The pins are drawn from the frozen floorplan table, as
-in the base. No port changes. The layout settings beside the patches add only
-what the revision needs in the base's floorplan:
+in the base, and the revision's placed design is compared with that table. No
+port changes. The layout settings beside the patches add only what the
+revision needs in the base's floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +65,8 @@ what the revision needs in the base's floorplan:
        with one track of overflow (run 10)
    * - ``multipath.mk``
      - Make targets that copy the checkout, apply the patches and run any
-       target of the copy (``make multipath-X``), and the comparison of the
-       revision's floorplan with the base's
+       target of the copy (``make multipath-X``), and the names of the
+       comparison of the revision's floorplan with the frozen floorplan table
 
 Applying the patches
 --------------------

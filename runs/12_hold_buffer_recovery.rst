@@ -3,7 +3,7 @@ Run 12: hold buffers removed at their causes
 
 Release 1.0 carried 3,814 hold buffers on the base and 3,677 on the multipath
 revision. This run traced them to three causes, changed the scan stitching and
-the SRAM clock taps, and tried twelve trial layouts of the base, A to L, each
+the SRAM clock taps, and tried fourteen trial layouts of the base, A to N, each
 from the frozen outline, pins, macros and grid to GDS at 8 threads (4 for A to
 F). Figures are from the flow's own final report and from
 ``scripts/hold_buffers.py`` on each trial's routed DEF. The sign-off figures of
@@ -37,25 +37,31 @@ paths in ``func`` and ``shift``):
 
 SRAM inputs. The macros ask 50 ps of hold at every corner. Their clock pins
 were tapped at their clock gate's output through a buffer beside the gate and
-one beside each macro, 30 to 100 um away, and arrived 14 to 35 ps after the
-registers' mean at SS (the register files +34.8 ps, the noncoherent macros +18
-to +23, the replica macros +14 to +24, the ring macros 8 to 17 ps ahead). The
-worst path, into a register file, without hold buffers, at FF:
+one beside each macro, 30 to 100 um away. In release 1.0 that branch reached
+the register files 15 ps after the registers' mean at SS, the replica macros 4
+to 12 ps after it and the ring's up to 8 ps after it, and the noncoherent
+macros 10 to 15 ps before it. Without hold buffers, 537 macro inputs had less
+than the 10 ps margin, worst on the register files (110 pins, down to
+-31.0 ps), two replica macros (136 pins, -20.2 ps) and two ring macros (142
+pins, -22.7 ps). The worst path, into a register file, at FF:
 
 ::
 
-    launch  u_combiner/s4_imag[11]/CLK                      146.5 ps (early)
-            QN 37.5, INVx3 17.2, wire 7.2                   data at 208.4 ps
-    capture u_combiner/g_regfile[0].u_regfile/u_macro/wclk  195.7 ps (late)
-            uncertainty 8.0, pessimism removed -7.2, library hold 50.0
-    slack   -38.2 ps
+    launch  u_combiner/s4_real[5]/CLK                       150.3 ps (early)
+            QN 36.4, INVx4 14.8, wire 8.7                   data at 210.2 ps
+    capture u_combiner/g_regfile[0].u_regfile/u_macro/wclk  188.2 ps (late)
+            gate 134.5, trunk 20.3, leaf 28.3, wire 5.1
+            uncertainty 8.0, pessimism removed -6.8, library hold 50.0
+    slack   -29.2 ps
 
-With the clocks aligned the data path would still meet the 58 ps of hold and
-uncertainty by only 4 ps, below the repair margin, so some buffers stay unless
-the macro is clocked ahead of its registers. The read paths had 560 ps or more
-of setup slack and 147 ps or more of hold slack, so an earlier macro clock costs
-only the write side's input setup, which was 49.7 ps on the register files and
-108 ps or more on the other macros.
+The macro's clock comes 38 ps after the launching flop's, two buffers and a
+long wire below the gate, while the flop is two buffers below a leaf of the
+main tree. With the clocks aligned, the data path would meet the 58 ps of hold
+and uncertainty with only 1 to 4 ps to spare, below the repair margin, so
+some buffers stay unless the macro is clocked ahead of its registers. The read
+paths had 567 ps or more of setup slack and 136 ps or more of hold slack, so
+an earlier macro clock costs only the write side's input setup, which was
+50.0 ps on the register files and 82 ps or more on the other macros.
 
 Delay line and shift chain. These buffers sit on the shift chain's links
 between adjacent lane groups (for example ``g_lane[16].u_lane/shadow_imag[15]``
@@ -77,9 +83,11 @@ Fixes
   chains and reordered only after the tree; stitching by gate at placement too
   (B) gave fewer buffers and a lower utilization.
 - Each SRAM group's clock gate is cloned one level up the tree, beside the
-  buffer that feeds it, and the clone drives the macros' branch alone. Tapping
-  the macros straight from the gate's output, without the buffer beside it (C),
-  made them 79 ps late instead, since the gate then drove the long wire.
+  buffer that feeds it, and the clone drives the macros' branch alone. With
+  the chains run by gate at placement (B), the tree reached the macros 14 to
+  35 ps after the registers' mean before the clone. Tapping the macros straight
+  from the gate's output, without the buffer beside it (C), made them 79 ps
+  late instead, since the gate then drove the long wire.
 - Hold repair keeps 12 ps instead of 10, and the flow's constraints give the
   core scan inputs 10 ps more: in trials G and H the wire from a scan pin to
   its chain's first flop, 50 to 100 um long, lost up to 7 ps between global and
@@ -225,6 +233,24 @@ Trials
      - 223
      - +12.6
      - 50.85%
+   * - M
+     - K, with release 1.0's placed chains, so 1.0's placement and tree
+     - 999
+     - 36
+     - 672
+     - 179
+     - 112
+     - +26.2
+     - 50.97%
+   * - N
+     - M, gates cloned only where their macros came after the mean
+     - 1,161
+     - 33
+     - 780
+     - 184
+     - 164
+     - +23.5
+     - 50.89%
 
 Setup is the flow's final slow-corner figure. From E on, most macros are
 clocked ahead of the registers' mean, by up to 75 ps, and the SRAM class fell
@@ -232,6 +258,24 @@ by half. The ring's macros, already ahead in B, went 24 to 44 ps further ahead
 in K without hold misses on their read paths (109 ps or more of hold slack), and
 cloning every gate keeps one rule for both revisions, whose trees differ: in I
 the revision's ring macros came 9 to 17 ps after the mean.
+
+Static drop
+-----------
+
+K's base read 0.33% of drop on VSS and 0.19% on VDD in sign-off, against
+release 1.0's 0.31% and 0.19%, and K's revision 0.27% on VSS and 0.30% on VDD,
+against 0.24% and 0.35%. Both peaks lie under a large buffer of the clock
+tree: release 1.0's base at ``clkbuf_leaf_1_core_clk`` (58.2, 80.5 um,
+2.18 mV), K's at ``clkbuf_3_4_0_core_clk``, a ``BUFx24`` (58.6, 121.5 um,
+2.32 mV). M kept release 1.0's placement, so its tree had the same buffer in
+the same place, but its drop there rose to 2.34 mV, 0.33%, because the ring's
+cloned gate hangs its pin and 50 um of wire on that buffer's net. N cloned a
+gate only where its macros came after the registers' mean; in that tree the
+ring's came 8 ps after it and were cloned too, and N read 0.34% on the base's
+VSS and 0.38% on the revision's VDD. The drop follows where the tree puts its
+largest buffers and what hangs on them, and none of the three layouts brought
+both rails of both revisions back to release 1.0's figures; K's is the best of
+them and is kept.
 
 What remains
 ------------

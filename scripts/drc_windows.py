@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# DRC windows of sign-off runs
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from utilization import Def, box_of, lef_files, read_lef_sizes  # noqa: E402
+
+DIE = (177.606, 148.5)
+COLUMNS = 18
+ROWS = 15
+
+# Longest side of a shape that is counted, in um
+# Stripes, rails and macro pins run far past a window, so only shapes this small tell where a cut lies.
+SMALL = 1.0
+
+
+class Misplaced(Exception):
+    pass
+
+
+def drc_folder(folder):
+    if os.path.isdir(os.path.join(folder, "drc")):
+        return os.path.join(folder, "drc")
+    return folder
+
+
+def cut_number(path):
+    return int(re.search(r"window(\d+)\.gds$", path).group(1))
+
+
+def place_cut(path, grid):
+    """The grid square that holds most of a cut's small shapes, and its share of them."""
+    width, height = DIE[0] / grid[0], DIE[1] / grid[1]
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise Misplaced("cannot read: %s" % str(error).splitlines()[0])
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Misplaced("%d top cells" % len(tops))
+    counts = {}
+    limit = round(SMALL / layout.dbu)
+    for layer in layout.layer_indexes():
+        region = db.Region(tops[0].begin_shapes_rec(layer))
+        region.merged_semantics = False
+        for polygon in region.with_bbox_max(0, limit + 1).each():
+            center = polygon.bbox().center()
+            x = center.x * layout.dbu
+            y = center.y * layout.dbu
+            if 0 <= x < DIE[0] and 0 <= y < DIE[1]:
+                square = (int(x // width), int(y // height))
+            else:
+                square = "outside"
+            counts[square] = counts.get(square, 0) + 1
+    if not counts:
+        raise Misplaced("no shape of at most %g um" % SMALL)
+
+    # Refuse a tie and a cut that lies mostly off the die
+    ranked = sorted(counts.items(), key=lambda item: -item[1])
+    total = sum(counts.values())
+    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
+        raise Misplaced("squares %s and %s hold %d small shapes each" % (ranked[0][0], ranked[1][0], ranked[0][1]))
+    if ranked[0][0] == "outside":
+        raise Misplaced("%d of %d small shapes lie outside the die" % (ranked[0][1], total))
+    return ranked[0][0], ranked[0][1] / total
+
+
+def read_report(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def gds_input(report):
+    digests = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    return digests[0] if len(digests) == 1 else (None, None)
+
+
+def check_report(folder, cuts, grid, digest):
+    """Tie a run to its GDS and to its own count of windows, and print its DRC result."""
+    report = read_report(folder)
+    if report is None:
+        print("  no report.json beside the cuts, so the GDS and the count were not checked")
+        return
+    name, found = gds_input(report)
+    if digest and found != digest:
+        raise Misplaced("%s read %s with sha256 %s, not %s" % (folder, name, found, digest))
+    drc = report.get("checks", {}).get("drc")
+    if drc is None:
+        raise Misplaced("%s has no drc check in its report" % folder)
+    for note in drc.get("notes", []):
+        match = re.match(r"the deck ran on (\d+) of the die's (\d+) windows", note)
+        if match and (int(match.group(1)), int(match.group(2))) != (cuts, grid[0] * grid[1]):
+            raise Misplaced("%s: report says %s, but %d cuts were found" % (folder, note, cuts))
+    failed = [item["name"] for item in drc.get("items", []) if item.get("status") != "pass"]
+    stock = [note for note in drc.get("notes", []) if "markers lie in" in note]
+    print("  gds %s sha256 %s" % (name, found))
+    print("  drc %s in %.0f s, judged markers %s%s" % (drc.get("status"), drc.get("seconds", 0),
+                                                      report.get("figures", {}).get("drc_violations"),
+                                                      ", failed: " + " ".join(failed) if failed else ""))
+    if stock:
+        print("  stock: %s" % stock[0])
+
+
+def read_draw(folder, grid, digest):
+    """Windows of one run's cuts, keyed by square."""
+    cuts = sorted(glob.glob(os.path.join(drc_folder(folder), "window*.gds")), key=cut_number)
+    if not cuts:
+        raise Misplaced("no window*.gds in %s" % drc_folder(folder))
+    print("Reading %d cuts in %s" % (len(cuts), drc_folder(folder)), flush=True)
+    check_report(folder, len(cuts), grid, digest)
+
+    # Place each cut, one window to a square
+    windows = {}
+    for path in cuts:
+        try:
+            square, share = place_cut(path, grid)
+        except Misplaced as error:
+            raise Misplaced("%s: %s" % (path, error))
+        if square in windows:
+            raise Misplaced("%s and cut %d both lie in window %d,%d" % (path, windows[square][0], *square))
+        windows[square] = (cut_number(path), share)
+        if share < 0.5:
+            print("  cut %d in window %d,%d holds only %.0f%% of its small shapes there"
+                  % (cut_number(path), square[0], square[1], 100 * share))
+    return windows
+
+
+def cover(design, masters, grid):
+    """Share of each square covered by macros and by standard cells other than filler and taps."""
+    width, height = DIE[0] / grid[0], DIE[1] / grid[1]
+    macro = {}
+    cells = {}
+    for component in design.components.values():
+        master = masters.get(component["master"])
+        if master is None or component["place"] is None:
+            continue
+        if master["class"] == "BLOCK":
+            target = macro
+        elif re.match(r"^(FILLER|DECAP|TAPCELL)", component["master"]):
+            continue
+        else:
+            target = cells
+        left, bottom, right, top = box_of(component, masters)
+        for column in range(max(0, int(left // width)), min(grid[0], int(right // width) + 1)):
+            for row in range(max(0, int(bottom // height)), min(grid[1], int(top // height) + 1)):
+                overlap_x = min(right, (column + 1) * width) - max(left, column * width)
+                overlap_y = min(top, (row + 1) * height) - max(bottom, row * height)
+                if overlap_x > 0 and overlap_y > 0:
+                    target[(column, row)] = target.get((column, row), 0.0) + overlap_x * overlap_y
+    area = width * height
+    return ({key: value / area for key, value in macro.items()},
+            {key: value / area for key, value in cells.items()})
+
+
+def pins_by_square(design, grid):
+    width, height = DIE[0] / grid[0], DIE[1] / grid[1]
+    pins = {}
+    for pin in design.pins.values():
+        if pin["place"] and not pin["supply"]:
+            x, y = pin["place"]
+            square = (min(grid[0] - 1, int(x // width)), min(grid[1] - 1, int(y // height)))
+            pins[square] = pins.get(square, 0) + 1
+    return pins
+
+
+def names(squares):
+    return " ".join("%d,%d" % square for square in sorted(squares))
+
+
+def print_map(checked, macro, grid):
+    print("       column " + "".join(str(column % 10) for column in range(grid[0])))
+    for row in reversed(range(grid[1])):
+        marks = ""
+        for column in range(grid[0]):
+            count = checked.get((column, row), 0)
+            if count:
+                marks += str(count) if count < 10 else "+"
+            else:
+                marks += "m" if macro.get((column, row), 0.0) > 0.5 else "."
+        print("    %s %2d    %s" % ("row" if row == grid[1] - 1 else "   ", row, marks))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Place the DRC windows of sign-off runs on the die's grid")
+    parser.add_argument("folders", nargs="+", help="sign-off out folders, or their drc folders")
+    parser.add_argument("--sha256", help="the GDS that every run must have read")
+    parser.add_argument("--def", dest="def_file", help="the final DEF, to mark macros and list unchecked windows")
+    parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
+    args = parser.parse_args()
+    grid = (COLUMNS, ROWS)
+
+    # Place every run's cuts
+    checked = {}
+    for folder in args.folders:
+        try:
+            windows = read_draw(folder, grid, args.sha256)
+        except Misplaced as error:
+            print("FAIL %s" % error)
+            return 1
+        new = [square for square in windows if square not in checked]
+        for square in windows:
+            checked[square] = checked.get(square, 0) + 1
+        print("%s: %d windows, %d new, %d in all" % (folder, len(windows), len(new), len(checked)))
+        print("  windows %s" % names(windows))
+        print("  new     %s" % names(new))
+
+    total = grid[0] * grid[1]
+    print("%d runs checked %d of %d windows, %.1f%%" % (len(args.folders), len(checked), total,
+                                                       100.0 * len(checked) / total))
+    macro = {}
+    if args.def_file:
+        design = Def(args.def_file)
+        macro, cells = cover(design, read_lef_sizes(lef_files(args.lef_dir)), grid)
+        pins = pins_by_square(design, grid)
+    print_map(checked, macro, grid)
+
+    # List what the runs left out
+    unchecked = [(column, row) for column in range(grid[0]) for row in range(grid[1]) if (column, row) not in checked]
+    print("%d windows unchecked" % len(unchecked))
+    if args.def_file:
+        print("  window  macro  cells  pins")
+        for square in unchecked:
+            print("  %-6s %5.0f%% %5.0f%% %5d" % ("%d,%d" % square, 100 * macro.get(square, 0.0),
+                                                 100 * cells.get(square, 0.0), pins.get(square, 0)))
+    else:
+        print("  %s" % names(unchecked))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

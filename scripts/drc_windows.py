@@ -21,6 +21,9 @@ ROWS = 15
 # Stripes, rails and macro pins run far past a window, so only shapes this small tell where a cut lies.
 SMALL = 1.0
 
+# Side of the bins that measure how much of a square a cut's small shapes cover, in um
+BIN = 0.5
+
 
 class Misplaced(Exception):
     pass
@@ -37,7 +40,7 @@ def cut_number(path):
 
 
 def place_cut(path, grid):
-    """The grid square that holds most of a cut's small shapes, and its share of them."""
+    """The grid square of which a cut's small shapes cover the most, and the share they cover."""
     width, height = DIE[0] / grid[0], DIE[1] / grid[1]
     layout = db.Layout()
     try:
@@ -47,7 +50,10 @@ def place_cut(path, grid):
     tops = layout.top_cells()
     if len(tops) != 1:
         raise Misplaced("%d top cells" % len(tops))
+
+    # Count small shapes and the bins they fall in, square by square
     counts = {}
+    bins = {}
     limit = round(SMALL / layout.dbu)
     for layer in layout.layer_indexes():
         region = db.Region(tops[0].begin_shapes_rec(layer))
@@ -61,17 +67,26 @@ def place_cut(path, grid):
             else:
                 square = "outside"
             counts[square] = counts.get(square, 0) + 1
+            bins.setdefault(square, set()).add((int(x // BIN), int(y // BIN)))
     if not counts:
         raise Misplaced("no shape of at most %g um" % SMALL)
 
-    # Refuse a tie and a cut that lies mostly off the die
-    ranked = sorted(counts.items(), key=lambda item: -item[1])
-    total = sum(counts.values())
-    if len(ranked) > 1 and ranked[0][1] == ranked[1][1]:
-        raise Misplaced("squares %s and %s hold %d small shapes each" % (ranked[0][0], ranked[1][0], ranked[0][1]))
-    if ranked[0][0] == "outside":
-        raise Misplaced("%d of %d small shapes lie outside the die" % (ranked[0][1], total))
-    return ranked[0][0], ranked[0][1] / total
+    # Take the square that the shapes cover most
+    # A cut also holds a strip of about 2 um around its window. Over a macro its own square has few small shapes,
+    # so the strip beside a row of cells can hold more of them, and only the covered area tells the two apart.
+    cover = {square: len(found) * BIN * BIN / (width * height) for square, found in bins.items()}
+    ranked = sorted(cover.items(), key=lambda item: -item[1])
+    best, share = ranked[0]
+    if best == "outside":
+        raise Misplaced("its small shapes lie mostly outside the die")
+    if len(ranked) > 1 and ranked[1][1] > share / 2:
+        raise Misplaced("its small shapes cover %.0f%% of %s and %.0f%% of %s"
+                        % (100 * share, label(best), 100 * ranked[1][1], label(ranked[1][0])))
+    most = max(counts, key=counts.get)
+    if most != best:
+        print("  %s: most small shapes in %s, but %.0f%% of %s covered" % (os.path.basename(path), label(most),
+                                                                         100 * min(share, 1.0), label(best)))
+    return best, min(share, 1.0)
 
 
 def read_report(folder):
@@ -90,6 +105,8 @@ def gds_input(report):
 def check_report(folder, cuts, grid, digest):
     """Tie a run to its GDS and to its own count of windows, and print its DRC result."""
     report = read_report(folder)
+    if report is None and digest:
+        raise Misplaced("%s has no report.json, so its GDS is unknown" % folder)
     if report is None:
         print("  no report.json beside the cuts, so the GDS and the count were not checked")
         return
@@ -129,11 +146,10 @@ def read_draw(folder, grid, digest):
         except Misplaced as error:
             raise Misplaced("%s: %s" % (path, error))
         if square in windows:
-            raise Misplaced("%s and cut %d both lie in window %d,%d" % (path, windows[square][0], *square))
+            raise Misplaced("%s and cut %d both lie in window %s" % (path, windows[square][0], label(square)))
         windows[square] = (cut_number(path), share)
         if share < 0.5:
-            print("  cut %d in window %d,%d holds only %.0f%% of its small shapes there"
-                  % (cut_number(path), square[0], square[1], 100 * share))
+            print("  %s: small shapes cover only %.0f%% of %s" % (os.path.basename(path), 100 * share, label(square)))
     return windows
 
 
@@ -175,8 +191,12 @@ def pins_by_square(design, grid):
     return pins
 
 
+def label(square):
+    return square if square == "outside" else "%d,%d" % square
+
+
 def names(squares):
-    return " ".join("%d,%d" % square for square in sorted(squares))
+    return " ".join(label(square) for square in sorted(squares))
 
 
 def print_map(checked, macro, grid):

@@ -1,262 +1,282 @@
-DRC coverage of the base
-========================
+DRC coverage of release 1.1
+===========================
 
 Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
 rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
 windows in a run. The windows are drawn from the run's seed (``--seed``, 0 when
 it is not given), and windows that hold more signal wire are drawn more often.
-Run 08 used seed 0. Its GDS in ``build/flow_final`` was checked again with
-seeds 1 and 2, each into its own folder, for example::
+A marker in a rule that sign-off judges fails the check. Markers in the rules
+that stock blocks break too are counted and not judged.
 
-    signoff run signoff/handari_corr.toml --only drc -D flow=build/flow_final \
-        --out build/signoff/drc_seed1 -j 2 --seed 1
+Release 1.1's GDS of each revision was built from the release commit 11c268b
+and checked with seeds 0 to 15, each draw into its own folder:
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
-   * - Run
-     - Seed
-     - Windows
-     - Not checked before
-     - Markers judged
-     - Stock markers, not judged
-     - Time
-   * - 08
-     - 0
-     - 54
-     - 54
-     - 0
-     - 58,668 in 15 rules
-     - 1,328 s in the whole run
-   * - Seed 1
-     - 1
-     - 54
-     - 38
-     - 0
-     - 57,315 in 17 rules
-     - 2,316 s at 2 cores
-   * - Seed 2
-     - 2
-     - 54
-     - 21
-     - 0
-     - 58,695 in 17 rules
-     - 2,386 s at 2 cores
+   * - Revision
+     - GDS, sha256
+   * - Base
+     - ``7981eba1084e2e4abbd2e1d1de2de7741646814453f3537f12599b3de6b6299f``
+   * - Multipath
+     - ``9ae38cab960c3b7a6926864769493b01a5eaa2293608c73c25a8ca6f22c1f52c``
 
-The three runs checked 113 different windows, 41.9% of the die. No marker was
-found in a rule that sign-off judges, so the DRC check passed each time::
+Every report gives this checksum for its GDS. The base's draws ran from the
+checkout's root and the revision's from its patched copy, which has no
+``build`` link of its own, so its out folders are given from the copy::
 
-    PASS  drc          3 of 3 items passed, 2316 s
+    signoff run signoff/handari_corr.toml --only drc --seed 3 -j 2 \
+        --out build/signoff/drc11_base_seed3
+
+    cd build/multipath/src
+    signoff run signoff/handari_corr_multipath.toml --only drc --seed 3 -j 2 \
+        --out ../../signoff/drc11_mp_seed3
+
+Three draws ran at a time with 2 cores each. A draw took 1,090 to 1,451 s.
+Every draw passed, for example::
+
+    PASS  drc          3 of 3 items passed, 1305 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
             note: the deck ran on 54 of the die's 270 windows; --seed draws others
-            note: 57315 markers lie in 17 rules that stock blocks break too, and are not judged
+            note: 58747 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The two rules that seeds 1 and 2 add to run 08's fifteen are ``LIG.SDT.S.8``
-and ``V1.S.4``, one marker each, near the top row in window 7,14
-(``LIG.SDT.S.8`` at 69.08, 145.72 um and ``V1.S.4`` at 69.43, 144.81 um). Both
-are among the cell rules that sign-off leaves unjudged because stock blocks
-break them.
+Seed 0 of each revision drew the same 54 windows as the whole sign-off run on
+the same GDS, which ran without ``--seed``, and found the same stock markers
+(58,747 in the base and 58,522 in the revision), so a draw repeats with its
+seed.
 
 Windows
 -------
 
 A window is named by its column from the left and its row from the bottom, so
 window 7,14 has its lower left corner at 7 x 9.867 um and 14 x 9.9 um. The run
-reports number their windows but do not give their places, so each window was
-placed from its cut in the run's ``drc`` folder. A cut holds the shapes that
-touch its window and a small margin around it, and the grid square that holds
-most of its small shapes was taken as its window. In every run the 54 cuts fell
-in 54 different squares.
+reports number their windows but do not give their places, so
+``scripts/drc_windows.py`` places each window from its cut ``window*.gds`` in
+the run's ``drc`` folder. A cut holds the shapes that touch its window and a
+strip of about 2 um around it. The script takes the shapes of at most 1 um and
+assigns the cut to the grid square whose area they cover most, measured in
+0.5 um bins. In the 1,728 cuts of this record the window's own square was
+covered over 44% to all of its area, and a square of the strip over 31% at
+most and never over more than a third of the window's share. The script fails
+on a cut that it cannot read, on one whose second square is covered over more
+than half the first's share, on two cuts in one square, on a run whose report
+counts other windows than its cuts, and on a GDS other than the one given
+with ``--sha256``. Given several folders, it prints each run's new windows, the
+union, a map and the unchecked windows::
+
+    python3 scripts/drc_windows.py build/signoff/drc11_base_seed{0..15} \
+        --sha256 7981eba1084e2e4abbd2e1d1de2de7741646814453f3537f12599b3de6b6299f \
+        --def build/flow/results/asap7/handari_corr/base/6_final.def
+
+Note that the square that holds the most small shapes is not always the
+window. Seed 8 of either revision drew window 16,6, of which an SRAM covers
+65%. Its cut held more small shapes in the cell rows of its strip in 16,5,
+which that run also drew, than in 16,6, so counting shapes put two cuts in
+16,5 and the script failed. Their covered area places them in 16,5 and 16,6.
+No other cut of the 32 draws moves between the two methods.
+
+The script fails on a bad input as follows::
+
+    FAIL no window*.gds in /tmp/drc_fault/empty
+    FAIL /tmp/drc_fault/outside/window0.gds: its small shapes lie mostly outside the die
+    FAIL /tmp/drc_fault/twice/window7.gds and cut 1 both lie in window 14,6
+
+Base
+----
+
+Draws of a revision go on until they have checked 203 windows (75% of the
+die) or two successive draws add fewer than three new windows each. The base
+stopped on the second rule after seeds 13 and 14 added 0 and 2 windows. Seed
+15 was already running and added 3.
+
+====  =======  ===  ======  ======  ==================  ========  =====
+Seed  Windows  New  In all  Judged  Stock markers       Time      Cores
+====  =======  ===  ======  ======  ==================  ========  =====
+0     54       54   54      0       58,747 in 16 rules  1,305 s   2
+1     54       37   91      0       57,577 in 14 rules  1,214 s   2
+2     54       22   113     0       58,614 in 15 rules  1,194 s   2
+3     54       21   134     0       59,877 in 17 rules  1,408 s   2
+4     54       15   149     0       57,756 in 17 rules  1,334 s   2
+5     54       4    153     0       59,703 in 15 rules  1,269 s   2
+6     54       8    161     0       58,734 in 17 rules  1,184 s   2
+7     54       4    165     0       59,727 in 15 rules  1,230 s   2
+8     54       7    172     0       60,768 in 14 rules  1,335 s   2
+9     54       3    175     0       59,666 in 14 rules  1,166 s   2
+10    54       3    178     0       58,577 in 16 rules  1,112 s   2
+11    54       4    182     0       59,277 in 15 rules  1,237 s   2
+12    54       5    187     0       57,425 in 15 rules  1,164 s   2
+13    54       0    187     0       60,421 in 15 rules  1,388 s   2
+14    54       2    189     0       61,043 in 15 rules  1,347 s   2
+15    54       3    192     0       59,499 in 16 rules  1,218 s   2
+====  =======  ===  ======  ======  ==================  ========  =====
+
+The sixteen draws checked 192 windows, 71.1% of the die, and found no judged
+marker. In the map, row 14 is at the top. A digit gives the number of draws
+that checked the window and ``+`` ten or more, ``m`` marks an unchecked window
+of which macros cover more than half, and ``.`` any other unchecked window::
+
+       column 012345678901234567
+    row 14    mm31mm54686.3m33m1
+        13    m163m19575643m171m
+        12    mm22m14757+53m.2mm
+        11    m145mm1647+2.m15mm
+        10    m143m36644761m25mm
+         9    mm65mm4575551126mm
+         8    mm.3mm6569885m44mm
+         7    m176m15447641m472m
+         6    mm64m.54744715921m
+         5    1977+6766576357241
+         4    3555893.1134522184
+         3    1+356411mmm32mmm95
+         2    .784545mmm1+1mm177
+         1    .575484mmm282m1m12
+         0    .555576mm3m+6m11.2
+
+Of the 78 unchecked windows, 68 lie mostly over the macros, where the deck sees
+only the macros' LEF pins and the wires above them. Only 24 of the 92 macro
+windows were checked. Four of the 68 hold signal pins, 0,11 (2 pins), 0,12 (17),
+5,14 (36) and 17,13 (13). The other ten are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 22 78
 
-   * - Run
-     - Windows
-   * - 08
-     - 0,4 1,2 1,3 1,5 2,0 2,4 2,5 2,10 2,12 3,4 3,7 3,11 3,13 3,14 4,0 4,3
-       4,4 5,4 6,3 6,4 6,6 7,4 7,5 7,10 7,12 7,13 8,5 8,6 8,9 8,12 8,13 8,14
-       9,8 9,10 9,11 10,6 10,10 10,13 11,0 11,2 11,5 11,6 12,0 12,4 12,10
-       13,5 14,6 14,14 15,7 15,10 15,13 16,4 17,1 17,14
-   * - Seed 1
-     - 0,4 1,4 1,10 2,2 2,5 2,6 2,7 2,9 2,10 3,5 3,11 4,0 4,14 5,0 5,4 5,10
-       6,0 6,1 6,6 6,7 6,9 7,6 7,8 7,9 7,10 7,14 8,13 8,14 9,5 9,7 9,9 9,12
-       10,4 10,7 10,9 10,10 10,11 10,12 11,0 11,6 11,7 12,8 12,12 12,13 12,14
-       13,6 14,6 14,8 15,13 16,2 16,3 16,4 16,5 17,3
-   * - Seed 2
-     - 1,2 1,3 1,4 1,5 2,2 3,1 3,5 3,6 3,7 3,8 4,4 4,5 4,14 5,0 5,3 5,4 5,5
-       6,0 6,2 6,3 6,4 6,8 6,10 7,3 7,11 7,12 7,14 8,5 8,9 8,11 8,14 9,8 9,11
-       10,7 10,8 10,11 11,0 11,1 11,5 11,11 12,1 12,3 12,13 13,4 13,9 14,6
-       15,7 15,10 15,12 15,13 16,2 16,3 17,3 17,5
+   * - Windows
+     - What lies there
+   * - 0,0 0,1 0,2
+     - Rows at the lower west edge that hold only filler and taps
+   * - 2,8
+     - Rows in the 20 um channel between the two lower west RAMs, 24% logic
+       cells
+   * - 5,6 7,4 12,11
+     - Rows beside a macro corner or edge, 34% to 46% macro
+   * - 11,14
+     - Rows at the top edge, 32% logic cells
+   * - 14,12
+     - The 18 um channel between the two upper east RAMs, with taps and
+       a few logic cells
+   * - 16,0
+     - Rows at the bottom edge east of the SRAMs, 21% logic cells
 
-In the map below, row 14 is at the top. A digit marks a window that only
-that run checked (8 for run 08), ``+`` one that two or three runs checked,
-``m`` an unchecked window of which macros cover more than half, and ``.`` any
-other unchecked window::
-
-       column 012345678901234567
-    row 14    mm.8+m.++...1m8.m8
-        13    mm.8mm.8+.8.+m.+mm
-        12    mm8.mm.+811.1m.2mm
-        11    mm.+mm.22++2.m..mm
-        10    m1+.m12+.8+.8m.+mm
-         9    mm1.mm11+11..2..mm
-         8    mm.2mm21.+2.1m1.mm
-         7    mm1+mm1..1+1.m.+mm
-         6    mm12m.+18.8+.1+.mm
-         5    .+++22.8+1.+.8..12
-         4    ++88+++8..1.82..+.
-         3    .+..82+2mmm.2mmm++
-         2    .++...2mmmm8mmmm+.
-         1    ...2..1mmmm22mmm.8
-         0    ..8.+++mmmm+8mmm..
-
-What stays unchecked
---------------------
-
-157 windows, 58.1% of the die, were checked by none of the three runs. Of the
-178 windows in which standard cells cover the greater part, 105 (59%) were
-checked. The other 73 are spread over the core, and the largest group is in
-the lower left corner (columns 0 to 5, rows 0 to 3), where 15 of 24 windows
-were not checked. Of the 92 windows that lie mostly over the thirteen macros,
-only 8 were checked, since the draw favours signal wire. There the deck sees
-only the macros' LEF pins and the wires above them.
+Of the other 178 windows, 168 (94%) were checked.
 
 Multipath revision
 ------------------
 
-The multipath revision keeps the base's die and macro places, so its windows
-are named and mapped as above. Its final GDS, the layout of run 10 in
-``build/multipath/flow/results/asap7/handari_corr/base/6_final.gds``, was
-checked with seeds 0, 1 and 2. Seed 0 is run 10's whole sign-off run. Seeds 1
-and 2 ran the DRC check alone from the revision's copy of the sources, each into
-its own folder under ``build/signoff``, for example::
+The revision keeps the base's die and macro places, so its windows are named
+and mapped as above. Its draws stopped after seeds 13 and 14 added 0 and 1
+windows. Seed 15 was already running and added 3.
 
-    cd build/multipath/src
-    signoff run signoff/handari_corr_multipath.toml --only drc --seed 1 -j 3 \
-        --out ../../signoff/mp_drc_seed1
+====  =======  ===  ======  ======  ==================  ========  =====
+Seed  Windows  New  In all  Judged  Stock markers       Time      Cores
+====  =======  ===  ======  ======  ==================  ========  =====
+0     54       54   54      0       58,522 in 15 rules  1,244 s   2
+1     54       38   92      0       57,270 in 14 rules  1,150 s   2
+2     54       23   115     0       59,890 in 15 rules  1,221 s   2
+3     54       21   136     0       60,281 in 17 rules  1,451 s   2
+4     54       17   153     0       57,669 in 14 rules  1,159 s   2
+5     54       6    159     0       59,304 in 15 rules  1,265 s   2
+6     54       6    165     0       59,769 in 17 rules  1,188 s   2
+7     54       4    169     0       59,503 in 15 rules  1,332 s   2
+8     54       6    175     0       60,360 in 14 rules  1,286 s   2
+9     54       6    181     0       59,667 in 15 rules  1,090 s   2
+10    54       3    184     0       58,580 in 17 rules  1,168 s   2
+11    54       3    187     0       60,915 in 15 rules  1,235 s   2
+12    54       3    190     0       58,231 in 15 rules  1,175 s   2
+13    54       0    190     0       60,486 in 15 rules  1,356 s   2
+14    54       1    191     0       60,580 in 15 rules  1,286 s   2
+15    54       3    194     0       59,765 in 17 rules  1,155 s   2
+====  =======  ===  ======  ======  ==================  ========  =====
 
-The three reports give the same checksums for the revision's GDS and
-database, so all three runs read the same layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Seed
-     - Windows
-     - Not checked before
-     - Markers judged
-     - Stock markers, not judged
-     - Time
-   * - 10
-     - 0
-     - 54
-     - 54
-     - 0
-     - 58,524 in 15 rules
-     - 2,045 s in the whole run
-   * - Seed 1
-     - 1
-     - 54
-     - 37
-     - 0
-     - 57,190 in 17 rules
-     - 1,878 s at 3 cores
-   * - Seed 2
-     - 2
-     - 54
-     - 22
-     - 0
-     - 58,990 in 17 rules
-     - 1,941 s at 3 cores
-
-The three runs checked 113 different windows, 41.9% of the die. No marker was
-found in a rule that sign-off judges, so the DRC check passed each time::
-
-    PASS  drc          3 of 3 items passed, 1878 s
-            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64
-            note: the deck ran on 54 of the die's 270 windows; --seed draws others
-            note: 57190 markers lie in 17 rules that stock blocks break too, and are not judged
-
-Run 10 found markers in the same fifteen rules as run 08. Seeds 1 and 2 add
-``LIG.SDT.S.8`` with 4 markers and ``V1.S.4`` with 8, the same twelve in both
-runs. All of them lie in window 7,14, which both seeds drew and run 10 did not,
-inside the four ``DFFASRHQNx1`` flops of the two reset synchronizers
-(``u_core_reset`` and ``u_apb_reset``, two stages each). Each flop has one
-``LIG.SDT.S.8`` and two ``V1.S.4`` markers at the same place in the cell,
-whatever its orientation, and the ``V1.S.4`` markers lie between the stock
-cell's own V1 cuts. Both rules are among the cell rules that sign-off leaves
-unjudged because stock blocks break them, and they are the two rules that the
-extra draws added for the base.
-
-The base has the same four flops at the top edge, but mostly in window 6,14,
-which none of its runs checked, so its draws found only one marker of each
-rule, where two of the flops reach into window 7,14. Window 6,14 was not
-checked in the revision either.
-
-Windows of the revision
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each window was placed from its cut in the run's ``drc`` folder as for the
-base. In every run the 54 cuts fell in 54 different squares. One cut of seed 2
-(its window 51) has only 49% of its small shapes in its square, 7,3, because
-the window lies mostly over an SRAM, and most of the rest in 6,3, which
-another cut of the same run covers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Run
-     - Windows
-   * - 10
-     - 0,4 1,0 1,2 1,3 1,5 2,0 2,2 2,4 2,10 2,12 3,4 3,7 3,8 3,13 3,14
-       4,0 4,3 4,4 5,4 6,3 6,4 6,6 7,4 7,5 7,10 7,12 8,5 8,6 8,9 8,12
-       8,13 8,14 9,8 9,10 9,11 10,6 10,10 10,13 10,14 11,0 11,2 11,5
-       11,6 12,0 13,5 14,6 14,13 14,14 15,7 15,10 15,13 16,4 16,5 17,14
-   * - Seed 1
-     - 0,3 0,4 1,4 1,10 2,2 2,5 2,6 2,7 2,9 2,10 3,5 3,11 4,0 4,14 5,0
-       5,4 5,10 6,0 6,6 6,7 7,6 7,8 7,9 7,10 7,14 8,13 8,14 9,5 9,7 9,9
-       9,12 9,13 10,4 10,9 10,10 10,11 10,12 10,14 11,0 11,6 11,7 12,8
-       12,12 12,13 12,14 13,6 14,6 14,8 15,13 16,2 16,3 16,4 16,5 17,3
-   * - Seed 2
-     - 1,2 1,4 1,5 2,2 2,7 3,1 3,2 3,6 3,7 3,8 4,2 4,4 4,5 4,14 5,0 5,3
-       5,4 5,5 6,0 6,2 6,3 6,4 6,8 6,10 7,3 7,11 7,12 7,14 8,5 8,9 8,11
-       8,14 9,8 9,11 9,14 10,8 10,11 11,0 11,1 11,5 12,3 12,13 13,4 13,9
-       14,6 15,5 15,7 15,10 15,12 15,13 16,2 16,3 17,3 17,5
-
-The map uses the base's marks, with 0 for a window that only run 10 checked::
+The sixteen draws checked 194 windows, 71.9% of the die, and found no judged
+marker. The map uses the base's marks::
 
        column 012345678901234567
-    row 14    mm.0+m.++2+.1m0.m0
-        13    mm.0mm..+10.+m0+mm
-        12    mm0.mm.+011.1m.2mm
-        11    mm.1mm.22++..m..mm
-        10    m1+.m12+.0+..m.+mm
-         9    mm1.mm.1+11..2..mm
-         8    mm.+mm21.+2.1m1.mm
-         7    mm++mm1..1.1.m.+mm
-         6    mm12m.+10.0+.1+.mm
-         5    .+1122.0+1.+.0.2+2
-         4    ++00+++0..1..2..+.
-         3    10..02+2mmm.2mmm++
-         2    .++22.2mmmm0mmmm+.
-         1    ...2...mmmm2mmmm..
-         0    .00.+++mmmm+0mmm..
+    row 14    mm433246696.2132m1
+        13    m145m17575542m261m
+        12    mm13m13647+53m.2mm
+        11    m125mm154893.m15mm
+        10    m153m26644661m15mm
+         9    mm44mm4574351125mm
+         8    mm28mm6569685144mm
+         7    m176m15346431m472m
+         6    mm64m.64744735841m
+         5    2863+7753665466341
+         4    357889511234512186
+         3    39357441mmm22mmm+5
+         2    .797556mmmm92mm186
+         1    .646485mmm182mmm..
+         0    2654276mm3m+6m1m.1
 
-What stays unchecked in the revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Of the 76 unchecked windows, 67 lie mostly over the macros, and 25 of the 92
+macro windows were checked. Three of the 67 hold signal pins, 0,11 (2 pins),
+0,12 (17) and 17,13 (13). The other nine are:
 
-157 windows, 58.1% of the die, were checked by none of the three runs. Of the
-178 windows in which standard cells cover the greater part, 106 (60%) were
-checked. The largest unchecked group is in columns 11 and 12 from row 8 to the
-top edge, beside the register files and the RAM above them, where 10 windows
-were not checked. The lower left corner (columns 0 to 5, rows 0 to 3) has 11
-unchecked windows of 24. Of the 92 windows that lie mostly over the macros,
-only 7 were checked.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The draw follows the seed and the wiring, and the revision's wiring is close to
-the base's, so each seed drew 48 to 51 of the windows it drew for the base.
-Together the three runs checked 104 of the 113 windows checked in the base.
-More coverage of the revision needs other seeds.
+   * - Windows
+     - What lies there
+   * - 0,1 0,2
+     - Rows at the lower west edge with filler, taps and at most 3% logic
+       cells
+   * - 5,6 12,11
+     - Rows beside a macro corner or edge, 45% and 46% macro
+   * - 11,14
+     - Rows at the top edge, 36% logic cells
+   * - 14,12
+     - The 18 um channel between the two upper east RAMs
+   * - 16,0 16,1
+     - Rows at the bottom edge east of the SRAMs, about 20% logic cells
+   * - 17,1
+     - The east pin edge, 4% logic cells and 6 signal pins
+
+Of the other 178 windows, 169 (95%) were checked.
+
+Stock markers
+-------------
+
+The stock markers of all 32 draws lie in the same 17 rules. Fourteen rules
+break in every draw of both revisions: ``LIG.LISD.S.7``, ``LIG.S.4-5``,
+``M1.S.2``, ``M4.S.3``, ``M4.S.4``, ``M4.S.5``, ``M5.S.5``, ``M8.W.2``,
+``V0.S.1``, ``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``, ``V6.M7.AUX.2``
+and ``V7.M8.AUX.2``. The other three break only where a draw takes their
+cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Rule
+     - Base draws
+     - Revision draws
+     - Where
+   * - ``GATE.S.1``
+     - 10
+     - 13
+     - Eleven markers at one edge of an ``OA332x1`` or ``AO332x1`` cell in
+       the bottom row, the top row or the first row above the SRAMs, in
+       windows 3,0 (two cells), 12,4 and 13,4 of the base and 6,14, 9,14 and
+       12,4 of the revision
+   * - ``LIG.SDT.S.8``
+     - 6
+     - 4
+     - One marker on each ``DFFASRHQNx1`` flop of the two reset
+       synchronizers, in windows 3,14 and 6,14 of the base and 6,14 of the
+       revision
+   * - ``V1.S.4``
+     - 6
+     - 4
+     - Two markers on each of the same flops
+
+Release 1.0
+-----------
+
+Release 1.0's GDS (runs 08 and 10) is superseded. Each revision was checked
+with seeds 0, 1 and 2, which covered 113 windows (41.9% of the die) and found
+no judged marker. Their stock markers were 57,190 to 58,990 in 15 to 17 rules.
+Of the 92 macro windows, 8 of the base and 7 of the revision were checked.
+Those cuts were placed by the count of their small shapes and cannot be placed
+again, since their folders are gone.

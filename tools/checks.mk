@@ -11,7 +11,9 @@ CLOCK_REPORT_PLACED ?= $(CHECKS_RESULTS)/3_place.def
 SCAN_SHIFT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_SHIFT_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.rpt
 UTILIZATION_DEF ?= $(CHECKS_RESULTS)/6_final.def
-UTILIZATION_BAND ?= --min 51.5 --max 52.4
+# The base's band is the outline's upper bound alone: release 1.1 took out most hold buffers, and the base now
+# routes below the 51.5% that sized the outline, which stays frozen
+UTILIZATION_BAND ?= --max 52.4
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \

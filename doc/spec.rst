@@ -435,7 +435,8 @@ not the sign-off report's utilisation figure, which counts the macros.
      - core plus 2.16 um for pins on every side, 177.606 x 148.5 um
        (26,375 um2)
    * - Utilization, base
-     - 52% (51.5 to 52.4)
+     - 52% (51.5 to 52.4) when the outline was sized, 52.4% at most since
+       release 1.1
    * - Utilization, multipath revision
      - 56.0% at most, in the same outline
 
@@ -489,3 +490,64 @@ RTL freeze
 The RTL is frozen at the revision whose routed area fixed the outline. A later
 change to the RTL needs a reason from a report, a review or a failing test, and
 the multipath revision changes it only through its own patch set.
+
+Releases
+--------
+
+Release 1.0 signed off both revisions in the frozen outline (run 11). Release
+1.1 keeps its RTL, function, outline, pins, macro placement and power grid, and
+removes most of its hold buffers at their causes: the scan chains follow the
+clock tree (section Scan and clock gating), and the SRAM groups are clocked
+from a clone of their gate one level up the tree (section Timing budgets). Both
+revisions place their pins from a table generated from release 1.0's placed
+base, and every build is compared with that table and with 1.0's macro origins,
+orientations, rows and grid.
+
+Release 1.1 has targets of its own, set against release 1.0's figures for each
+revision. Hold buffers are counted by the project's hold-buffer script on the
+routed DEF, scan shift being the class of buffers nearest an SI pin. Timing is
+the worst over both modes and all corners in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Base, 1.0
+     - Base, 1.1 target
+     - Multipath, 1.0
+     - Multipath, 1.1 target
+   * - Hold buffers
+     - 3,814
+     - 1,907 at most
+     - 3,677
+     - 1,838 at most
+   * - Hold buffers on scan shift
+     - 2,551
+     - 400 at most
+     - 2,653
+     - 400 at most
+   * - Worst hold slack
+     - +9.0 ps
+     - +9.0 ps at least
+     - +9.2 ps
+     - +9.0 ps at least
+   * - Worst setup slack
+     - +20.7 ps
+     - +15 ps at least
+     - +21.9 ps
+     - +15 ps at least
+   * - Utilization, project definition
+     - 52.39%
+     - below 52.39%
+     - 53.14%
+     - below 53.14%
+   * - Power on the workload
+     - 47.8 mW
+     - below 47.8 mW
+     - 48.6 mW
+     - below 48.6 mW
+
+Every other target's figure must be no worse than release 1.0's. The figures
+that release 1.1 reached are in the README and in the record of its release
+run.

@@ -1,29 +1,29 @@
 name,figure,value
 handari_corr,bench_symbol_cycles,25248
-handari_corr,cell_area_um2,8642.63
+handari_corr,cell_area_um2,8435.75
 handari_corr,core_area_um2,24984.4
 handari_corr,die_area_um2,26374.5
 handari_corr,excepted_endpoints,268
 handari_corr,exceptions,18
-handari_corr,hold_slack_ns,0.008982
+handari_corr,hold_slack_ns,0.009821
 handari_corr,max_delays_ns,17.6667
 handari_corr,period_ns,0.888889
-handari_corr,power_mw,47.805
-handari_corr,setup_slack_ns,0.020665
+handari_corr,power_mw,47.5038
+handari_corr,setup_slack_ns,0.040663
 handari_corr,synth_cells,46850
-handari_corr,timed_endpoints,48808
-handari_corr,wire_length_um,308891
+handari_corr,timed_endpoints,48870
+handari_corr,wire_length_um,301797
 handari_corr_multipath,bench_symbol_cycles,25248
-handari_corr_multipath,cell_area_um2,8767.8
+handari_corr_multipath,cell_area_um2,8558.31
 handari_corr_multipath,core_area_um2,24984.4
 handari_corr_multipath,die_area_um2,26374.5
 handari_corr_multipath,excepted_endpoints,268
 handari_corr_multipath,exceptions,18
-handari_corr_multipath,hold_slack_ns,0.009154
+handari_corr_multipath,hold_slack_ns,0.009907
 handari_corr_multipath,max_delays_ns,17.6667
 handari_corr_multipath,period_ns,0.888889
-handari_corr_multipath,power_mw,48.6004
-handari_corr_multipath,setup_slack_ns,0.021897
+handari_corr_multipath,power_mw,48.1897
+handari_corr_multipath,setup_slack_ns,0.02391
 handari_corr_multipath,synth_cells,47260
-handari_corr_multipath,timed_endpoints,49704
-handari_corr_multipath,wire_length_um,324286
+handari_corr_multipath,timed_endpoints,49758
+handari_corr_multipath,wire_length_um,317735

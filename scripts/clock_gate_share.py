@@ -12,6 +12,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "asap7sc7p5t_28_SRAM_1x_220121a.lef", "fakeram_256x64.lef", "fakeregfile_128x64.lef"]
 CLOCK_GATE = re.compile(r"^ICG")
+LATCH = re.compile(r"^D[HL]Lx")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINVDC|HB)")
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;=\[\]:{}])")
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
@@ -243,9 +244,13 @@ def main():
     flops = Counter()
     gated = Counter()
     macros = Counter()
+    latches = 0
     for master, name, connections in instances:
         cell = cells[master]
         if not cell["clocks"] or CLOCK_GATE.match(master):
+            continue
+        if LATCH.match(master):
+            latches += 1
             continue
         missing = cell["clocks"] - set(connections)
         if missing:
@@ -265,7 +270,7 @@ def main():
         fail("the netlist has no flops")
     for gate in gate_inputs:
         clock_of(gate)
-    print(f"clock_gate_share: {len(gate_inputs)} clock gates")
+    print(f"clock_gate_share: {len(gate_inputs)} clock gates, {latches} latches left out")
     for clock in sorted(flops):
         print(f"clock_gate_share: {clock}: {gated[clock]} of {flops[clock]} flops behind a clock gate "
               f"({100.0 * gated[clock] / flops[clock]:.1f}%)")

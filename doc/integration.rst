@@ -2,15 +2,23 @@ Handari-CORR integration guide
 ==============================
 
 Handari-CORR is a hardened block, ``handari_corr``, of 177.606 x 148.5 um in
-ASAP7. It holds 13 SRAM macros and 54,836 standard cells, runs its core at
+ASAP7. It holds 13 SRAM macros and 51,776 standard cells, runs its core at
 1.125 GHz and its APB slave at 200 MHz, and has full scan in 16 chains. This
 guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-Figures of the base revision are from run 08, the whole sign-off run of the
-frozen base, and were given again by run 11, the release run. Figures of the
-multipath revision are from run 11. Both revisions gave SIGNOFF PASS there.
+This guide is for release 1.1. Its figures are from run 13, the release run,
+which built both revisions from commit 7b83329 and gave SIGNOFF PASS on each.
+The cell count above is the base's.
+
+Release 1.1 has the same outline, pins, supply pins and views as release 1.0,
+so a top built on 1.0's views takes 1.1's views in their place. Run 13 found
+the die, the rows, the 281 signal pins, the macros, the grid and the supply
+pins of both final layouts equal to release 1.0's. What changed inside is the
+clock tree, the order of the scan chains and most of the hold buffers, so the
+clock arrivals, the chain contents and the timing figures below are new. Take
+all of a revision's views from the same release.
 
 Outline and pins
 ----------------
@@ -133,35 +141,51 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 22 24 24
+   :widths: 24 24 52
 
    * - Clock
      - Frequency
      - Domain
-     - Mean arrival at the registers, slow and fast corner
-     - Skew, run 08
    * - ``core_clk``
      - 1.125 GHz
      - Everything but the APB slave
-     - 275.8 ps and 148.5 ps
-     - 33.7 ps, port registers within 9.8 ps of the mean
    * - ``apb_pclk``
      - 200 MHz
      - APB slave
-     - 79.3 ps and 41.9 ps
-     - not reported separately
    * - both, mode ``shift``
      - 100 MHz
      - Scan chains
-     -
-     -
 
 The two clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block, so you can source them from unrelated
-clocks. The arrivals are from the block's clock pin to its registers, measured
-on the routed layout of run 08 when its hand-off views were written. Balance
-your tree so that the registers that exchange data with the block are clocked
-at the block's mean arrival. The port budgets below count from that arrival.
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure, run 13
+     - Base
+     - Multipath
+   * - ``core_clk`` mean arrival at the registers, slow and fast corner
+     - 282.6 ps and 155.5 ps
+     - 291.6 ps and 159.0 ps
+   * - ``apb_pclk`` mean arrival at the registers, slow and fast corner
+     - 84.3 ps and 45.0 ps
+     - 80.4 ps and 42.4 ps
+   * - ``core_clk`` skew, sign-off
+     - 25.6 ps, port registers within 9.9 ps of the mean
+     - 22.7 ps, port registers within 4.7 ps of the mean
+   * - ``apb_pclk`` skew, clock report check
+     - 4.8 ps
+     - 1.2 ps
+
+The arrivals are from the block's clock pin to its registers, measured on the
+routed layouts of run 13 when their hand-off views were written. The base's
+are up to 7.0 ps later than in release 1.0, because the tree was built anew.
+Balance your tree so that the registers that exchange data with the block are
+clocked at the mean arrival of the revision you place. The port budgets below
+count from that arrival.
 
 Resets
 ------
@@ -238,122 +262,134 @@ flops, so the tester controls reset. Sign-off holds ``scan_en`` and
 ``scan_mode`` constant in each mode, so change them only while the clocks are
 stopped or slow.
 
-There are 16 chains. Chains 0 to 14 are on ``core_clk`` and chain 15 on
+There are 16 chains, and chain ``N`` runs from ``scan_in[N]`` to
+``scan_out[N]``. Chains 0 to 14 are on ``core_clk`` and chain 15 on
 ``apb_pclk``. No chain mixes clocks. ASAP7's scan flop has only an inverted
 output, so an inverting chain delivers at ``scan_out`` the complement of what
-entered at ``scan_in``. The lengths were counted by the project's scan shift
-check on the routed netlist of run 08, which shifted every chain end to end
-and matched the stitching report.
+entered at ``scan_in``. The revisions differ in their lengths and inversions.
+The figures are from the stitching reports of run 13, and the project's scan
+shift check shifted every chain of both routed netlists end to end and matched
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 20 16 14 18
+   :widths: 12 20 17 17 17 17
 
    * - Chain
-     - Input
-     - Output
      - Clock
-     - Flops
-     - Inverting
+     - Flops, base
+     - Inverting, base
+     - Flops, multipath
+     - Inverting, multipath
    * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
      - ``core_clk``
      - 772
      - no
+     - 787
+     - yes
    * - 1
-     - ``scan_in[1]``
-     - ``scan_out[1]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 3
-     - ``scan_in[3]``
-     - ``scan_out[3]``
      - ``core_clk``
      - 772
      - no
+     - 787
+     - yes
    * - 4
-     - ``scan_in[4]``
-     - ``scan_out[4]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
      - ``core_clk``
      - 773
+     - yes
+     - 787
      - yes
    * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
      - ``core_clk``
      - 772
+     - no
+     - 788
      - no
    * - 8
-     - ``scan_in[8]``
-     - ``scan_out[8]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 9
-     - ``scan_in[9]``
-     - ``scan_out[9]``
      - ``core_clk``
      - 773
+     - yes
+     - 787
      - yes
    * - 10
-     - ``scan_in[10]``
-     - ``scan_out[10]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 11
-     - ``scan_in[11]``
-     - ``scan_out[11]``
      - ``core_clk``
      - 772
      - no
+     - 788
+     - no
    * - 12
-     - ``scan_in[12]``
-     - ``scan_out[12]``
      - ``core_clk``
      - 773
+     - yes
+     - 787
      - yes
    * - 13
-     - ``scan_in[13]``
-     - ``scan_out[13]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 14
-     - ``scan_in[14]``
-     - ``scan_out[14]``
      - ``core_clk``
      - 773
      - yes
+     - 788
+     - no
    * - 15
-     - ``scan_in[15]``
-     - ``scan_out[15]``
      - ``apb_pclk``
      - 72
      - no
+     - 72
+     - no
 
-The chains hold 11,663 flops. The four flops of the two reset synchronizers
-are in no chain.
+The base's chains hold 11,663 flops and the multipath revision's 11,887. The
+four flops of the two reset synchronizers are in no chain. The chains follow
+the clock tree, so their order differs from release 1.0's, and the patterns
+must be generated from release 1.1's netlist.
+
+Release 1.1's chains contain lockup latches, 27 in the base and 23 in the
+multipath revision, all on ``core_clk`` chains. Each is a ``DLLx1`` on a link
+between two leaves of the clock tree, transparent while the launching flop's
+clock is low, so that the capturing flop takes the data half a cycle later.
+A latch adds no shift cycle and does not invert, so the tester's patterns are
+counted in flops as before. The latches are named ``scan_lockup_N`` in the
+netlist.
 
 Port budgets
 ------------
@@ -408,10 +444,19 @@ each output that sees more load.
 The reset ports have no hold check, since their synchronizers release on the
 clock. Inside the block, setup was closed with 27 ps of clock uncertainty and
 5% of on-chip variation on cells and nets, 10% on the macros, and hold with
-8 ps. Run 08 left +20.7 ps of setup slack and +9.0 ps of hold slack, worst over
-both modes and corners. That hold margin is small, so time the block flat in
-the top, with its netlist and the parasitics of each corner, before you rely
-on the timing models for hold.
+8 ps. Run 13 left +40.7 ps of setup slack and +9.8 ps of hold slack on the
+base, and +23.9 ps and +9.9 ps on the multipath revision, worst over both
+modes and corners. That hold margin is small, so time the block flat in the
+top, with its netlist and the parasitics of each corner, before you rely on
+the timing models for hold.
+
+Sign-off launches an input at the early clock arrival of a register inside the
+block, and the hand-off constraints launch it at the mean arrival, so the
+constraints leave more hold on the input paths than sign-off found. At the
+fast corner the worst port path holds +15.7 ps with the hand-off constraints
+on the base, where sign-off found +11.0 ps, and +13.5 ps on the multipath
+revision, where sign-off found +9.9 ps. Keep that difference in hand when you
+close hold at the block's inputs.
 
 Hand-off views
 --------------
@@ -462,20 +507,20 @@ Power and clock gating
      - Base
      - Multipath
    * - Power on the workload, typical corner
-     - 47.8 mW, 30.0 mW of it in the macros (run 08)
-     - 48.6 mW, 30.1 mW of it in the macros (run 11)
+     - 47.5 mW, 30.0 mW of it in the macros (run 13)
+     - 48.2 mW, 30.1 mW of it in the macros (run 13)
    * - Static IR drop, VDD
-     - 0.19%, 1.33 mV (run 08)
-     - 0.35%, 2.47 mV (run 11)
+     - 0.19%, 1.35 mV (run 13)
+     - 0.30%, 2.07 mV (run 13)
    * - Static IR drop, VSS
-     - 0.31%, 2.18 mV (run 08)
-     - 0.24%, 1.68 mV (run 11)
+     - 0.33%, 2.32 mV (run 13)
+     - 0.27%, 1.90 mV (run 13)
    * - Flops behind a clock gate
-     - 57.9%, 6,754 of 11,667 (run 08 netlist)
-     - 56.8%, 6,754 of 11,891 (run 11 netlist)
+     - 57.9%, 6,754 of 11,667 (run 13 netlist)
+     - 56.8%, 6,754 of 11,891 (run 13 netlist)
    * - SLVT share of the standard cells
-     - 0%, 10,110 LVT and 44,726 RVT (run 08 layout)
-     - 0% (run 11 layout)
+     - 0%, 12,021 LVT and 39,755 RVT (run 13 layout)
+     - 0%, 8,880 LVT and 43,062 RVT (run 13 layout)
 
 The power comes from the bench's workload run on the final netlist, with the
 extracted parasitics, at the typical corner and 0.7 V. The macros have only a
@@ -485,10 +530,15 @@ assumption. The drop limit is 3% per rail. It was computed with ideal supplies
 at all 64 pin shapes of each net, so the drop of your grid and bumps comes on
 top.
 
-The 6,754 gated flops are all on ``core_clk``, behind 20 clock gates, which is
-58.3% of that domain. The 74 flops on ``apb_pclk`` are not gated, and the
-clock pins of all 13 macros are. ``scripts/clock_gate_share.py`` counted them
-on the final netlist. The SLVT share is from ``make vt-share``.
+The 6,754 gated flops are all on ``core_clk``, behind the 20 clock gates of the
+RTL, which is 58.3% of that domain in the base (6,754 of 11,593) and 57.2% in
+the multipath revision (6,754 of 11,817). The block has 24 clock gates, the 20
+of the RTL and 4 clones. Each SRAM group's gate is cloned one level up the
+clock tree, and the clone clocks that group's macros alone. The 74 flops on
+``apb_pclk`` are not gated, and the clock pins of all 13 macros are.
+``scripts/clock_gate_share.py`` counted them on the final netlists and leaves
+the scan lockup latches out, since they are not flops. The SLVT share is from
+``make vt-share``.
 
 Revisions
 ---------
@@ -515,14 +565,14 @@ with the second path and the width of the earliest peak.
      - ``build/handoff/base``
      - ``build/handoff/multipath``
    * - Sign-off
-     - SIGNOFF PASS, run 08 and run 11
-     - SIGNOFF PASS, run 11
+     - SIGNOFF PASS, run 13
+     - SIGNOFF PASS, run 13
    * - Utilization of the core
-     - 52.39%, run 08
-     - 53.14%, run 11
+     - 51.15%, run 13
+     - 51.88%, run 13
    * - Setup and hold slack
-     - +20.7 ps and +9.0 ps, run 08
-     - +21.9 ps and +9.2 ps, run 11
+     - +40.7 ps and +9.8 ps, run 13
+     - +23.9 ps and +9.9 ps, run 13
 
 Software tells the revisions apart by the revision byte of the ID register.
 Your report receiver must take ``rpt_tuser`` as the first word and
@@ -538,10 +588,12 @@ the power and the static drop are therefore estimates.
 
 These items are open or were not checked for the base:
 
-* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Three
-  draws covered 113 of them, 41.9% of the die, with no judged marker.
+* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Run 13
+  found no judged marker in its draw on either revision. Release 1.0's GDS
+  was checked in three draws, which covered 113 windows, and release 1.1's
+  only in run 13's.
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
-* 271 of the 36,231 compare points of the RTL check rest on 20,000 random
+* 271 of the 36,419 compare points of the RTL check rest on 20,000 random
   cycles rather than a proof.
 * The mutant check passed with four survivors, which the testbench's notes
   explain.
@@ -550,9 +602,11 @@ These items are open or were not checked for the base:
 * The timing models leave out path exceptions given with ``-through`` or
   ``-to``, so they may be tighter than the netlist. The maximum and minimum RC
   parasitics are equal, because the kit's extraction rules hold one model.
+* The static drop of release 1.1 is 0.33% on VSS against release 1.0's
+  0.31%. It stays far below the 3% limit.
 * No top level has been built, so the supply joining, the keep-outs and the
   views have not been tried against a top.
 
-The same items stand for the multipath revision, with 269 of its 36,903
-compare points resting on random cycles. Three draws of the DRC deck covered
-113 of each revision's 270 windows and found no judged marker.
+The same items stand for the multipath revision, with 270 of its 36,970
+compare points resting on random cycles and 0.27% of drop on VSS against
+release 1.0's 0.24%.

@@ -143,11 +143,22 @@ give the paths, the diagnosis and the fix.
      - 0 (J and L of the revision: 7 and 1)
      - 0
      - 51.15% (K)
+   * - 13
+     - Release 1.1: both revisions from a clean checkout, ``make signoff``
+       with the release bars
+     - SIGNOFF PASS on both, own checks passed
+     - +40.7 / +23.9
+     - 0
+     - +9.8 / +9.9
+     - 0
+     - 0
+     - 51.15% / 51.88%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
 the multipath revision's ``multipath_trial.rst``,
 ``09_multipath_first_layout.rst``, ``10_multipath_signoff.rst`` and the
-release run's ``11_release.rst``, and ``12_hold_buffer_recovery.rst``. ``drc_coverage.rst`` records the DRC windows
+release run's ``11_release.rst``, ``12_hold_buffer_recovery.rst`` and the release run of release 1.1,
+``13_release_1_1.rst``. ``drc_coverage.rst`` records the DRC windows
 of both revisions, and ``handoff_views.rst`` the hand-off views' read-back.

@@ -158,7 +158,8 @@ Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
 ``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
 the multipath revision's ``multipath_trial.rst``,
-``09_multipath_first_layout.rst``, ``10_multipath_signoff.rst`` and the
-release run's ``11_release.rst``, ``12_hold_buffer_recovery.rst`` and the release run of release 1.1,
-``13_release_1_1.rst``. ``drc_coverage.rst`` records the DRC windows
-of both revisions, and ``handoff_views.rst`` the hand-off views' read-back.
+``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, release
+1.0's ``11_release.rst``, the hold-buffer work ``12_hold_buffer_recovery.rst``
+and release 1.1's ``13_release_1_1.rst``. ``drc_coverage.rst`` records the DRC
+windows of both revisions, and ``handoff_views.rst`` the hand-off views'
+read-back.

@@ -588,10 +588,10 @@ the power and the static drop are therefore estimates.
 
 These items are open or were not checked for the base:
 
-* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Run 13
-  found no judged marker in its draw on either revision. Release 1.0's GDS
-  was checked in three draws, which covered 113 windows, and release 1.1's
-  only in run 13's.
+* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Twelve
+  draws of release 1.1's base layout covered 182 windows (67.4%) and eleven of
+  the multipath revision's 184 (68.1%), with no judged marker. Most of the
+  windows left lie over the macros (``runs/drc_coverage.rst``).
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
 * 271 of the 36,419 compare points of the RTL check rest on 20,000 random
   cycles rather than a proof.

@@ -1,5 +1,299 @@
-DRC coverage of the base
-========================
+DRC coverage
+============
+
+Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
+rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
+windows in a run. The windows are drawn from the run's seed (``--seed``, 0 when
+it is not given), and windows that hold more signal wire are drawn more often.
+A window is named by its column from the left and its row from the bottom, so
+window 7,14 has its lower left corner at 7 x 9.867 um and 14 x 9.9 um.
+
+``scripts/drc_windows.py`` places each run's windows from the cuts in its
+``drc`` folder. A cut holds the shapes that touch its window and a margin of
+about 2 um, and it is placed in the grid square that its small shapes (1 um
+or less) cover most. The script holds every run to the GDS checksum that its
+report gives, fails on a cut it cannot place, on two cuts in one square and on
+a run that did not draw 54 windows, and prints the union of several runs with
+a map. It was seen to fail on seed 8's folders with its first placement rule,
+which counted shapes instead of covered area and put two cuts in window 16,5
+beside the replica macros.
+
+Release 1.1
+-----------
+
+The release candidate's layouts of run 12 (trial K) were drawn with seeds 0
+upward, each run into its own folder with two cores, for example::
+
+    signoff run signoff/handari_corr.toml --only drc --seed 3 -j 2 \
+        --out build/signoff/drc11_base_seed3
+
+and for the revision from its copy, ``build/multipath/src``, with
+``signoff/handari_corr_multipath.toml``. Run 13, the release run, built the
+same layouts again: its routed DEFs equal the candidate's line for line, and
+its GDS files hold the same shapes and differ only in their time stamps, so
+the draws stand for the release's GDS. No run found a marker in a rule that
+sign-off judges.
+
+The draws were stopped when release 1.1 was landed, before either stopping
+rule was reached. The base stands at 182 windows, 67.4% of the die, after 12
+draws, and the revision at 184, 68.1%, after 11, short of the 75% asked for,
+and the last draws still added 3 to 4 windows each. More draws of the same GDS
+can go on from seed 12 on the base and seed 11 on the revision.
+
+Base
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - New
+     - Checked in all
+     - Markers judged
+     - Stock markers, not judged
+     - Time at 2 cores
+   * - 0
+     - 54
+     - 54
+     - 54
+     - 0
+     - 58,747 in 16 rules
+     - 1305 s
+   * - 1
+     - 54
+     - 37
+     - 91
+     - 0
+     - 57,577 in 14 rules
+     - 1214 s
+   * - 2
+     - 54
+     - 22
+     - 113
+     - 0
+     - 58,614 in 15 rules
+     - 1194 s
+   * - 3
+     - 54
+     - 21
+     - 134
+     - 0
+     - 59,877 in 17 rules
+     - 1408 s
+   * - 4
+     - 54
+     - 15
+     - 149
+     - 0
+     - 57,756 in 17 rules
+     - 1334 s
+   * - 5
+     - 54
+     - 4
+     - 153
+     - 0
+     - 59,703 in 15 rules
+     - 1269 s
+   * - 6
+     - 54
+     - 8
+     - 161
+     - 0
+     - 58,734 in 17 rules
+     - 1184 s
+   * - 7
+     - 54
+     - 4
+     - 165
+     - 0
+     - 59,727 in 15 rules
+     - 1230 s
+   * - 8
+     - 54
+     - 7
+     - 172
+     - 0
+     - 60,768 in 14 rules
+     - 1335 s
+   * - 9
+     - 54
+     - 3
+     - 175
+     - 0
+     - 59,666 in 14 rules
+     - 1166 s
+   * - 10
+     - 54
+     - 3
+     - 178
+     - 0
+     - 58,577 in 16 rules
+     - 1112 s
+   * - 11
+     - 54
+     - 4
+     - 182
+     - 0
+     - 59,277 in 15 rules
+     - 1237 s
+
+In the map below, row 14 is at the top. A digit gives how many runs checked a
+window, ``m`` marks an unchecked window of which macros cover more than half,
+and ``.`` any other unchecked window::
+
+           column 012345678901234567
+        row 14    mm21mm42464.3m22m1
+            13    m143m15564533m16mm
+            12    mm2.m13635853m.2mm
+            11    m123mm.4347..m.3mm
+            10    m133m34533451m24mm
+             9    mm34mm347333.125mm
+             8    mm.3mm5548674m33mm
+             7    mm65mm4434531m262m
+             6    mm33m.33434613821m
+             5    177593634365245131
+             4    2434572.1133322.73
+             3    .6254411mmm21mmm83
+             2    .662523mmm191mm156
+             1    .353353mmm272m1m11
+             0    .444564mm2m64m11.1
+
+Of the 88 unchecked windows, 70 lie mostly over macros, where the deck sees
+only the macros' LEF pins and the wires above them. Two are mostly standard
+cells (6,11 and 11,11). The other 16 are thinly filled: the lower left corner
+(0,0 to 0,3), the edges of the macro columns and channels (2,8, 3,12, 5,6, 7,4,
+12,9, 12,11, 14,11, 14,12, 15,4 and 16,0) and the north edge (5,14, with 36
+pins, and 11,14). Four unchecked windows hold signal pins: 0,11 (2), 0,12 (17),
+5,14 (36) and 17,13 (13).
+
+Multipath revision
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - New
+     - Checked in all
+     - Markers judged
+     - Stock markers, not judged
+     - Time at 2 cores
+   * - 0
+     - 54
+     - 54
+     - 54
+     - 0
+     - 58,522 in 15 rules
+     - 1244 s
+   * - 1
+     - 54
+     - 38
+     - 92
+     - 0
+     - 57,270 in 14 rules
+     - 1150 s
+   * - 2
+     - 54
+     - 23
+     - 115
+     - 0
+     - 59,890 in 15 rules
+     - 1221 s
+   * - 3
+     - 54
+     - 21
+     - 136
+     - 0
+     - 60,281 in 17 rules
+     - 1451 s
+   * - 4
+     - 54
+     - 17
+     - 153
+     - 0
+     - 57,669 in 14 rules
+     - 1159 s
+   * - 5
+     - 54
+     - 6
+     - 159
+     - 0
+     - 59,304 in 15 rules
+     - 1265 s
+   * - 6
+     - 54
+     - 6
+     - 165
+     - 0
+     - 59,769 in 17 rules
+     - 1188 s
+   * - 7
+     - 54
+     - 4
+     - 169
+     - 0
+     - 59,503 in 15 rules
+     - 1332 s
+   * - 8
+     - 54
+     - 6
+     - 175
+     - 0
+     - 60,360 in 14 rules
+     - 1286 s
+   * - 9
+     - 54
+     - 6
+     - 181
+     - 0
+     - 59,667 in 15 rules
+     - 1090 s
+   * - 10
+     - 54
+     - 3
+     - 184
+     - 0
+     - 58,580 in 17 rules
+     - 1168 s
+
+::
+
+           column 012345678901234567
+        row 14    mm233234464.2121m1
+            13    m133m14563422m25mm
+            12    mm11m12525743m.2mm
+            11    m123mm.33451.m.3mm
+            10    m133m23532241m13mm
+             9    mm33mm246223.123mm
+             8    mm16mm5547374133mm
+             7    mm54mm4234321m162m
+             6    mm33m.43333613641m
+             5    .56283522453253231
+             4    24455741..32212.73
+             3    16254441mmm11mmm93
+             2    .675414mmmm51mm155
+             1    .323243mmm162mmm..
+             0    2543264mm1m74m1m.1
+
+Of the 86 unchecked windows, 70 lie mostly over macros and one is mostly
+standard cells (6,11). The other 15 are thinly filled: the west edge (0,1,
+0,2 and 0,5), the channels and macro edges (5,6, 8,4, 9,4, 12,9, 12,11, 14,11,
+14,12 and 15,4), the north edge (11,14) and the south-east corner (16,0, 16,1
+and 17,1). Four unchecked windows hold signal pins: 0,11 (2), 0,12 (17), 17,1
+(6) and 17,13 (13).
+
+Release 1.0
+-----------
+
+Release 1.0's GDS, now replaced, was drawn with seeds 0, 1 and 2 on each
+revision. The three draws of each covered 113 windows, 41.9% of the die, and
+found no judged marker. That record follows as it was written.
+
+Base
+~~~~
+
 
 Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
 rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
@@ -57,7 +351,7 @@ are among the cell rules that sign-off leaves unjudged because stock blocks
 break them.
 
 Windows
--------
+~~~~~~~
 
 A window is named by its column from the left and its row from the bottom, so
 window 7,14 has its lower left corner at 7 x 9.867 um and 14 x 9.9 um. The run
@@ -112,7 +406,7 @@ other unchecked window::
          0    ..8.+++mmmm+8mmm..
 
 What stays unchecked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 157 windows, 58.1% of the die, were checked by none of the three runs. Of the
 178 windows in which standard cells cover the greater part, 105 (59%) were
@@ -123,7 +417,7 @@ only 8 were checked, since the draw favours signal wire. There the deck sees
 only the macros' LEF pins and the wires above them.
 
 Multipath revision
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The multipath revision keeps the base's die and macro places, so its windows
 are named and mapped as above. Its final GDS, the layout of run 10 in
@@ -196,7 +490,7 @@ rule, where two of the flops reach into window 7,14. Window 6,14 was not
 checked in the revision either.
 
 Windows of the revision
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^~~~~~~~~~~~~~~~~~~~
 
 Each window was placed from its cut in the run's ``drc`` folder as for the
 base. In every run the 54 cuts fell in 54 different squares. One cut of seed 2
@@ -246,7 +540,7 @@ The map uses the base's marks, with 0 for a window that only run 10 checked::
          0    .00.+++mmmm+0mmm..
 
 What stays unchecked in the revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 157 windows, 58.1% of the die, were checked by none of the three runs. Of the
 178 windows in which standard cells cover the greater part, 106 (60%) were

@@ -8,23 +8,31 @@ it is not given), and windows that hold more signal wire are drawn more often.
 A marker in a rule that sign-off judges fails the check. Markers in the rules
 that stock blocks break too are counted and not judged.
 
-Release 1.1's GDS of each revision was built from the release commit 11c268b
-and checked with seeds 0 to 15, each draw into its own folder:
+Release 1.1's GDS of each revision was checked with seeds 0 to 15, each draw
+into its own folder. The layouts drawn are the release candidate's of run 12
+(trial K), built from commit 11c268b. Run 13 built release 1.1 again from
+commit 7b83329, and its GDS files differ from these only in the dates of their
+library and cell headers, so they hold the same shapes and the draws stand for
+the release:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 42 42
 
    * - Revision
-     - GDS, sha256
+     - GDS drawn, sha256
+     - GDS of run 13, sha256
    * - Base
      - ``7981eba1084e2e4abbd2e1d1de2de7741646814453f3537f12599b3de6b6299f``
+     - ``bd9b3cfe20aff5a3ba2a935fd05e296bc36589a5fb0794b900d7f22b75d1ab02``
    * - Multipath
      - ``9ae38cab960c3b7a6926864769493b01a5eaa2293608c73c25a8ca6f22c1f52c``
+     - ``fda21e7bd5ce903ac310702076d91ff498ca1ac0ad40022c9f70a7260b77a756``
 
-Every report gives this checksum for its GDS. The base's draws ran from the
-checkout's root and the revision's from its patched copy, which has no
-``build`` link of its own, so its out folders are given from the copy::
+Every draw's report gives the first checksum for its GDS. The base's draws
+ran from the root of a checkout of 11c268b and the revision's from its patched
+copy, which has no ``build`` link of its own, so its out folders are given
+from the copy::
 
     signoff run signoff/handari_corr.toml --only drc --seed 3 -j 2 \
         --out build/signoff/drc11_base_seed3

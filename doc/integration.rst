@@ -588,9 +588,9 @@ the power and the static drop are therefore estimates.
 
 These items are open or were not checked for the base:
 
-* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Twelve
-  draws of release 1.1's base layout covered 182 windows (67.4%) and eleven of
-  the multipath revision's 184 (68.1%), with no judged marker. Most of the
+* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Sixteen
+  draws of release 1.1's base layout covered 192 windows (71.1%) and sixteen of
+  the multipath revision's 194 (71.9%), with no judged marker. Most of the
   windows left lie over the macros (``runs/drc_coverage.rst``).
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
 * 271 of the 36,419 compare points of the RTL check rest on 20,000 random

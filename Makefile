@@ -41,7 +41,8 @@ bench-quick:
 
 # One run in Verilator
 SIM_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('design.json')); print(' '.join(d['files']))") \
-	tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/handari_corr_tb.sv
+	tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv tb/handari_corr_tb.sv
 TEST ?= workload
 
 build/sim/handari_corr_tb: $(SIM_FILES)

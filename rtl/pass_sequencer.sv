@@ -936,10 +936,17 @@ module pass_sequencer
     endcase
   end
 
+  // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
+  logic [7:0] revision;
+
+  revision_cells #(.VALUE(8'h01)) u_revision_cells (
+    .revision(revision)
+  );
+
   // Select the global register by the low address bits
   always_comb begin
     case (reg_address[3:0])
-      ADDRESS_ID[3:0]: global_read_data = {8'h48, 8'h43, 8'(LANES), 8'h01};
+      ADDRESS_ID[3:0]: global_read_data = {8'h48, 8'h43, 8'(LANES), revision};
       ADDRESS_CTRL[3:0]: global_read_data = {30'd0, ctrl_continuous, ctrl_queued};
       ADDRESS_CONFIG[3:0]: global_read_data = {19'd0, config_pshift, 4'd0, config_nsym};
       ADDRESS_STATUS[3:0]: global_read_data = {16'd0, measurement_latest, 6'd0, ctrl_queued, status_running};

@@ -222,11 +222,10 @@ flow-image: flow-place
 	IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1
 	@echo "flow: picture in $(FLOW_REPORTS)/3_place.png"
 
-# Draw the routed design small for the documentation
+# Draw the final design small for the documentation: cells coloured by unit, macros outlined, spare cells marked
 flow-layout-picture: flow-finish
-	PLATFORM_DIR=$(FLOW_PLATFORM_DIR) IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_PNG=$(abspath doc/layout.png) \
-	IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(FLOW_LOGS)/6_doc_image.log 2>&1
-	@echo "flow: picture in doc/layout.png"
+	python3 scripts/unit_picture.py --def $(FLOW_RESULTS)/6_final.def --lef-dir $(FLOW_PLATFORM_DIR)/lef \
+		--png $(abspath doc/layout.png)
 
 # Hand-off views into FLOW_HANDOFF, one folder for each revision, each read back by the tool that takes it
 FLOW_HANDOFF_WORK = $(FLOW_WORK)/handoff

@@ -551,3 +551,47 @@ the worst over both modes and all corners in sign-off.
 Every other target's figure must be no worse than release 1.0's. The figures
 that release 1.1 reached are in the README and in the record of its release
 run.
+
+Release 1.2 keeps release 1.1's outline, pins, macro placement, power grid,
+clocks, modes, scan stitching and cloned SRAM clock gates, and adds what a late
+change needs to be made in metal alone. Groups of spare cells are spread over
+the core (section Floorplan), and the eight bits of ID's revision field are
+driven by tie cells of their own in the wrapper ``revision_cells``, so that
+synthesis cannot fold the constant into the APB read logic and a metal change
+can set any bit. The upper four bits of the field count metal fixes, and the
+lower four give the revision (0x01 base, 0x02 multipath).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, 1.2 target
+     - Multipath, 1.2 target
+   * - Sign-off
+     - SIGNOFF PASS under the release bars
+     - SIGNOFF PASS under the release bars
+   * - Utilization, project definition, spares included
+     - 52% at most
+     - 56% at most
+   * - Worst setup slack, every mode and corner
+     - +15 ps at least
+     - +15 ps at least
+   * - Worst hold slack, every mode and corner
+     - +9.0 ps at least
+     - +9.0 ps at least
+   * - Hold buffers
+     - 1,000 at most
+     - 1,000 at most
+
+Every other figure is reported beside release 1.1's. The first metal fix is
+built on each revision's release 1.2 database. It changes the report of a cell
+whose ``overrun`` flag is set, which then reports no path, and sets the
+revision field to 0x11 on the base and 0x12 on the multipath revision. Its
+function is a patch set for each revision in ``eco/report_fix/``, whose
+specification part describes the change in the patched copy. The fix is made
+on the routed database by a scripted stage that uses spare cells alone and
+changes no layer below V1. Each fix has a sign-off configuration of its own
+with the specification's limits, a frozen table that holds the cells, the
+layers below V1, the clock tree, ports, pins, outline and the grid's upper
+layers, and the same setup and hold targets as the all-layer revisions.

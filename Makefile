@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include eco/multipath/multipath.mk
+include eco/report_fix/report_fix.mk
 
 .PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
 	multipath-check clean
@@ -27,6 +28,8 @@ help:
 	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
+	@echo "make fix-X          target X of metal fix 1's copy of the base, e.g. fix-bench-quick"
+	@echo "make multipath-fix-X  target X of metal fix 1's copy of the multipath revision"
 
 # Testbench cases from the reference model
 cases:

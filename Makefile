@@ -15,7 +15,8 @@ include eco/report_fix/report_fix.mk
 	multipath-check clean
 
 help:
-	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check,"
+	@echo "                   and the metal fixes' lock, design and bench checks"
 	@echo "make bench          sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make bench-quick    the same without coverage and mutants"
 	@echo "make sim TEST=name  one testbench run in Verilator"
@@ -71,7 +72,8 @@ multipath-lock:
 multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check
 
 # What CI runs
-check: bench flow-place equivalence early floorplan-check multipath-check
+check: bench flow-place equivalence early floorplan-check multipath-check \
+	fix-lock fix-bench-quick multipath-fix-lock multipath-fix-bench-quick
 
 # Hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
 handoff: flow-handoff multipath-flow-handoff

@@ -9,12 +9,14 @@ include tools/flow.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include eco/multipath/multipath.mk
+include eco/report_fix/report_fix.mk
 
 .PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
 	multipath-check clean
 
 help:
-	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check,"
+	@echo "                   and the metal fixes' lock, design and bench checks"
 	@echo "make bench          sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make bench-quick    the same without coverage and mutants"
 	@echo "make sim TEST=name  one testbench run in Verilator"
@@ -27,6 +29,8 @@ help:
 	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
+	@echo "make fix-X          target X of metal fix 1's copy of the base, e.g. fix-bench-quick"
+	@echo "make multipath-fix-X  target X of metal fix 1's copy of the multipath revision"
 
 # Testbench cases from the reference model
 cases:
@@ -68,7 +72,8 @@ multipath-lock:
 multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check
 
 # What CI runs
-check: bench flow-place equivalence early floorplan-check multipath-check
+check: bench flow-place equivalence early floorplan-check multipath-check \
+	fix-lock fix-bench-quick multipath-fix-lock multipath-fix-bench-quick
 
 # Hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
 handoff: flow-handoff multipath-flow-handoff

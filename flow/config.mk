@@ -48,7 +48,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement: scan chains after the first global placement, pins, checks
+# Placement: scan chains after the first global placement, pins, spare groups before legalization, checks
 # Every signal pin is drawn from the frozen floorplan table and held there. The pin placer follows the cells, so
 # running it again would move the pins with any change of logic.
 export PLACE_DENSITY = 0.60
@@ -58,7 +58,8 @@ export IO_PLACER_H = M6
 export IO_PLACER_V = M5 M7
 export FROZEN_FLOORPLAN = $(FLOW_DIR)/frozen_floorplan.txt
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_hold.tcl
 
 # Clock tree, routing and finishing, hashed from the clock tree stage on
 include $(FLOW_DIR)/route.mk

@@ -69,3 +69,14 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $widt
 puts [format "Outline: cells %.1f um2, scan growth %.1f um2, routed estimate %.1f um2, macros %.1f um2" \
   $cell_area $scan_growth $routed_area $macro_area]
 puts [format "Outline: core %.3f x %.3f um (%.1f um2), die %s" $width $height [expr {$width * $height}] $::env(DIE_AREA)]
+
+# Hold the revision cells and their nets before the tie fanout repair
+# The repair would give each load a copy of the tie cell and leave the pair's own cell unloaded, so the ID bits
+# could no longer be set by a metal change at the pair.
+set revision_cells [get_cells -quiet u_sequencer/u_revision_cells/*]
+if {[llength $revision_cells] != 16} {
+  utl::error FLW 958 "Found [llength $revision_cells] revision cells, not 16."
+}
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_cells -filter "direction == output"]]
+puts "Outline: held 16 revision cells and their nets"

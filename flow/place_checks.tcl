@@ -27,9 +27,26 @@ if {$sdc_status} {
 }
 
 # Find endpoints and ports that no constraint reaches, unclocked registers and loops
+# The spare flops are left out by name: their clock is tied low until a metal fix puts them to use.
 sta::with_output_to_variable setup_text {set setup_clean [check_setup -verbose]}
 if {!$setup_clean} {
-  lappend faults "check_setup: [string trim $setup_text]"
+  set kept {}
+  set spare_clocks 0
+  foreach line [split [string trim $setup_text] "\n"] {
+    if {[regexp {^\s*spare_\d+_flop/CLK$} $line]} {
+      incr spare_clocks
+    } elseif {![regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+      lappend kept $line
+    }
+  }
+  regexp {There are (\d+) unclocked register/latch pins} $setup_text -> unclocked
+  if {[info exists unclocked] && $unclocked > $spare_clocks} {
+    lappend kept "[expr {$unclocked - $spare_clocks}] unclocked register/latch pins besides the spare flops"
+  }
+  if {[llength $kept]} {
+    lappend faults "check_setup: [join $kept "\n"]"
+  }
+  utl::info FLW 959 "check_setup: $spare_clocks unclocked spare flop clocks left out."
 }
 
 # Check that the placement is legal

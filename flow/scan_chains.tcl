@@ -72,10 +72,11 @@ proc clock_gate {iterm} {
 }
 
 # List the scan flops by clock port: a dict of port to instances
+# Spare flops are left out by name, since their clock is tied low and they join no chain until a metal fix.
 proc scan_flops_by_clock {block} {
   set domains [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set port [clock_port [$inst findITerm CLK]]

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from utilization import Def, box_of, lef_files, read_lef_sizes, utilization  # noqa: E402
 
@@ -23,6 +25,20 @@ ABUT = 0.15
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PASS_THROUGH = {"A": "Y"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L"}
+
+# Spare groups: the kinds of a complete group, their masters and how many of each
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+\d*?)(?:_\d+)?$")
+SPARE_KINDS = {"inv": (r"^INVx", 2), "nand2": (r"^NAND2x", 2), "nor2": (r"^NOR2x", 2), "aoi22": (r"^AOI22x", 1),
+               "oai22": (r"^OAI22x", 1), "xor2": (r"^X(N)?OR2x", 1), "buf": (r"^BUFx4_", 1), "flop": (r"^SDFH", 1),
+               "tiehi": (r"^TIEHI", 1), "tielo": (r"^TIELO", 1)}
+SPARE_REACH = 20.0
+
+# Physical cells need no spare nearby, since no fix ever changes them
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Revision pairs: each cell of a pair must lie this close to the centroid of its bit's loads
+REVISION_CELL = re.compile(r"^u_sequencer/u_revision_cells/g_bit\[(\d+)\]\.u_(high|low)$")
+REVISION_REACH = 10.0
 
 
 class Report:
@@ -233,7 +249,9 @@ def check_chains(report, settings, design, masters):
                 return None
         return None
 
-    flops = [name for name, part in design.components.items() if part["master"].startswith("SDFH")]
+    # Spare flops are on no chain until a metal fix puts them to use, so they are left out by name
+    flops = [name for name, part in design.components.items()
+             if part["master"].startswith("SDFH") and not SPARE_NAME.match(plain(name))]
     domain = {flop: clock_port(flop) for flop in flops}
 
     def source_flop(net):
@@ -302,11 +320,164 @@ def check_chains(report, settings, design, masters):
                  "core_clk chains %s to %s flops, apb_pclk chain %s" % (min(core, default=0), max(core, default=0), apb))
 
 
+def centre_of(part, masters):
+    box = box_of(part, masters)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def net_pins(design):
+    """The net on each (instance, pin)."""
+    found = {}
+    for net, connections in design.nets.items():
+        for owner, pin in connections:
+            found[(owner, pin)] = net
+    return found
+
+
+def spare_groups(design, masters):
+    """Each spare group's members and what keeps it from being complete."""
+    pins_on = net_pins(design)
+    groups = {}
+    for name, part in design.components.items():
+        match = SPARE_NAME.match(plain(name))
+        if match:
+            groups.setdefault(match.group(1), {"members": [], "faults": []})["members"].append((name, match.group(2)))
+    for index, group in groups.items():
+        faults = group["faults"]
+        kinds = {}
+        for name, kind in group["members"]:
+            kinds.setdefault(kind, []).append(name)
+        for kind, (pattern, count) in SPARE_KINDS.items():
+            found = [name for name in kinds.get(kind, []) if re.match(pattern, design.components[name]["master"])]
+            if len(found) < count:
+                faults.append("%d of %d %s" % (len(found), count, kind))
+        ties = {}
+        for kind, pin in (("tiehi", "H"), ("tielo", "L")):
+            for name in kinds.get(kind, []):
+                if (name, pin) in pins_on:
+                    ties[pins_on[(name, pin)]] = kind
+        for name, kind in group["members"]:
+            part = design.components[name]
+            if part["status"] != "FIXED":
+                faults.append("%s is %s" % (plain(name), part["status"]))
+            for pin, direction in masters[part["master"]]["pins"].items():
+                if direction == "INPUT" and pins_on.get((name, pin)) not in ties:
+                    faults.append("%s/%s is not on the group's own tie cells" % (plain(name), pin))
+    return groups
+
+
+def check_spares(report, design, masters):
+    """Complete spare groups and the distance from every standard cell to the farthest cell of the nearest one."""
+    groups = spare_groups(design, masters)
+    complete = {index: group for index, group in groups.items() if not group["faults"]}
+    broken = ["spare_%s: %s" % (index, ", ".join(group["faults"][:3])) for index, group in sorted(groups.items())
+              if group["faults"]]
+    cells = sum(len(group["members"]) for group in groups.values())
+    area = sum(masters[design.components[name]["master"]]["size"][0] *
+               masters[design.components[name]["master"]]["size"][1]
+               for group in groups.values() for name, kind in group["members"])
+    placed = sum(1 for part in design.components.values()
+                 if masters[part["master"]]["class"] != "BLOCK" and not PHYSICAL.match(part["master"]))
+    report.check("spare groups", complete and not broken,
+                 "; ".join(broken[:4]) or "%d complete groups, %d cells (%.2f%% of %d placed cells), %.1f um2" %
+                 (len(complete), cells, 100.0 * cells / max(placed, 1), placed, area))
+    if not complete:
+        report.check("spare coverage", False, "no complete spare group")
+        return complete
+
+    # Farthest member by the four diagonal directions: max |dx| + |dy| = max over signs of s.p - min over members
+    corners = []
+    for index in sorted(complete):
+        points = numpy.array([centre_of(design.components[name], masters) for name, kind in complete[index]["members"]])
+        corners.append([(points @ numpy.array(sign)).min() for sign in ((1, 1), (1, -1), (-1, 1), (-1, -1))])
+    corners = numpy.array(corners)
+    names = [name for name, part in design.components.items()
+             if part["place"] is not None and masters[part["master"]]["class"] != "BLOCK" and
+             not PHYSICAL.match(part["master"]) and not SPARE_NAME.match(plain(name))]
+    points = numpy.array([centre_of(design.components[name], masters) for name in names])
+    worst = numpy.zeros(len(names))
+    nearest = numpy.zeros(len(names), dtype=int)
+    best = numpy.full(len(names), numpy.inf)
+    for index, corner in enumerate(corners):
+        farthest = numpy.max([points @ numpy.array(sign) - corner[number] for number, sign in
+                              enumerate(((1, 1), (1, -1), (-1, 1), (-1, -1)))], axis=0)
+        closer = farthest < best
+        best[closer] = farthest[closer]
+        nearest[closer] = index
+    worst = int(numpy.argmax(best))
+    far = int(numpy.sum(best > SPARE_REACH))
+    group_names = sorted(complete)
+    report.check("spare coverage", far == 0,
+                 "%d of %d cells farther than %.0f um from a complete group; worst %.2f um, %s to spare_%s" %
+                 (far, len(names), SPARE_REACH, best[worst], plain(names[worst]), group_names[nearest[worst]]))
+    return complete
+
+
+def check_revision(report, design, masters):
+    """Both cells of each revision pair present, fixed, and beside the loads of the bit."""
+    pins_on = net_pins(design)
+    pairs = {}
+    for name, part in design.components.items():
+        match = REVISION_CELL.match(plain(name))
+        if match:
+            pairs.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    faults = []
+    farthest = 0.0
+    for bit in range(8):
+        pair = pairs.get(bit, {})
+        if set(pair) != {"high", "low"}:
+            faults.append("bit %d has %s" % (bit, " and ".join(sorted(pair)) or "no cells"))
+            continue
+        loads = []
+        for kind, pin, master in (("high", "H", "TIEHI"), ("low", "L", "TIELO")):
+            part = design.components[pair[kind]]
+            if not part["master"].startswith(master):
+                faults.append("bit %d u_%s is a %s" % (bit, kind, part["master"]))
+            if part["status"] != "FIXED":
+                faults.append("bit %d u_%s is %s" % (bit, kind, part["status"]))
+            net = pins_on.get((pair[kind], pin))
+            loads += [owner for owner, load_pin in design.nets.get(net, []) if owner != pair[kind]]
+        if not loads or "PIN" in loads:
+            faults.append("bit %d drives %s" % (bit, "a port" if loads else "nothing"))
+            continue
+        ties = [owner for owner in loads if re.match(r"^TIE", design.components[owner]["master"])]
+        if ties:
+            faults.append("bit %d drives tie cell %s" % (bit, plain(ties[0])))
+        points = [centre_of(design.components[owner], masters) for owner in loads]
+        centroid = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        for kind in ("high", "low"):
+            x, y = centre_of(design.components[pair[kind]], masters)
+            distance = abs(x - centroid[0]) + abs(y - centroid[1])
+            farthest = max(farthest, distance)
+            if distance > REVISION_REACH:
+                faults.append("bit %d u_%s %.1f um from its loads" % (bit, kind, distance))
+    report.check("revision cells", not faults,
+                 "; ".join(faults[:4]) or "8 pairs fixed, farthest cell %.1f um from its bit's loads (limit %.0f um)" %
+                 (farthest, REVISION_REACH))
+
+
+def check_spots(report, design, placed):
+    """Spare and revision cells where placement put them, and none lost."""
+    names = [name for name in placed.components
+             if SPARE_NAME.match(plain(name)) or REVISION_CELL.match(plain(name))]
+    moved = [plain(name) for name in names if name in design.components and
+             (design.components[name]["place"], design.components[name]["orient"]) !=
+             (placed.components[name]["place"], placed.components[name]["orient"])]
+    lost = [plain(name) for name in names if name not in design.components]
+    added = [plain(name) for name in design.components if SPARE_NAME.match(plain(name)) and name not in placed.components]
+    report.check("spare spots", names and not moved and not lost and not added,
+                 "%d moved, %d lost, %d added of %d spare and revision cells%s" %
+                 (len(moved), len(lost), len(added), len(names), (", first " + (moved + lost + added)[0])
+                  if moved or lost or added else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
+    parser.add_argument("--spares-only", action="store_true", help="only the spare groups and revision cells")
+    parser.add_argument("--placed", help="placed DEF whose spare and revision cell spots must be kept")
     args = parser.parse_args()
 
     print("Reading %s" % args.def_file)
@@ -314,6 +485,15 @@ def main():
     masters = read_lef_sizes(lef_files(args.lef_dir))
     design = Def(args.def_file)
     report = Report()
+
+    if args.spares_only:
+        check_spares(report, design, masters)
+        check_revision(report, design, masters)
+        if args.placed:
+            print("Reading %s" % args.placed)
+            check_spots(report, design, Def(args.placed))
+        print("%d checks failed" % report.failures if report.failures else "All spare checks passed")
+        return 1 if report.failures else 0
 
     percent, cells, core, macros_area = utilization(design, masters, ROW_HEIGHT)
     placed_low, placed_high = PLACED_LOW, PLACED_HIGH
@@ -329,6 +509,8 @@ def main():
     check_pins(report, settings, design)
     check_region(report, settings, design, masters)
     check_chains(report, settings, design, masters)
+    check_spares(report, design, masters)
+    check_revision(report, design, masters)
 
     print("%d checks failed" % report.failures if report.failures else "All floorplan checks passed")
     return 1 if report.failures else 0

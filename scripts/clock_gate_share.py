@@ -14,6 +14,7 @@ LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 CLOCK_GATE = re.compile(r"^ICG")
 LATCH = re.compile(r"^D[HL]Lx")
 CLOCK_BUFFER = re.compile(r"^(BUF|INV|CKINVDC|HB)")
+SPARE = re.compile(r"^spare_")
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;=\[\]:{}])")
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1"}
 
@@ -245,12 +246,18 @@ def main():
     gated = Counter()
     macros = Counter()
     latches = 0
+    spares = 0
     for master, name, connections in instances:
         cell = cells[master]
         if not cell["clocks"] or CLOCK_GATE.match(master):
             continue
         if LATCH.match(master):
             latches += 1
+            continue
+
+        # Spare flops have their clock tied low until a metal fix puts them to use, so they are left out by name
+        if SPARE.match(name):
+            spares += 1
             continue
         missing = cell["clocks"] - set(connections)
         if missing:
@@ -270,7 +277,7 @@ def main():
         fail("the netlist has no flops")
     for gate in gate_inputs:
         clock_of(gate)
-    print(f"clock_gate_share: {len(gate_inputs)} clock gates, {latches} latches left out")
+    print(f"clock_gate_share: {len(gate_inputs)} clock gates, {latches} latches and {spares} spare flops left out")
     for clock in sorted(flops):
         print(f"clock_gate_share: {clock}: {gated[clock]} of {flops[clock]} flops behind a clock gate "
               f"({100.0 * gated[clock] / flops[clock]:.1f}%)")

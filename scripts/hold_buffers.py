@@ -14,6 +14,7 @@ MEMORY = re.compile(r"^(fakeram_256x64|fakeregfile_128x64)$")
 DELAY_LINE = re.compile(r"^u_lanes/g_lane\[\d+\]\.tap_[st]_register\[")
 SHIFT_CHAIN = re.compile(r"^u_lanes/g_lane\[\d+\]\.u_lane/shadow_(real|imag)\[")
 BUFFER = re.compile(r"^(BUF|HB)")
+SPARE = re.compile(r"^spare_")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PROPERTY = re.compile(r"(^|\s)\+(\s|$)|;")
@@ -229,8 +230,12 @@ def main():
         fail(f"no memory macro found by the master {MEMORY.pattern}")
 
     # Find the hold buffers
+    # Spare groups hold a buffer each, unconnected until a metal fix, so spare cells are left out by name
     pattern = re.compile(args.pattern)
-    buffers = sorted(name for name in design.components if pattern.fullmatch(name))
+    spares = sum(1 for name in design.components
+                 if SPARE.match(name) and BUFFER.match(design.components[name]["master"]))
+    buffers = sorted(name for name in design.components if pattern.fullmatch(name) and not SPARE.match(name))
+    print(f"hold_buffers: {spares} spare buffers left out")
     if not buffers:
         fail(f"no instance matches {args.pattern}; the DEF may be from before hold repair")
     for name in buffers:

@@ -14,6 +14,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 CHAINS = 16
 CLOCK_GATE_MODEL = "ICGx1_ASAP7_75t_R"
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\);", re.M | re.S)
+SPARE = re.compile(r"^\\?spare_")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -91,10 +92,14 @@ def main():
         if sorted(expected) != list(range(CHAINS)):
             fail(f"the chain report lists chains {sorted(expected)}, not 0 to {CHAINS - 1}")
     text = netlist.read_text()
-    instances = [(match.group(1), match.group(3)) for match in INSTANCE.finditer(text)
-                 if match.group(1) not in KEYWORDS]
-    scan_flops = sum(1 for master, _ in instances if master.startswith("SDFH"))
-    print(f"scan_shift: {netlist}: {len(instances)} instances, {scan_flops} scan flops")
+    found = [match for match in INSTANCE.finditer(text) if match.group(1) not in KEYWORDS]
+    instances = [(match.group(1), match.group(3)) for match in found]
+
+    # Spare flops are on no chain until a metal fix puts them to use, so they are left out by name
+    spare_flops = sum(1 for match in found if match.group(1).startswith("SDFH") and SPARE.match(match.group(2)))
+    scan_flops = sum(1 for master, _ in instances if master.startswith("SDFH")) - spare_flops
+    print(f"scan_shift: {netlist}: {len(instances)} instances, {scan_flops} scan flops, {spare_flops} spare flops "
+          "left out")
     if scan_flops == 0:
         fail("the netlist has no scan flops")
     for port in ("scan_in", "scan_out"):

@@ -88,8 +88,9 @@ class Def:
             supply = "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND")
             self.pins[words[1]] = {"layer": layer, "place": place, "supply": supply}
         self.nets = {}
+        # Connections come before a net's first property, and the routing's points after it
         for words in statements(text, "NETS"):
-            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words).split(" + ")[0])
             self.nets[words[1]] = connections
         self.regions = {}
         for words in statements(text, "REGIONS"):

@@ -11,9 +11,9 @@ CLOCK_REPORT_PLACED ?= $(CHECKS_RESULTS)/3_place.def
 SCAN_SHIFT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_SHIFT_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.rpt
 UTILIZATION_DEF ?= $(CHECKS_RESULTS)/6_final.def
-# The base's band is the outline's upper bound alone: release 1.1 took out most hold buffers, and the base now
-# routes below the 51.5% that sized the outline, which stays frozen
-UTILIZATION_BAND ?= --max 52.4
+# The base's band is the specification's bound for release 1.2 alone: release 1.1 took out most hold buffers, and
+# the base routes below the 51.5% that sized the outline, which stays frozen, with the spare groups included
+UTILIZATION_BAND ?= --max 52.0
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \

@@ -37,7 +37,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW
 	flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
 FLOW_FROZEN_TABLE = flow/frozen_floorplan.txt
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_chains.tcl flow/scan_stitch.tcl flow/pins.tcl \
-	$(FLOW_FROZEN_TABLE) flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
+	$(FLOW_FROZEN_TABLE) flow/spares.tcl flow/spares_hold.tcl flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
 	flow/scan_chains.tcl flow/scan_reorder.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.hash flow/grt_layers.tcl flow/grt_report.tcl

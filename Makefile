@@ -23,7 +23,8 @@ help:
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
-	@echo "make floorplan-check  floorplan and scan targets and the frozen floorplan table, with their faults"
+	@echo "make floorplan-check  floorplan and scan targets, spare groups and the frozen floorplan table, with their faults"
+	@echo "make flow-check-spares-final  spare groups and revision cells of the final design at their placed spots"
 	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
@@ -57,7 +58,8 @@ early: flow-place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early -j $(THREADS)
 
 # Floorplan and scan targets, the frozen floorplan table, and each check seen failing on broken copies
-floorplan-check: flow-check-floorplan flow-check-floorplan-fault flow-floorplan-compare flow-floorplan-compare-fault
+floorplan-check: flow-check-floorplan flow-check-floorplan-fault flow-check-spares-fault flow-floorplan-compare \
+	flow-floorplan-compare-fault
 
 # The multipath revision's lock, which only the checkout's root can compare, and its checks up to placement
 # The design check runs beside the lock because a run that judges nothing fails. Without ../shared/lock beside the

@@ -423,6 +423,7 @@ def check_revision(report, design, masters):
             pairs.setdefault(int(match.group(1)), {})[match.group(2)] = name
     faults = []
     farthest = 0.0
+    load_count = 0
     for bit in range(8):
         pair = pairs.get(bit, {})
         if set(pair) != {"high", "low"}:
@@ -443,6 +444,7 @@ def check_revision(report, design, masters):
         ties = [owner for owner in loads if re.match(r"^TIE", design.components[owner]["master"])]
         if ties:
             faults.append("bit %d drives tie cell %s" % (bit, plain(ties[0])))
+        load_count += len(loads)
         points = [centre_of(design.components[owner], masters) for owner in loads]
         centroid = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
         for kind in ("high", "low"):
@@ -452,8 +454,8 @@ def check_revision(report, design, masters):
             if distance > REVISION_REACH:
                 faults.append("bit %d u_%s %.1f um from its loads" % (bit, kind, distance))
     report.check("revision cells", not faults,
-                 "; ".join(faults[:4]) or "8 pairs fixed, farthest cell %.1f um from its bit's loads (limit %.0f um)" %
-                 (farthest, REVISION_REACH))
+                 "; ".join(faults[:4]) or "8 pairs fixed, driving %d loads in all, farthest cell %.1f um from its "
+                 "bit's loads (limit %.0f um)" % (load_count, farthest, REVISION_REACH))
 
 
 def check_spots(report, design, placed):

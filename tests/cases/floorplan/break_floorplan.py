@@ -36,17 +36,44 @@ def move_pin(text):
     return text, moved == 1
 
 
+def drop_spare_group(text):
+    # Take out every cell of the spare group nearest the core's centre
+    placed = re.findall(r"^\s*- (spare_(\d+)_\S+) \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not placed or not die:
+        print("Broken copy: no spare group found")
+        return text, False
+    centre_x = (int(die.group(1)) + int(die.group(3))) / 2
+    centre_y = (int(die.group(2)) + int(die.group(4))) / 2
+    spots = {}
+    for name, group, x, y in placed:
+        spots.setdefault(group, []).append((int(x), int(y)))
+    group = min(spots, key=lambda key: abs(sum(x for x, y in spots[key]) / len(spots[key]) - centre_x) +
+                abs(sum(y for x, y in spots[key]) / len(spots[key]) - centre_y))
+    text, dropped = re.subn(r"^\s*- spare_%s_\S+ \S+ \+ [^;]*;\n" % group, "", text, flags=re.M)
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: "COMPONENTS %d ;" % (int(match.group(1)) - dropped), text,
+                  count=1, flags=re.M)
+    print("Broken copy: spare group %s taken out, %d cells" % (group, dropped))
+    return text, dropped > 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a broken copy of a placed DEF")
     parser.add_argument("source")
     parser.add_argument("folder")
     parser.add_argument("--move-pin", action="store_true", help="only move apb_pclk two tracks east")
+    parser.add_argument("--drop-spare-group", action="store_true", help="only take out the central spare group")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
     with open(args.source) as handle:
         text = handle.read()
 
-    text, broken = move_pin(text) if args.move_pin else break_macros(text)
+    if args.move_pin:
+        text, broken = move_pin(text)
+    elif args.drop_spare_group:
+        text, broken = drop_spare_group(text)
+    else:
+        text, broken = break_macros(text)
     if not broken:
         print("FAIL the placed design did not have what this test breaks")
         return 1

@@ -51,7 +51,8 @@ FLOW_TIMES = $(FLOW_WORK)/stage_times.log
 FLOW_HANDOFF ?= build/handoff/base
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
-	flow-check-floorplan flow-check-floorplan-fault flow-floorplan-compare flow-floorplan-compare-final \
+	flow-check-floorplan flow-check-floorplan-fault flow-check-spares-fault flow-check-spares-final \
+	flow-floorplan-compare flow-floorplan-compare-final \
 	flow-floorplan-compare-fault flow-image flow-layout-picture flow-clean FORCE
 
 flow-synth: $(FLOW_STAMPS)/synth.done
@@ -194,6 +195,22 @@ flow-check-floorplan-fault: flow-place
 		--lef-dir $(FLOW_PLATFORM_DIR)/lef > $(FLOW_WORK)/fault/check.log 2>&1; then \
 		cat $(FLOW_WORK)/fault/check.log; echo "flow: the check passed a broken floorplan"; exit 1; \
 	else grep FAIL $(FLOW_WORK)/fault/check.log; echo "flow: the check failed the broken floorplan, as it should"; fi
+
+# See the coverage check fail on a copy of the placed design without its central spare group
+flow-check-spares-fault: flow-place
+	@rm -rf $(FLOW_WORK)/spares_fault
+	python3 tests/cases/floorplan/break_floorplan.py --drop-spare-group $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/spares_fault
+	@if python3 scripts/check_floorplan.py --def $(FLOW_WORK)/spares_fault/3_place.def --config $(FLOW_CONFIG) \
+		--lef-dir $(FLOW_PLATFORM_DIR)/lef > $(FLOW_WORK)/spares_fault/check.log 2>&1; then \
+		cat $(FLOW_WORK)/spares_fault/check.log; echo "flow: the check passed a missing spare group"; exit 1; fi
+	@grep "^FAIL spare coverage" $(FLOW_WORK)/spares_fault/check.log || \
+		{ cat $(FLOW_WORK)/spares_fault/check.log; echo "flow: the check failed for another reason"; exit 1; }
+	@echo "flow: the check failed the missing spare group, as it should"
+
+# Hold the final design's spare groups and revision cells to their placed spots
+flow-check-spares-final: flow-finish
+	python3 scripts/check_floorplan.py --spares-only --def $(FLOW_RESULTS)/6_final.def --placed $(FLOW_RESULTS)/3_place.def \
+		--config $(FLOW_CONFIG) --lef-dir $(FLOW_PLATFORM_DIR)/lef
 
 # Hold the placed design to the frozen floorplan table
 flow-floorplan-compare: flow-place

@@ -25,3 +25,22 @@ set x2 [expr {max([lindex $right 0], [lindex $right 2]) / double($dbu)}]
 set y2 [expr {max([lindex $right 1], [lindex $right 3]) / double($dbu)}]
 set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.0
 puts "M6 reserve freed over the register files from ($x1, $y1) to ($x2, $y2)"
+
+# Free the M6 reserve over the western noncoherent pair as well
+# With the spare groups placed, nets of the peak search cross the abutted pair on M6, and the revision's global
+# route ended with one track of overflow over it. The pair is taken as one box, because adjustments on the two
+# macros apart left the gcells over their shared edge short of tracks.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[string match *noncoherent* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $boxes] != 4} {
+  error "expected four noncoherent macros, found [llength $boxes]"
+}
+lassign [lsort -integer -index 0 $boxes] west east
+set_global_routing_region_adjustment [list [expr {[lindex $west 0] / double($dbu)}] [expr {[lindex $west 1] / double($dbu)}] \
+  [expr {[lindex $east 2] / double($dbu)}] [expr {[lindex $east 3] / double($dbu)}]] -layer M6 -adjustment 0.0
+puts "M6 reserve freed over the western noncoherent pair"

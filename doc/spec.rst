@@ -470,6 +470,117 @@ on the east edge, and APB, clocks, resets and scan on the north edge. The
 macros block M1 to M4, so west and east pins are on M6. North pins may use M5
 or M7, and the pin placer put all 119 on M5.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a metal-only fix: a new gate, a split fanout or a new
+flop is taken from a spare group near the logic it changes, and only the wiring
+layers are redrawn. Every group contains the cells in the table below, all RVT
+and named ``spare_NNN_kind``. RVT is used because the spares sit idle until a
+fix, and they then leak less than LVT, and because most of the design's logic
+is RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - Inverting a term or a flop's output
+   * - ``NAND2x1``
+     - 2
+     - A gate on a register's next state, such as a new enable or condition
+   * - ``NOR2x1``
+     - 2
+     - As NAND2, for terms of the other polarity
+   * - ``AOI22x1``
+     - 1
+     - A two-way select or a set-clear term in one cell
+   * - ``OAI22x1``
+     - 1
+     - As AOI22, for the other polarity
+   * - ``XOR2x1``
+     - 1
+     - Inverting a bit under control, or a parity or compare term
+   * - ``BUFx4``
+     - 1
+     - Splitting a fanout or driving a long new wire
+   * - ``SDFHx1``
+     - 1
+     - A new flop, for example to retime or to hold a state
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - The group's own constants
+
+Every input is tied to the group's own tie cells: the NAND2 and OAI22 inputs
+high, all others low, so that a fix can take a constant of either value from
+the group. The flop's clock, data, scan enable and scan input are tied low. A
+group is 2.7 x 0.54 um, two rows of 50 sites each, with 1.46 um2 of cells.
+
+Groups are placed over the whole core outside the macros and their halos, so
+that every standard cell lies within 20 um (Manhattan) of every cell of a
+complete group. They are placed on a diamond lattice of 16 um pitch, which
+puts every row within 16 um of a lattice point and leaves 4 um for the group's
+own extent and for legalization. Where a lattice point falls on a macro, the
+group moves to the nearest free row. Groups are added where macros and the
+lane region leave rows uncovered, and a group that the others already cover is
+dropped. Inside the lane region a group joins the region's placement group.
+
+The groups are created after the last global placement, because the
+timing-driven placement re-places every unfixed cell and removes unloaded
+buffers. Detailed placement legalizes them with the other cells, and they are
+then held FIRM, so that the clock tree, repair, global routing and filler
+leave them where they are. The gates, the tie cells and the tie nets are
+dont_touch, so that repair neither sizes nor removes them. The flops are not,
+because the clock tree builder stops on a dont_touch flop.
+
+Spare flops are on no scan chain. The scan stitching, the placement's
+constraint check, the floorplan check's chain count, the scan shift check and
+the clock-gate share leave ``spare_*`` out by name, and the hold-buffer count
+leaves out the spare buffers. A spare flop that a fix puts to use must be
+added to a chain and to these checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Spare cells
+     - Base
+     - Multipath revision
+   * - Complete groups
+     - 71
+     - 75
+   * - Cells, share of placed cells
+     - 923, 1.78% of 51,814
+     - 975, 1.84% of 53,113
+   * - Area, utilization points
+     - 103.5 um2, 0.62 points
+     - 109.3 um2, 0.65 points
+   * - Farthest cell from a complete group
+     - 17.95 um
+     - 17.95 um
+
+The figures are from the flow builds of commit d68de55 at 8 threads, counted
+by the floorplan check on the final DEF. Physical cells (taps and filler) are
+not counted as placed cells and need no spare nearby. With the spares, the
+base routes at 51.59% and the multipath revision at 52.46%.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The revision field of the ID register is read from eight pairs of tie cells,
+one tie-high and one tie-low cell a bit, in ``u_sequencer/u_revision_cells``.
+One cell of each pair drives the bit and the other is unloaded, so that a metal
+fix can change a bit by moving its net to the other cell. The pairs and their
+nets are dont_touch from the start of the floorplan, before the tie fanout
+repair, which would otherwise give the load a tie cell of its own. Each pair
+is placed side by side at the centroid of its bit's loads in the ID read logic,
+legalized and held FIRM. The floorplan check requires both cells of each pair
+to be fixed and within 10 um of the centroid of the bit's loads.
+
 Power grid
 ----------
 

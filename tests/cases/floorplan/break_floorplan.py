@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import numpy
+
 
 def break_macros(text):
     # Turn the outer ring column to face west
@@ -37,23 +39,40 @@ def move_pin(text):
 
 
 def drop_spare_group(text):
-    # Take out every cell of the spare group nearest the core's centre
-    placed = re.findall(r"^\s*- (spare_(\d+)_\S+) \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text, re.M)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    if not placed or not die:
+    # Find the groups that some cell has as its only group within 20 um, the next one lying beyond 22 um
+    placed = re.findall(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    spots = {}
+    cells = []
+    for name, master, x, y in placed:
+        spare = re.match(r"spare_(\d+)_", name)
+        if spare:
+            spots.setdefault(spare.group(1), []).append((int(x), int(y)))
+        elif not re.match(r"^(TAPCELL|FILLER|DECAP|fake)", master):
+            cells.append((int(x), int(y)))
+    if not spots or not cells:
         print("Broken copy: no spare group found")
         return text, False
-    centre_x = (int(die.group(1)) + int(die.group(3))) / 2
-    centre_y = (int(die.group(2)) + int(die.group(4))) / 2
-    spots = {}
-    for name, group, x, y in placed:
-        spots.setdefault(group, []).append((int(x), int(y)))
-    group = min(spots, key=lambda key: abs(sum(x for x, y in spots[key]) / len(spots[key]) - centre_x) +
-                abs(sum(y for x, y in spots[key]) / len(spots[key]) - centre_y))
+    names = sorted(spots)
+    centres = numpy.array([numpy.mean(spots[key], axis=0) for key in names])
+    points = numpy.array(cells)
+    distances = numpy.abs(points[:, None, 0] - centres[None, :, 0]) + numpy.abs(points[:, None, 1] - centres[None, :, 1])
+    order = numpy.sort(distances, axis=1)
+    alone = (order[:, 0] <= 20000) & (order[:, 1] > 22000)
+    needed = sorted({names[index] for index in numpy.argmin(distances[alone], axis=1)})
+    if not needed:
+        print("Broken copy: every cell has a second group within 22 um")
+        return text, False
+
+    # Take out every cell of the needed group nearest the core's centre
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    middle = ((int(die.group(1)) + int(die.group(3))) / 2, (int(die.group(2)) + int(die.group(4))) / 2)
+    group = min(needed, key=lambda key: abs(centres[names.index(key)][0] - middle[0]) +
+                abs(centres[names.index(key)][1] - middle[1]))
     text, dropped = re.subn(r"^\s*- spare_%s_\S+ \S+ \+ [^;]*;\n" % group, "", text, flags=re.M)
     text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: "COMPONENTS %d ;" % (int(match.group(1)) - dropped), text,
                   count=1, flags=re.M)
-    print("Broken copy: spare group %s taken out, %d cells" % (group, dropped))
+    print("Broken copy: spare group %s taken out, %d cells, %d cells had no other group within 22 um" %
+          (group, dropped, int(numpy.sum(numpy.argmin(distances[alone], axis=1) == names.index(group)))))
     return text, dropped > 0
 
 
@@ -62,7 +81,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("folder")
     parser.add_argument("--move-pin", action="store_true", help="only move apb_pclk two tracks east")
-    parser.add_argument("--drop-spare-group", action="store_true", help="only take out the central spare group")
+    parser.add_argument("--drop-spare-group", action="store_true", help="only take out one spare group that some cells need")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
     with open(args.source) as handle:

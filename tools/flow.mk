@@ -196,7 +196,7 @@ flow-check-floorplan-fault: flow-place
 		cat $(FLOW_WORK)/fault/check.log; echo "flow: the check passed a broken floorplan"; exit 1; \
 	else grep FAIL $(FLOW_WORK)/fault/check.log; echo "flow: the check failed the broken floorplan, as it should"; fi
 
-# See the coverage check fail on a copy of the placed design without its central spare group
+# See the coverage check fail on a copy of the placed design without a spare group that some cells need
 flow-check-spares-fault: flow-place
 	@rm -rf $(FLOW_WORK)/spares_fault
 	python3 tests/cases/floorplan/break_floorplan.py --drop-spare-group $(FLOW_RESULTS)/3_place.def $(FLOW_WORK)/spares_fault

@@ -11,14 +11,16 @@ import numpy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from utilization import Def, box_of, lef_files, read_lef_sizes, utilization  # noqa: E402
 
-# Placed-stage utilization band. The routed figure must land in 51.5 to 52.4%. Between placement and routing
-# the clock tree, hold buffers and repair grew the cell area by 5.8% in the frozen outline (8,267 um2 placed,
-# 8,748 um2 routed, runs 07 and 08); allowing that growth to lie between 4 and 10%, the placed figure must lie
-# in 51.5 / 1.10 to 52.4 / 1.04. A revision's configuration may give its own routed band.
-GROWTH_LOW = 1.04
+# Placed-stage utilization band. The base's routed figure must stay at or below the specification's 52% of
+# release 1.2, and the frozen outline was sized for 51.5%; release 1.1 routed at 51.15%, so the band's floor is
+# 51.0%. Between placement and routing the clock tree, hold buffers and repair grew the cell area by 5.8% in
+# release 1.0 (runs 07 and 08) and by 2.6% in release 1.2 (run 14), which has fewer hold buffers; allowing growth of 2 to
+# 10%, the placed figure must lie in 51.0 / 1.10 to 52.0 / 1.02. A revision's configuration may give its own
+# routed band.
+GROWTH_LOW = 1.02
 GROWTH_HIGH = 1.10
-PLACED_LOW = 51.5 / GROWTH_HIGH
-PLACED_HIGH = 52.4 / GROWTH_LOW
+PLACED_LOW = 51.0 / GROWTH_HIGH
+PLACED_HIGH = 52.0 / GROWTH_LOW
 
 ROW_HEIGHT = 0.27
 ABUT = 0.15

@@ -46,9 +46,11 @@ FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.hash flow/final_report.tcl flow/image.
 FLOW_MODES = func shift
 FLOW_HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_read_abstract.tcl \
 	flow/handoff_read_spef.tcl
-FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/finish.hash $(FLOW_HANDOFF_SCRIPTS) $(FLOW_MODES:%=constraints/%.sdc)
+FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/$(FLOW_HANDOFF_AFTER).hash $(FLOW_HANDOFF_SCRIPTS) $(FLOW_MODES:%=constraints/%.sdc)
 FLOW_TIMES = $(FLOW_WORK)/stage_times.log
 FLOW_HANDOFF ?= build/handoff/base
+# The stage whose results the hand-off views are written from; a metal fix gives its own
+FLOW_HANDOFF_AFTER ?= finish
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
 	flow-check-floorplan flow-check-floorplan-fault flow-floorplan-compare flow-floorplan-compare-final \
@@ -105,7 +107,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.done FORCE
 $(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.done FORCE
 	$(call flow_hash,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds)
 
-$(FLOW_STAMPS)/handoff.hash: $(FLOW_STAMPS)/finish.done FORCE
+$(FLOW_STAMPS)/handoff.hash: $(FLOW_STAMPS)/$(FLOW_HANDOFF_AFTER).done FORCE
 	$(call flow_hash,$(FLOW_HANDOFF_INPUTS),$(FLOW_HANDOFF)/handari_corr.gds)
 
 # Synthesis; an SDC line that gatesyn could not run fails the stage

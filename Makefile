@@ -10,6 +10,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include eco/multipath/multipath.mk
 include eco/report_fix/report_fix.mk
+include tools/eco.mk
 
 .PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
 	multipath-check clean
@@ -25,11 +26,14 @@ help:
 	@echo "make checks         the project's own checks: reset X, SLVT share, clock skew, scan shift"
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
 	@echo "make floorplan-check  floorplan and scan targets and the frozen floorplan table, with their faults"
-	@echo "make handoff        both revisions to GDS and their hand-off views in build/handoff/base and multipath"
+	@echo "make handoff        both revisions and both fixes to GDS and their hand-off views in build/handoff/"
 	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
 	@echo "make fix-X          target X of metal fix 1's copy of the base, e.g. fix-bench-quick"
 	@echo "make multipath-fix-X  target X of metal fix 1's copy of the multipath revision"
+	@echo "make fix-eco        metal fix 1 of the base on its release database, to GDS in build/report_fix/flow"
+	@echo "make multipath-fix-eco  the same for the multipath revision, in build/multipath_fix/flow"
+	@echo "make fix-gds-compare  the fix's GDS against the release's, layer by layer; -fault sees it fail"
 
 # Testbench cases from the reference model
 cases:
@@ -73,8 +77,8 @@ multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multi
 # What CI runs
 check: bench flow-place equivalence early floorplan-check multipath-check
 
-# Hand-off views of both revisions: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
-handoff: flow-handoff multipath-flow-handoff
+# Hand-off views of both revisions and both fixes: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
+handoff: flow-handoff multipath-flow-handoff fix-handoff multipath-fix-handoff
 
 # The whole sign-off run on the built layout; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))

@@ -173,7 +173,7 @@ foreach patch $eco_patches {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 973 "No complete spare group has unused cells for the patch of [$register getName]."
+    utl::error FLW 973 "No complete spare group has unused cells for the patch of [dict get $patch register]."
   }
   lassign $best group reach free
   foreach cell [dict get $patch cells] {
@@ -183,15 +183,28 @@ foreach patch $eco_patches {
     lappend taken [$inst getName]
     dict set assignment [dict get $cell name] $inst
   }
-  utl::info FLW 974 [format "Patch of %s takes group %s, %.1f um away." [$register getName] $group $reach]
+  utl::info FLW 974 [format "Patch of %s takes group %s, %.1f um away." [dict get $patch register] $group $reach]
 }
 
 # Start the incremental route on the stored guides
 global_route -start_incremental
+# Free the nets and cells that the fix rewires from dont_touch, and note which to hold again
 set touched [dict create]
+set held_nets {}
+set held_insts {}
 proc touch {net} {
   dict set ::touched [$net getName] $net
-  $net setDoNotTouch 0
+  if {[$net isDoNotTouch]} {
+    lappend ::held_nets $net
+    $net setDoNotTouch 0
+  }
+}
+
+proc release {inst} {
+  if {[$inst isDoNotTouch]} {
+    lappend ::held_insts $inst
+    $inst setDoNotTouch 0
+  }
 }
 
 # Move each revision bit to the other cell of its pair
@@ -200,17 +213,16 @@ foreach tie $eco_ties {
   set spare_net [find_net [dict get $tie to_net]]
   set from [find_inst [dict get $tie from_instance]]
   set to [find_inst [dict get $tie to_instance]]
-  foreach inst [list $from $to] {
-    $inst setDoNotTouch 0
-  }
+  release $from
+  release $to
+  touch $net
+  touch $spare_net
   set from_pin [$from findITerm [dict get $tie from_pin]]
   set to_pin [$to findITerm [dict get $tie to_pin]]
   $from_pin disconnect
   $to_pin disconnect
   $to_pin connect $net
   $from_pin connect $spare_net
-  touch $net
-  touch $spare_net
   utl::info FLW 975 "Revision bit [dict get $tie bit]: [$net getName] now driven by [$to getName]."
 }
 
@@ -219,14 +231,14 @@ proc source_net {source} {
   if {[dict exists $source net]} {
     return [find_net [dict get $source net]]
   }
-  return [$::block findNet eco_[dict get $source cell]]
+  return [$::block findNet [dict get $source cell]]
 }
 
 foreach patch $eco_patches {
   foreach cell [dict get $patch cells] {
     set inst [dict get $assignment [dict get $cell name]]
-    $inst setDoNotTouch 0
-    set output [odb::dbNet_create $block eco_[dict get $cell name]]
+    release $inst
+    set output [odb::dbNet_create $block [dict get $cell name]]
     [$inst findITerm [dict get $cell output]] connect $output
     touch $output
   }
@@ -240,18 +252,17 @@ foreach patch $eco_patches {
         $iterm disconnect
       }
       set net [source_net $source]
-      $iterm connect $net
       touch $net
+      $iterm connect $net
     }
-    $inst setDoNotTouch 1
   }
   set register [find_inst [dict get $patch register]]
   set iterm [$register findITerm [dict get $patch pin]]
   touch [$iterm getNet]
   $iterm disconnect
   set net [source_net [dict get $patch result]]
-  $iterm connect $net
   touch $net
+  $iterm connect $net
 }
 
 # Route the touched nets again
@@ -263,10 +274,15 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 976 "[dict size $touched] nets rerouted: [lsort [dict keys $touched]]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 977 "The metal fix leaves unrouted nets."
+}
+
+# Hold the rewired spare and tie cells and their nets again
+foreach object [concat $held_nets $held_insts] {
+  $object setDoNotTouch 1
 }
 
 # Fail on any cell added, removed, moved or resized
@@ -304,9 +320,9 @@ set header [format "%-16s %-22s %-18s %8s %-26s %-26s" cell master "place (um)" 
 puts $table $header
 puts $header
 foreach patch $eco_patches {
-  set register [find_inst [dict get $patch register]]
-  set before [dict get $slack_before [$register getName]]
-  set rows [list [list [$register getName] [$register findITerm [dict get $patch pin]]]]
+  set name [dict get $patch register]
+  set register [find_inst $name]
+  set before [dict get $slack_before $name]
   foreach cell [dict get $patch cells] {
     set inst [dict get $assignment [dict get $cell name]]
     lassign [$inst getLocation] x y
@@ -317,7 +333,7 @@ foreach patch $eco_patches {
     puts $table $line
     puts $line
   }
-  set line "register [$register getName]: before [join $before /], after [join [pin_slacks [$register getName]/[dict get $patch pin] to] /]"
+  set line "register $name: before [join $before /], after [join [pin_slacks $name/[dict get $patch pin] to] /]"
   puts $table $line
   puts $line
 }

@@ -14,8 +14,9 @@ ECO_ENV = ECO_START_DIR=$(ECO_START) ECO_PATCH=$(abspath $(ECO_WORK))/patch.tcl 
 	ECO_SLOW_LIBS="$(FLOW_SLOW_LIBS)" ECO_FAST_LIBS="$(FLOW_FAST_LIBS)" PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
 	LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) RCX_RULES=$(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: eco-finish eco-gds-compare eco-gds-compare-fault fix-eco multipath-fix-eco fix-handoff multipath-fix-handoff \
-	fix-gds-compare multipath-fix-gds-compare fix-gds-compare-fault multipath-fix-gds-compare-fault
+.PHONY: eco-finish eco-gds-compare eco-gds-compare-fault eco-patch-fault eco-layout-fault fix-eco multipath-fix-eco \
+	fix-handoff multipath-fix-handoff fix-gds-compare multipath-fix-gds-compare fix-gds-compare-fault \
+	multipath-fix-gds-compare-fault fix-eco-fault multipath-fix-eco-fault
 
 eco-finish: $(FLOW_STAMPS)/eco.done
 
@@ -67,6 +68,29 @@ eco-gds-compare-fault:
 	@grep "FORBIDDEN\|FAIL" $(ECO_WORK)/fault/compare.log
 	@echo "eco: the comparison failed the moved cell, as it should"
 
+# See the patch derivation fail when it may read no source beyond the new cone's own
+eco-patch-fault: $(FLOW_STAMPS)/eco.done
+	@mkdir -p $(ECO_WORK)/fault
+	@if $(FLOW_PYTHON) scripts/eco_patch.py --old $(ECO_START)/6_final.v --new $(FLOW_NETLIST) --extra 0 \
+		--json $(ECO_WORK)/fault/patch.json --tcl $(ECO_WORK)/fault/patch.tcl > $(ECO_WORK)/fault/patch.log 2>&1; then \
+		cat $(ECO_WORK)/fault/patch.log; echo "eco: the derivation passed without the sources it needs"; exit 1; fi
+	@grep -q "FAIL .*: no patch over" $(ECO_WORK)/fault/patch.log \
+		|| { cat $(ECO_WORK)/fault/patch.log; echo "eco: the derivation failed for another reason"; exit 1; }
+	@grep "FAIL" $(ECO_WORK)/fault/patch.log
+	@echo "eco: the derivation failed, as it should"
+
+# See the layout script fail on a cell moved after the edit
+eco-layout-fault: $(FLOW_STAMPS)/eco.done
+	@mkdir -p $(ECO_WORK)/fault/results $(ECO_WORK)/fault/reports
+	@if $(ECO_ENV) RESULTS_DIR=$(abspath $(ECO_WORK))/fault/results REPORTS_DIR=$(abspath $(ECO_WORK))/fault/reports \
+		ECO_FAULT_TCL=$(abspath tests/cases/eco/move_cell.tcl) \
+		$(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit flow/eco_fix.tcl > $(ECO_WORK)/fault/layout.log 2>&1; then \
+		echo "eco: the layout script passed a moved cell"; exit 1; fi
+	@grep -q "FLW-0978" $(ECO_WORK)/fault/layout.log \
+		|| { tail -20 $(ECO_WORK)/fault/layout.log; echo "eco: the layout script failed for another reason"; exit 1; }
+	@grep "eco fault:\|FLW-0978" $(ECO_WORK)/fault/layout.log | cut -c1-240
+	@echo "eco: the layout script failed the moved cell, as it should"
+
 # Both fixes from the top: each revision's release layout first, then the stage in the fix's copy
 fix-eco: flow-finish
 	$(MAKE) --no-print-directory fix-eco-finish ECO_START_WORK=$(abspath $(FLOW_WORK))
@@ -85,6 +109,13 @@ fix-gds-compare-fault: flow-finish
 
 multipath-fix-gds-compare-fault: multipath-flow-finish
 	$(MAKE) --no-print-directory multipath-fix-eco-gds-compare-fault ECO_START_WORK=$(MULTIPATH_WORK)
+
+fix-eco-fault: fix-eco
+	$(MAKE) --no-print-directory fix-eco-patch-fault fix-eco-layout-fault ECO_START_WORK=$(abspath $(FLOW_WORK))
+
+multipath-fix-eco-fault: multipath-fix-eco
+	$(MAKE) --no-print-directory multipath-fix-eco-patch-fault multipath-fix-eco-layout-fault \
+		ECO_START_WORK=$(MULTIPATH_WORK)
 
 # Hand-off views of the fixes, written by the flow's hand-off recipe after the stage instead of the final one
 fix-handoff: fix-eco

@@ -286,6 +286,10 @@ foreach object [concat $held_nets $held_insts] {
 }
 
 # Fail on any cell added, removed, moved or resized
+# ECO_FAULT_TCL breaks the result on purpose, so that the check's fault target can see it fail.
+if {[info exists ::env(ECO_FAULT_TCL)]} {
+  source $::env(ECO_FAULT_TCL)
+}
 set cells_after [cell_record]
 set changes {}
 dict for {name record} $cells_before {

@@ -74,3 +74,41 @@ and the layers below V1, the clock tree, ports, pins, pin order and outline,
 and M8, M9, V7 and V8, which carry only the power grid. ``make fix-lock`` and
 ``make multipath-fix-lock`` compare the lock from the checkout's root, since the
 copies have none beside them.
+
+Metal-only layout
+-----------------
+
+Each fix is laid out on its revision's release 1.2 database, and no cell is
+added, removed, moved or resized. ``make fix-eco`` builds the base's release
+layout if needed, synthesizes the fix copy's RTL into the fix's own work
+folder, and derives the patch with ``scripts/eco_patch.py``. That script
+compares the release's final netlist with the new one register by register
+and fits each changed register's next state onto spare cell kinds. Note that
+it works by random simulation, so sign-off's equivalence check of the fixed
+netlist against the resynthesized RTL is the proof. ``flow/eco_fix.tcl`` then
+wires the nearest complete spare group, moves the revision bits between the
+tie cells of their pairs and routes the touched nets again. The flow's final
+report and GDS merge write the fix's ``6_final`` files, and the table of spare
+cells used is in ``eco_spares.rpt`` beside the timing reports.
+``make multipath-fix-eco`` does the same for the multipath revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``fix-eco``, ``multipath-fix-eco``
+     - The fix's layout to GDS, in ``build/report_fix/flow`` and
+       ``build/multipath_fix/flow``
+   * - ``fix-gds-compare``, ``multipath-fix-gds-compare``
+     - The fix's GDS against the release's, layer by layer. It lists the masks
+       that change and fails if any layer below V1 differs
+   * - ``fix-eco-fault``, ``fix-gds-compare-fault`` and their multipath twins
+     - The patch derivation, the layout script's cell check and the GDS
+       comparison, each seen failing on a bad input
+   * - ``fix-handoff``, ``multipath-fix-handoff``
+     - The fix's hand-off views in ``build/handoff/report_fix`` and
+       ``build/handoff/multipath_fix``
+
+The figures of the first build are in ``runs/metal_fix_1.rst``.

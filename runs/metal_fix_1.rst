@@ -100,9 +100,11 @@ hold, so no timing repair was needed.
 Results
 -------
 
-Sign-off figures are from ``signoff run ... --only frozen,equiv`` and
-``--only slack``, run from each fix's patched copy. The GDS comparison is
-``make fix-gds-compare`` and ``make multipath-fix-gds-compare``.
+Sign-off figures are from ``signoff run ... --only
+frozen,equiv,slack,routing -j 4``, run from each fix's patched copy on the
+final builds (``build/signoff/fix_final`` and
+``build/signoff/multipath_fix_final``). The GDS comparison is ``make
+fix-gds-compare`` and ``make multipath-fix-gds-compare``.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +134,9 @@ Sign-off figures are from ``signoff run ... --only frozen,equiv`` and
    * - Hold, worst over modes and corners
      - +10.7 ps
      - +11.6 ps
+   * - Routing (sign-off), router violations
+     - PASS, 0
+     - PASS, 0
    * - Layers that differ from the release's GDS
      - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
      - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
@@ -141,6 +146,11 @@ Sign-off figures are from ``signoff run ... --only frozen,equiv`` and
 
 The worst setup and hold paths of both fixes lie outside the patch, and are
 the release layout's own.
+
+``make fix-handoff`` and ``make multipath-fix-handoff`` wrote both fixes'
+hand-off views, and each read back. The netlist on its own SPEF gave +27.9 ps
+setup and +12.8 ps hold at FF on the base fix, and +36.2 ps and +13.1 ps on the
+multipath fix, as the release layouts' views did.
 
 Faults
 ------
@@ -167,7 +177,8 @@ Open items
   but could not save those masks. Fewer masks would need the tapped nets'
   old wires kept and only a branch added.
 - The whole sign-off run of the fix configurations was not made here. Only
-  frozen, equiv and slack were run.
+  frozen, equiv, slack and routing were run, so DRC, LVS, antenna and the
+  release bars' other checks of the fixes are unverified.
 - The derivation was seen to find the plan's patch on this change alone. A
   change whose cone needs more than two further sources, or more than three
   spare cells, stops it with a failure.

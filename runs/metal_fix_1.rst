@@ -40,7 +40,9 @@ The mapping onto the spare kinds gives two cells, an AOI22 whose two terms
 are (D, not overrun) and (D, found), and an inverter after it. The overrun
 flag is taken from the flop's QN and ``found`` from an inverter that already
 drives it. The patched old netlist was simulated once more on fresh patterns
-against the new one, with no difference.
+against the new one, with no difference. A second run on the base with another
+seed and 262,144 patterns found the same register (43 patterns differing), the
+same sources and the same two cells.
 
 The derivation rests on simulation. A difference that no pattern reaches goes
 unseen, and the fitted table is only as good as the patterns that fill it.

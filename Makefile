@@ -29,7 +29,7 @@ help:
 	@echo "make floorplan-check  floorplan and scan targets, spare groups and the frozen floorplan table, with their faults"
 	@echo "make flow-check-spares-final  spare groups and revision cells of the final design at their placed spots"
 	@echo "make handoff        both revisions and both fixes to GDS and their hand-off views in build/handoff/"
-	@echo "make signoff        both revisions to GDS, the whole sign-off run and the project's own checks on each"
+	@echo "make signoff        both revisions and both fixes to GDS, the whole sign-off run and own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
 	@echo "make fix-X          target X of metal fix 1's copy of the base, e.g. fix-bench-quick"
 	@echo "make multipath-fix-X  target X of metal fix 1's copy of the multipath revision"
@@ -70,7 +70,7 @@ floorplan-check: flow-check-floorplan flow-check-floorplan-fault flow-check-spar
 	flow-floorplan-compare-fault
 
 # The multipath revision's lock, which only the checkout's root can compare, and its checks up to placement
-# The design check runs beside the lock because a run that judges nothing fails. Without ../shared/lock beside the
+# The design check runs beside the lock because a run that judges nothing fails. Without the lock folder beside the
 # checkout the lock is then reported not applicable, as in the whole run, instead of failing the target.
 multipath-lock:
 	$(SIGNOFF) run signoff/handari_corr_multipath.toml --only lock,design --out build/signoff/multipath_lock
@@ -89,19 +89,35 @@ SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Both revisions to GDS, the whole sign-off run on each, then the project's own checks on each, with the final
-# layout held to the frozen floorplan table
+# Both revisions and both metal fixes to GDS, the whole sign-off run on each, then the project's own checks on
+# each, with the final layouts held to the frozen floorplan table and each fix's GDS to its revision's below V1
 # Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.
+# A fix's copy has no placed design or scan chain report of its own, so its checks read its revision's.
+FIX_CHECKS_VARS = CLOCK_REPORT_PLACED=$(abspath $(FLOW_RESULTS))/3_place.def \
+	SCAN_SHIFT_CHAINS=$(abspath $(FLOW_REPORTS))/scan_chains.rpt
+MULTIPATH_FIX_CHECKS_VARS = CLOCK_REPORT_PLACED=$(MULTIPATH_RESULTS)/3_place.def \
+	SCAN_SHIFT_CHAINS=$(MULTIPATH_REPORTS)/scan_chains.rpt
+
 signoff:
 	@status=0; \
 	$(MAKE) flow-handoff || status=1; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k checks checks-fault floorplan-check flow-floorplan-compare-final || status=1; \
+	$(MAKE) -k checks checks-fault floorplan-check flow-floorplan-compare-final flow-check-spares-final || status=1; \
 	$(MAKE) multipath-flow-handoff || status=1; \
 	$(MAKE) multipath-lock || status=1; \
 	$(MAKE) multipath-signoff-run || status=1; \
 	$(MAKE) -k multipath-checks multipath-checks-fault multipath-floorplan-check \
-		multipath-flow-floorplan-compare-final || status=1; \
+		multipath-flow-floorplan-compare-final multipath-flow-check-spares-final || status=1; \
+	$(MAKE) fix-handoff || status=1; \
+	$(MAKE) fix-lock || status=1; \
+	$(MAKE) fix-signoff-run || status=1; \
+	$(MAKE) -k fix-checks fix-checks-fault $(FIX_CHECKS_VARS) || status=1; \
+	$(MAKE) -k fix-gds-compare fix-gds-compare-fault fix-eco-fault || status=1; \
+	$(MAKE) multipath-fix-handoff || status=1; \
+	$(MAKE) multipath-fix-lock || status=1; \
+	$(MAKE) multipath-fix-signoff-run || status=1; \
+	$(MAKE) -k multipath-fix-checks multipath-fix-checks-fault $(MULTIPATH_FIX_CHECKS_VARS) || status=1; \
+	$(MAKE) -k multipath-fix-gds-compare multipath-fix-gds-compare-fault multipath-fix-eco-fault || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed, see above"; fi; exit $$status
 
 clean:

@@ -282,3 +282,85 @@ at most 379 cycles, or 491 with the noncoherent updates' hold-offs, against
 2,104 cycles a pass (specification, section Pass timing, in the
 patched copy). ``test=report_stalls`` checks the word counters under random and
 bursty stalls, and ``test=report_reset`` a core reset with a report half sent.
+
+Release 1.2
+-----------
+
+Release 1.2's spare cells, revision cells and first metal fix were reviewed in
+the same way, against the requirements and the plan's section on release 1.2,
+before they were built. The fix's testbench runs are in its patched copies
+(``make fix-sim TEST=name`` and ``make multipath-fix-sim TEST=name``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - About 50 spare scan flops with their clocks tied low and on no chain
+       break the scan scripts, which trace every scan flop's clock to
+       ``core_clk`` or ``apb_pclk``, and the project's chain coverage, scan
+       shift, clock-gate share and placement setup checks. A dont_touch spare
+       flop also stops the clock tree builder
+     - Serious
+     - Spare flops are not dont_touch. The scan tracing, the placement setup
+       check, the chain coverage, scan shift, clock-gate share and hold-buffer
+       counts leave ``spare_*`` out by name, each with its reason in the script
+     - ``make floorplan-check`` (chain coverage 11,663 of 11,663), ``make
+       scan-shift``, ``make clock-gate-share``, ``make hold-buffers`` and the
+       placement stage on both revisions; release run 16
+   * - E2
+     - Groups created at the first global placement are placed again by the
+       timing-driven placement, which also removes the unloaded BUFx4, so the
+       fix's spot can be left with no group within 20 um
+     - Serious
+     - Groups are created after the last global placement, legalized with the
+       other cells and held FIRM. The floorplan check fails if any standard
+       cell lies more than 20 um from a complete group
+     - ``make flow-check-spares-fault`` (a placed copy without one group
+       fails: 779 cells past 20 um on the base), ``make
+       flow-check-spares-final`` (no spare or revision cell moved or lost
+       after routing)
+   * - E3
+     - A report-level RTL change (``if (found && !job.overrun)``) cannot pass
+       the register-by-register equivalence against a metal change at
+       ``found``: for an overrun cell with maxima at lanes 10 and 30 the RTL
+       holds ``found`` = 1 and ``peak_lane`` = 10, the fixed netlist ``found``
+       = 0 and ``peak_lane`` = 30
+     - Serious
+     - The RTL patch never sets ``found`` while the job's overrun flag is
+       set, which also clears the second path and width in the multipath
+       revision
+     - ``test=overrun_report`` in both fix copies (fails on the unfixed RTL
+       with lane 10 reported); sign-off's equivalence of both fixes in
+       release run 16
+   * - E4
+     - One patch set cannot serve both revisions: the base assembles two
+       report words and the revision a report structure, and the multipath
+       RTL patch edited the ID line that the revision cells replace
+     - Minor
+     - A patch set for each revision in ``eco/report_fix/``, the multipath
+       one applied after ``eco/multipath/``; the multipath RTL patch sets the
+       revision cells' value
+     - ``make fix-bench-quick`` and ``make multipath-fix-bench-quick`` in CI;
+       ``test=revision`` (0x11 and 0x12)
+   * - E5
+     - The floorplan's tie-fanout repair gives each revision bit's load a copy
+       of its tie cell and leaves the wrapper's cell unloaded, so the fix
+       script finds neither cell where the plan puts it
+     - Minor
+     - The pairs and their nets are dont_touch before the floorplan's repair,
+       fixed beside their loads after placement, and checked
+     - ``make flow-check-floorplan`` (8 pairs fixed, the farthest 1.8 um from
+       its load on the base), ``make flow-check-spares-final``
+
+The review found no fault in the spare area, the group's cell mix against the
+first fix, the structure, frozen and equivalence checks against tied spares
+and a reconnected tie cell, the setup, hold and hold-buffer targets against
+release 1.1's figures, the multipath revision's third report word under
+overrun, or a full report FIFO, a core reset, scan shift and report order
+under the fix.

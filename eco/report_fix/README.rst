@@ -111,4 +111,4 @@ cells used is in ``eco_spares.rpt`` beside the timing reports.
      - The fix's hand-off views in ``build/handoff/report_fix`` and
        ``build/handoff/multipath_fix``
 
-The figures of the first build are in ``runs/metal_fix_1.rst``.
+The figures of the first build are in ``runs/15_metal_fix_1.rst``.

@@ -44,10 +44,10 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -551,3 +555,14 @@
- Every other target's figure must be no worse than release 1.0's. The figures
- that release 1.1 reached are in the README and in the record of its release
- run.
+@@ -706,3 +710,14 @@
+ with the specification's limits, a frozen table that holds the cells, the
+ layers below V1, the clock tree, ports, pins, outline and the grid's upper
+ layers, and the same setup and hold targets as the all-layer revisions.
 +
 +Metal fix 1 of release 1.2 changes only the metal layers of each revision's
 +release 1.2 layout. A cell with a pass that overran reports no path (section

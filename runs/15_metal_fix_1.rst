@@ -1,11 +1,11 @@
-Metal fix 1: the earliest-peak search and the revision field
-============================================================
+Run 15: metal fix 1, the earliest-peak search and the revision field
+===================================================================
 
 Metal fix 1 of release 1.2 stops the earliest-peak search from setting
 ``found`` while the job's overrun flag is set, and raises ID's revision field
 to 0x11 on the base and 0x12 on the multipath revision. Both fixes were built
 by ``make fix-eco`` and ``make multipath-fix-eco`` at 8 threads from commit
-8731457 of the metal fix branch, each on its revision's release 1.2 database
+8731457, each on its revision's release 1.2 database
 built from the same commit (spare groups placed, 71 complete groups on the
 base and 75 on the multipath revision).
 

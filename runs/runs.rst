@@ -153,13 +153,32 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.15% / 51.88%
+   * - 14
+     - Release 1.2: spare groups and revision cells in both revisions
+     - GDS of both; base sign-off slack
+     - +22.0 / +31.6
+     - 0
+     - +9.3 / +11.6
+     - 0
+     - 0
+     - 51.59% / 52.46%
+   * - 15
+     - Metal fix 1 on both revisions' release 1.2 databases
+     - GDS of both fixes; sign-off frozen, equiv, slack, routing
+     - +27.9 / +36.2 (sign-off)
+     - 0
+     - +10.7 / +11.6 (sign-off)
+     - 0
+     - 0
+     - unchanged
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
-``03_mutant_front_end.rst``, ``05_first_route.rst``, ``06_first_signoff.rst``,
-``07_frozen_outline.rst``, ``04_power_grid.rst``, ``08_final_signoff.rst``,
+``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
+``06_first_signoff.rst``, ``07_frozen_outline.rst``, ``08_final_signoff.rst``,
 the multipath revision's ``multipath_trial.rst``,
 ``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, release
-1.0's ``11_release.rst``, the hold-buffer work ``12_hold_buffer_recovery.rst``
-and release 1.1's ``13_release_1_1.rst``. ``drc_coverage.rst`` records the DRC
-windows of both revisions, and ``handoff_views.rst`` the hand-off views'
-read-back.
+1.0's ``11_release.rst``, the hold-buffer work ``12_hold_buffer_recovery.rst``,
+release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
+``14_spare_cells.rst`` and metal fix 1 ``15_metal_fix_1.rst``.
+``drc_coverage.rst`` records the DRC windows of both revisions, and
+``handoff_views.rst`` the hand-off views' read-back.

@@ -578,6 +578,59 @@ Software tells the revisions apart by the revision byte of the ID register.
 Your report receiver must take ``rpt_tuser`` as the first word and
 ``rpt_tlast`` as the last, so that it reads either revision's reports.
 
+Spare cells and metal fixes
+---------------------------
+
+Release 1.2 carries groups of spare cells so that a late change can be made in
+the metal layers alone. Each group holds two INVx1, two NAND2x1, two NOR2x1,
+one AOI22x1, one OAI22x1, one XOR2x1, one BUFx4 and one SDFHx1, all RVT, with
+its own tie-high and tie-low cell. NAND2 and OAI22 inputs are tied high and
+every other input low, and the flop's clock is held low. The groups lie on a
+16 um diamond lattice over every row outside the macros, so that no standard
+cell is more than 20 um from a complete group (the farthest is 17.95 um on
+both revisions). The base has 71 groups and the multipath revision 75, named
+``spare_NNN_kind``. The spare flops are on no scan chain, and their cells are
+held FIRM, so that your top's repair must not move or resize them. The gates
+and tie cells are dont_touch in the block's database.
+
+The revision byte of ID (bits 7:0 at 0x000) is read from eight pairs of tie
+cells in ``u_sequencer/u_revision_cells``, fixed beside the ID read logic. Its
+lower four bits give the revision (1 base, 2 multipath) and its upper four
+bits the number of metal fixes made. A block with metal fix 1 reads 0x11 or
+0x12, and software should take the lower four bits to tell the revisions
+apart.
+
+Metal fix 1 of both revisions is built on each revision's release 1.2
+database. It changes the report of a cell whose pass overran (it then reports
+no path), and the revision byte. It uses two spare cells beside the peak
+search's ``found`` register, moves revision bit 4 from its tie-low to its
+tie-high cell, and adds, removes, moves or resizes no cell. Its GDS differs
+from the all-layer GDS on V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6, which are
+the ten masks the fix needs, and on no layer below V1 (run 15). The ports,
+pins, outline, clock tree and grid are unchanged, so your top takes the fix's
+views in place of its revision's, with no change of its own.
+
+To make the next metal fix:
+
+#. Write the change as RTL, specification, model and testbench patches in a
+   folder of ``eco/``, the RTL setting the revision cells' value to the next
+   count (0x21 or 0x22), and see the new testbench cases fail on the old RTL.
+#. Keep the change at the registers where the metal will make it, because
+   sign-off's equivalence check compares the fixed netlist with the
+   resynthesized RTL register by register.
+#. Add make targets for the patched copies and a sign-off configuration with
+   a frozen table, as ``eco/report_fix/`` and ``signoff/handari_corr_fix.toml``
+   do for fix 1, and start the stage from the database of the last fix.
+#. Run the fix stage (``tools/eco.mk``). It finds the changed registers by
+   simulation, fits the smallest patch of spare cells, takes the nearest
+   complete group, reroutes only the touched nets and fails if any cell is
+   added, removed, moved or resized. ``make fix-gds-compare`` lists the masks
+   that changed and fails if any layer below V1 did.
+
+The derivation handles a change of up to three spare cells and two new sources
+a register. A larger change needs the stage extended, or a new all-layer
+database.
+
 Estimates and open items
 ------------------------
 

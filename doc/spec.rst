@@ -674,29 +674,42 @@ lower four give the revision (0x01 base, 0x02 multipath).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
+     - Base, 1.1
      - Base, 1.2 target
+     - Multipath, 1.1
      - Multipath, 1.2 target
    * - Sign-off
+     - SIGNOFF PASS
      - SIGNOFF PASS under the release bars
+     - SIGNOFF PASS
      - SIGNOFF PASS under the release bars
-   * - Utilization, project definition, spares included
+   * - Utilization, project definition, spares included in 1.2
+     - 51.15%
      - 52% at most
+     - 51.88%
      - 56% at most
    * - Worst setup slack, every mode and corner
+     - +40.7 ps
      - +15 ps at least
+     - +23.9 ps
      - +15 ps at least
    * - Worst hold slack, every mode and corner
+     - +9.8 ps
      - +9.0 ps at least
+     - +9.9 ps
      - +9.0 ps at least
    * - Hold buffers
+     - 838
      - 1,000 at most
+     - 866
      - 1,000 at most
 
-Every other figure is reported beside release 1.1's. The first metal fix is
-built on each revision's release 1.2 database. It changes the report of a cell
+Release 1.1's figures are from its release run (run 13). Every other figure
+is reported beside release 1.1's. The first metal fix is built on each
+revision's release 1.2 database. It changes the report of a cell
 whose ``overrun`` flag is set, which then reports no path, and sets the
 revision field to 0x11 on the base and 0x12 on the multipath revision. Its
 function is a patch set for each revision in ``eco/report_fix/``, whose

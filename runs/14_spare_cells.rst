@@ -51,6 +51,46 @@ cover, gave:
      - 840
 
 Sign-off's slack check on the base read setup +27.9 ps and hold +10.7 ps.
+
+The base was then built again from the merged commit and given the whole
+sign-off run under the release bars, which passed (``SIGNOFF PASS
+handari_corr: 29 passed``, 32 minutes at 6 threads). Against release 1.1 the
+spare plan cost the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, base
+     - Release 1.1, run 13
+     - With spares, whole sign-off
+   * - Standard-cell area (sign-off)
+     - 8,435.8 um2
+     - 8,509.2 um2
+   * - Utilization, project definition
+     - 51.15%
+     - 51.59%
+   * - Worst setup slack
+     - +40.7 ps
+     - +27.9 ps
+   * - Worst hold slack
+     - +9.8 ps
+     - +10.7 ps
+   * - Hold buffers (scan shift, SRAM, delay line, other)
+     - 838 (27, 515, 68, 228)
+     - 851 (26, 541, 147, 137)
+   * - Power on the workload
+     - 47.5 mW
+     - 47.7 mW
+   * - Static drop, VDD and VSS
+     - 0.19%, 0.33%
+     - 0.41%, 0.36%
+
+The worst setup path now runs in the lane array, from a leaf negate register
+to a lane's shadow register behind its chain clock gate, where spare groups
+share the lane region's rows. The drop peaks under a clock-tree buffer
+(``clkbuf_5_6__f_core_clk`` at 36.3, 112.1 um), as in release 1.1, whose tree
+put its largest buffer elsewhere; the limit is 3%.
 Groups inside the lane region's placement group join it, because the
 legalizer otherwise pushed them out of the region's centre.
 

@@ -1,18 +1,18 @@
 name,figure,value
 handari_corr,bench_symbol_cycles,25248
-handari_corr,cell_area_um2,8435.75
+handari_corr,cell_area_um2,8509.19
 handari_corr,core_area_um2,24984.4
 handari_corr,die_area_um2,26374.5
 handari_corr,excepted_endpoints,268
 handari_corr,exceptions,18
-handari_corr,hold_slack_ns,0.009821
+handari_corr,hold_slack_ns,0.010719
 handari_corr,max_delays_ns,17.6667
 handari_corr,period_ns,0.888889
-handari_corr,power_mw,47.5038
-handari_corr,setup_slack_ns,0.040663
-handari_corr,synth_cells,46850
-handari_corr,timed_endpoints,48870
-handari_corr,wire_length_um,301797
+handari_corr,power_mw,47.7434
+handari_corr,setup_slack_ns,0.027899
+handari_corr,synth_cells,46587
+handari_corr,timed_endpoints,48864
+handari_corr,wire_length_um,303367
 handari_corr_fix,bench_symbol_cycles,25248
 handari_corr_fix,cell_area_um2,8509.19
 handari_corr_fix,core_area_um2,24984.4
@@ -28,19 +28,19 @@ handari_corr_fix,synth_cells,46890
 handari_corr_fix,timed_endpoints,48864
 handari_corr_fix,wire_length_um,303406
 handari_corr_multipath,bench_symbol_cycles,25248
-handari_corr_multipath,cell_area_um2,8558.31
+handari_corr_multipath,cell_area_um2,8655.49
 handari_corr_multipath,core_area_um2,24984.4
 handari_corr_multipath,die_area_um2,26374.5
 handari_corr_multipath,excepted_endpoints,268
 handari_corr_multipath,exceptions,18
-handari_corr_multipath,hold_slack_ns,0.009907
+handari_corr_multipath,hold_slack_ns,0.011563
 handari_corr_multipath,max_delays_ns,17.6667
 handari_corr_multipath,period_ns,0.888889
-handari_corr_multipath,power_mw,48.1897
-handari_corr_multipath,setup_slack_ns,0.02391
-handari_corr_multipath,synth_cells,47260
-handari_corr_multipath,timed_endpoints,49758
-handari_corr_multipath,wire_length_um,317735
+handari_corr_multipath,power_mw,47.9974
+handari_corr_multipath,setup_slack_ns,0.03619
+handari_corr_multipath,synth_cells,47715
+handari_corr_multipath,timed_endpoints,49740
+handari_corr_multipath,wire_length_um,310437
 handari_corr_multipath_fix,bench_symbol_cycles,25248
 handari_corr_multipath_fix,cell_area_um2,8655.49
 handari_corr_multipath_fix,core_area_um2,24984.4

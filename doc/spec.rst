@@ -563,8 +563,8 @@ added to a chain and to these checks.
      - 17.95 um
      - 17.95 um
 
-The figures are from the flow builds of commit d68de55 at 8 threads, counted
-by the floorplan check on the final DEF. Physical cells (taps and filler) are
+The figures are from release run 16, counted by the floorplan check on the
+final DEF. Physical cells (taps and filler) are
 not counted as placed cells and need no spare nearby. With the spares, the
 base routes at 51.59% and the multipath revision at 52.46%.
 

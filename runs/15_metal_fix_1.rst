@@ -179,8 +179,8 @@ Open items
   but could not save those masks. Fewer masks would need the tapped nets'
   old wires kept and only a branch added.
 - The whole sign-off run of the fix configurations was not made here. Only
-  frozen, equiv, slack and routing were run, so DRC, LVS, antenna and the
-  release bars' other checks of the fixes are unverified.
+  frozen, equiv, slack and routing were run. The whole run of both fixes
+  passed in release run 16.
 - The derivation was seen to find the plan's patch on this change alone. A
   change whose cone needs more than two further sources, or more than three
   spare cells, stops it with a failure.

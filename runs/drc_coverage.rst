@@ -288,3 +288,19 @@ no judged marker. Their stock markers were 57,190 to 58,990 in 15 to 17 rules.
 Of the 92 macro windows, 8 of the base and 7 of the revision were checked.
 Those cuts were placed by the count of their small shapes and cannot be placed
 again, since their folders are gone.
+
+Release 1.2
+-----------
+
+Release 1.2's layouts were judged in the windows of run 16's own draws (seed
+0), 54 windows of each of the four configurations, with no judged marker. The
+fixes drew the same windows as their revisions. One more draw of the base's
+layout, built from the same inputs as run 16's (equal final DEF), with seed 1::
+
+    signoff run signoff/handari_corr.toml --only drc --seed 1 -j 2 \
+        --out build/signoff/drc12_base_seed1
+
+passed with no judged marker and brought the base to 93 windows (34.4%) by
+``scripts/drc_windows.py``. Further draws of release 1.2 were stopped to free
+the machine for the release run, so the coverage of release 1.2 stays well
+below release 1.1's.

@@ -171,6 +171,18 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - unchanged
+   * - 16
+     - Release 1.2: both revisions and both metal fixes from a clean checkout,
+       ``make signoff`` with the release bars; 16b the multipath part again
+       after its record row was renewed
+     - SIGNOFF PASS on the base and both fixes, the multipath revision's
+       record check failed in 16 and passed in 16b; own checks passed
+     - +27.9 / +36.2
+     - 0
+     - +10.7 / +11.6
+     - 0
+     - 0
+     - 51.59% / 52.46%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -179,6 +191,7 @@ the multipath revision's ``multipath_trial.rst``,
 ``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, release
 1.0's ``11_release.rst``, the hold-buffer work ``12_hold_buffer_recovery.rst``,
 release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
-``14_spare_cells.rst`` and metal fix 1 ``15_metal_fix_1.rst``.
+``14_spare_cells.rst``, metal fix 1 ``15_metal_fix_1.rst`` and the release
+run ``16_release_1_2.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions, and
 ``handoff_views.rst`` the hand-off views' read-back.

@@ -2,23 +2,21 @@ Handari-CORR integration guide
 ==============================
 
 Handari-CORR is a hardened block, ``handari_corr``, of 177.606 x 148.5 um in
-ASAP7. It holds 13 SRAM macros and 51,776 standard cells, runs its core at
+ASAP7. It holds 13 SRAM macros and 51,814 standard cells, runs its core at
 1.125 GHz and its APB slave at 200 MHz, and has full scan in 16 chains. This
 guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.1. Its figures are from run 13, the release run,
-which built both revisions from commit 7b83329 and gave SIGNOFF PASS on each.
-The cell count above is the base's.
+This guide is for release 1.2. Its figures are from run 16, the release run,
+which built both revisions and the first metal fix of each from commit
+7ea5b90. The cell count above is the base's.
 
-Release 1.1 has the same outline, pins, supply pins and views as release 1.0,
-so a top built on 1.0's views takes 1.1's views in their place. Run 13 found
-the die, the rows, the 281 signal pins, the macros, the grid and the supply
-pins of both final layouts equal to release 1.0's. What changed inside is the
-clock tree, the order of the scan chains and most of the hold buffers, so the
-clock arrivals, the chain contents and the timing figures below are new. Take
-all of a revision's views from the same release.
+Release 1.2 has the same outline, pins, supply pins and views as releases 1.0
+and 1.1, so a top built on their views takes 1.2's views in their place. What
+changed inside is the spare cells, the revision tie cells, and with them the
+placement, clock tree, hold buffers and timing figures below. Take all of a
+revision's views from the same release, or from the same metal fix.
 
 Outline and pins
 ----------------
@@ -164,26 +162,27 @@ clocks.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Figure, run 13
+   * - Figure, run 16
      - Base
      - Multipath
    * - ``core_clk`` mean arrival at the registers, slow and fast corner
-     - 282.6 ps and 155.5 ps
-     - 291.6 ps and 159.0 ps
+     - 286.1 ps and 157.5 ps
+     - 238.3 ps and 141.6 ps
    * - ``apb_pclk`` mean arrival at the registers, slow and fast corner
-     - 84.3 ps and 45.0 ps
-     - 80.4 ps and 42.4 ps
+     - 107.0 ps and 57.2 ps
+     - 60.9 ps and 35.1 ps
    * - ``core_clk`` skew, sign-off
-     - 25.6 ps, port registers within 9.9 ps of the mean
-     - 22.7 ps, port registers within 4.7 ps of the mean
+     - 28.7 ps, port registers within 6.2 ps of the mean
+     - 15.0 ps, port registers within 4.5 ps of the mean
    * - ``apb_pclk`` skew, clock report check
-     - 4.8 ps
-     - 1.2 ps
+     - 5.1 ps
+     - 0.9 ps
 
 The arrivals are from the block's clock pin to its registers, measured on the
-routed layouts of run 13 when their hand-off views were written. The base's
-are up to 7.0 ps later than in release 1.0, because the tree was built anew.
-Balance your tree so that the registers that exchange data with the block are
+routed layouts of run 16 when their hand-off views were written. They differ
+from release 1.1's (base 282.6 ps, multipath 291.6 ps at the slow corner),
+because the tree was built anew around the spare groups; a metal fix keeps its
+revision's tree and arrivals. Balance your tree so that the registers that exchange data with the block are
 clocked at the mean arrival of the revision you place. The port budgets below
 count from that arrival.
 
@@ -267,7 +266,7 @@ There are 16 chains, and chain ``N`` runs from ``scan_in[N]`` to
 ``apb_pclk``. No chain mixes clocks. ASAP7's scan flop has only an inverted
 output, so an inverting chain delivers at ``scan_out`` the complement of what
 entered at ``scan_in``. The revisions differ in their lengths and inversions.
-The figures are from the stitching reports of run 13, and the project's scan
+The figures are from the stitching reports of run 16, and the project's scan
 shift check shifted every chain of both routed netlists end to end and matched
 them.
 
@@ -381,9 +380,10 @@ them.
 The base's chains hold 11,663 flops and the multipath revision's 11,887. The
 four flops of the two reset synchronizers are in no chain. The chains follow
 the clock tree, so their order differs from release 1.0's, and the patterns
-must be generated from release 1.1's netlist.
+must be generated from the netlist of the release you place. The spare flops
+of release 1.2 are on no chain.
 
-Release 1.1's chains contain lockup latches, 27 in the base and 23 in the
+Release 1.2's chains contain lockup latches, 24 in the base and 14 in the
 multipath revision, all on ``core_clk`` chains. Each is a ``DLLx1`` on a link
 between two leaves of the clock tree, transparent while the launching flop's
 clock is low, so that the capturing flop takes the data half a cycle later.
@@ -507,20 +507,20 @@ Power and clock gating
      - Base
      - Multipath
    * - Power on the workload, typical corner
-     - 47.5 mW, 30.0 mW of it in the macros (run 13)
-     - 48.2 mW, 30.1 mW of it in the macros (run 13)
+     - 47.7 mW, 30.0 mW of it in the macros (run 16)
+     - 48.0 mW, 30.1 mW of it in the macros (run 16)
    * - Static IR drop, VDD
-     - 0.19%, 1.35 mV (run 13)
-     - 0.30%, 2.07 mV (run 13)
+     - 0.41%, 2.90 mV (run 16)
+     - 0.27%, 1.89 mV (run 16)
    * - Static IR drop, VSS
-     - 0.33%, 2.32 mV (run 13)
-     - 0.27%, 1.90 mV (run 13)
+     - 0.36%, 2.52 mV (run 16)
+     - 0.26%, 1.81 mV (run 16)
    * - Flops behind a clock gate
-     - 57.9%, 6,754 of 11,667 (run 13 netlist)
-     - 56.8%, 6,754 of 11,891 (run 13 netlist)
+     - 57.9%, 6,754 of 11,667 (run 16 netlist)
+     - 56.8%, 6,754 of 11,891 (run 16 netlist)
    * - SLVT share of the standard cells
-     - 0%, 12,021 LVT and 39,755 RVT (run 13 layout)
-     - 0%, 8,880 LVT and 43,062 RVT (run 13 layout)
+     - 0%, 10,880 LVT and 40,934 RVT (run 16 layout)
+     - 0%, 8,671 LVT and 44,442 RVT (run 16 layout)
 
 The power comes from the bench's workload run on the final netlist, with the
 extracted parasitics, at the typical corner and 0.7 V. The macros have only a
@@ -537,7 +537,8 @@ of the RTL and 4 clones. Each SRAM group's gate is cloned one level up the
 clock tree, and the clone clocks that group's macros alone. The 74 flops on
 ``apb_pclk`` are not gated, and the clock pins of all 13 macros are.
 ``scripts/clock_gate_share.py`` counted them on the final netlists and leaves
-the scan lockup latches out, since they are not flops. The SLVT share is from
+the scan lockup latches out, since they are not flops, and the spare flops,
+whose clocks are tied low. The SLVT share is from
 ``make vt-share``.
 
 Revisions
@@ -559,22 +560,24 @@ with the second path and the width of the earliest peak.
      - 2, ``rpt_tlast`` on the second
      - 3, ``rpt_tlast`` on the third
    * - ID register (0x000)
-     - 0x4843_3801, revision byte 0x01
-     - 0x4843_3802, revision byte 0x02
+     - 0x4843_3801, revision byte 0x01; 0x4843_3811 with metal fix 1
+     - 0x4843_3802, revision byte 0x02; 0x4843_3812 with metal fix 1
    * - Views
-     - ``build/handoff/base``
-     - ``build/handoff/multipath``
+     - ``build/handoff/base``, with metal fix 1 ``build/handoff/report_fix``
+     - ``build/handoff/multipath``, with metal fix 1
+       ``build/handoff/multipath_fix``
    * - Sign-off
-     - SIGNOFF PASS, run 13
-     - SIGNOFF PASS, run 13
+     - SIGNOFF PASS, run 16, and with metal fix 1
+     - SIGNOFF PASS, run 16b, and with metal fix 1 in run 16
    * - Utilization of the core
-     - 51.15%, run 13
-     - 51.88%, run 13
+     - 51.59%, run 16
+     - 52.46%, run 16
    * - Setup and hold slack
-     - +40.7 ps and +9.8 ps, run 13
-     - +23.9 ps and +9.9 ps, run 13
+     - +27.9 ps and +10.7 ps, run 16, the same with metal fix 1
+     - +36.2 ps and +11.6 ps, run 16, the same with metal fix 1
 
-Software tells the revisions apart by the revision byte of the ID register.
+Software tells the revisions apart by the lower four bits of the revision
+byte of the ID register.
 Your report receiver must take ``rpt_tuser`` as the first word and
 ``rpt_tlast`` as the last, so that it reads either revision's reports.
 
@@ -641,12 +644,12 @@ the power and the static drop are therefore estimates.
 
 These items are open or were not checked for the base:
 
-* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Sixteen
-  draws of release 1.1's base layout covered 192 windows (71.1%) and sixteen of
-  the multipath revision's 194 (71.9%), with no judged marker. Most of the
-  windows left lie over the macros (``runs/drc_coverage.rst``).
+* The DRC deck of a sign-off run covers 54 of the die's 270 windows. Release
+  1.2's base layout was judged in 93 windows (34.4%) in two draws, and the
+  multipath revision's in the 54 of run 16's draw, with no judged marker. Most
+  of the windows left lie over the macros (``runs/drc_coverage.rst``).
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
-* 271 of the 36,419 compare points of the RTL check rest on 20,000 random
+* 269 of the 36,414 compare points of the RTL check rest on 20,000 random
   cycles rather than a proof.
 * The mutant check passed with four survivors, which the testbench's notes
   explain.
@@ -655,11 +658,13 @@ These items are open or were not checked for the base:
 * The timing models leave out path exceptions given with ``-through`` or
   ``-to``, so they may be tighter than the netlist. The maximum and minimum RC
   parasitics are equal, because the kit's extraction rules hold one model.
-* The static drop of release 1.1 is 0.33% on VSS against release 1.0's
-  0.31%. It stays far below the 3% limit.
+* The static drop of release 1.2 is 0.41% on VDD, against 0.19% in release
+  1.1. It stays far below the 3% limit.
+* Metal fix 1 changes the masks V1 to M6. A further fix that keeps more masks
+  needs the tapped nets' old wires kept.
 * No top level has been built, so the supply joining, the keep-outs and the
   views have not been tried against a top.
 
-The same items stand for the multipath revision, with 270 of its 36,970
-compare points resting on random cycles and 0.27% of drop on VSS against
-release 1.0's 0.24%.
+The same items stand for the multipath revision, with 267 of its 36,966
+compare points resting on random cycles and 0.27% of drop on VDD against
+release 1.1's 0.30%.

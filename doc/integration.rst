@@ -8,9 +8,11 @@ guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.2. Its figures are from run 16, the release run,
-which built both revisions and the first metal fix of each from commit
-7ea5b90. The cell count above is the base's.
+This guide is for release 1.2, built from commit af55229 by run 17, one
+``make signoff`` that built both revisions and the first metal fix of each and
+gave SIGNOFF PASS on all four. Its figures are from run 16, the first release
+run from commit 7ea5b90, whose layouts run 17 built again byte for byte with
+the same figures. The cell count above is the base's.
 
 Release 1.2 has the same outline, pins, supply pins and views as releases 1.0
 and 1.1, so a top built on their views takes 1.2's views in their place. What
@@ -567,8 +569,8 @@ with the second path and the width of the earliest peak.
      - ``build/handoff/multipath``, with metal fix 1
        ``build/handoff/multipath_fix``
    * - Sign-off
-     - SIGNOFF PASS, run 16, and with metal fix 1
-     - SIGNOFF PASS, run 16b, and with metal fix 1 in run 16
+     - SIGNOFF PASS, run 17, and with metal fix 1
+     - SIGNOFF PASS, run 17, and with metal fix 1
    * - Utilization of the core
      - 51.59%, run 16
      - 52.46%, run 16

@@ -54,8 +54,10 @@ verdict was::
     antenna, rebuilt, levels, faults
 
 Run 16b built the same layout as run 16 (equal final DEFs), so its verdict
-stands for the revision's release 1.2 layout. No single ``make signoff`` call
-has passed all four configurations with the renewed record.
+stands for the revision's release 1.2 layout. Run 17
+(``17_release_1_2_run.rst``) then passed all four configurations in one
+``make signoff`` call on the renewed record, from a clean checkout of af55229,
+with final DEFs equal to these.
 
 Figures
 -------

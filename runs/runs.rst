@@ -183,6 +183,18 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.59% / 52.46%
+   * - 17
+     - Release 1.2: both revisions and both metal fixes from a clean checkout
+       of af55229, one ``make signoff`` with the release bars, on the renewed
+       record
+     - SIGNOFF PASS on all four; own checks and fault cases passed; final
+       DEFs equal run 16's
+     - +27.9 / +36.2
+     - 0
+     - +10.7 / +11.6
+     - 0
+     - 0
+     - 51.59% / 52.46%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -191,7 +203,8 @@ the multipath revision's ``multipath_trial.rst``,
 ``09_multipath_first_layout.rst`` and ``10_multipath_signoff.rst``, release
 1.0's ``11_release.rst``, the hold-buffer work ``12_hold_buffer_recovery.rst``,
 release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
-``14_spare_cells.rst``, metal fix 1 ``15_metal_fix_1.rst`` and the release
-run ``16_release_1_2.rst``.
+``14_spare_cells.rst``, metal fix 1 ``15_metal_fix_1.rst``, the first release
+run ``16_release_1_2.rst`` and the release run that passed all four in one
+call, ``17_release_1_2_run.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions, and
 ``handoff_views.rst`` the hand-off views' read-back.

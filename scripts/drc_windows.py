@@ -191,6 +191,43 @@ def pins_by_square(design, grid):
     return pins
 
 
+def net_squares(def_file, nets, grid):
+    """Squares that the routed wire of each named net passes through, from the DEF's NETS section."""
+    width, height = DIE[0] / grid[0], DIE[1] / grid[1]
+    with open(def_file) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise Misplaced("%s has no NETS section" % def_file)
+    found = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in nets:
+            continue
+        squares = set()
+        # Each ROUTED or NEW piece is a point list; '*' repeats the last coordinate, RECT boxes are left out
+        body = re.sub(r"RECT\s*\([^)]*\)", "", statement)
+        for piece in re.split(r"\b(?:ROUTED|NEW)\b", body)[1:]:
+            last = None
+            for x_word, y_word in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", piece):
+                x = last[0] if x_word == "*" else int(x_word) / units
+                y = last[1] if y_word == "*" else int(y_word) / units
+                start = last if last is not None else (x, y)
+                steps = int(max(abs(x - start[0]), abs(y - start[1])) / 0.1) + 1
+                for step in range(steps + 1):
+                    px = start[0] + (x - start[0]) * step / steps
+                    py = start[1] + (y - start[1]) * step / steps
+                    squares.add((min(grid[0] - 1, max(0, int(px // width))),
+                                 min(grid[1] - 1, max(0, int(py // height)))))
+                last = (x, y)
+        found[words[1]] = squares
+    missing = sorted(set(nets) - set(found))
+    if missing:
+        raise Misplaced("%s has no net %s" % (def_file, " ".join(missing)))
+    return found
+
+
 def label(square):
     return square if square == "outside" else "%d,%d" % square
 
@@ -218,7 +255,10 @@ def main():
     parser.add_argument("--sha256", help="the GDS that every run must have read")
     parser.add_argument("--def", dest="def_file", help="the final DEF, to mark macros and list unchecked windows")
     parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
+    parser.add_argument("--nets", nargs="+", help="nets of the DEF whose wire's windows are listed as checked or not")
     args = parser.parse_args()
+    if args.nets and not args.def_file:
+        parser.error("--nets needs --def")
     grid = (COLUMNS, ROWS)
 
     # Place every run's cuts
@@ -256,6 +296,21 @@ def main():
                                                  100 * cells.get(square, 0.0), pins.get(square, 0)))
     else:
         print("  %s" % names(unchecked))
+
+    # List the windows that the named nets' wire passes through
+    if args.nets:
+        try:
+            squares = net_squares(args.def_file, [name.strip("{}") for name in args.nets], grid)
+        except Misplaced as error:
+            print("FAIL %s" % error)
+            return 1
+        crossed = set()
+        for name in sorted(squares):
+            crossed |= squares[name]
+            print("net %s: %s" % (name, names(squares[name]) if squares[name] else "no wire"))
+        print("the nets cross %d windows, %d checked: %s; not checked: %s" % (
+            len(crossed), len(crossed & set(checked)), names(crossed & set(checked)) or "none",
+            names(crossed - set(checked)) or "none"))
     return 0
 
 

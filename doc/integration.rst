@@ -647,9 +647,11 @@ the power and the static drop are therefore estimates.
 These items are open or were not checked for the base:
 
 * The DRC deck of a sign-off run covers 54 of the die's 270 windows. Release
-  1.2's base layout was judged in 93 windows (34.4%) in two draws, and the
-  multipath revision's in the 54 of run 16's draw, with no judged marker. Most
-  of the windows left lie over the macros (``runs/drc_coverage.rst``).
+  1.2's base layout was judged in 200 windows (74.1%) in 21 draws and the
+  multipath revision's in 202 (74.8%) in 19, with no judged marker; every
+  window that a metal fix's rerouted nets cross was judged in the fix's own
+  draws. Most of the windows left lie over the macros
+  (``runs/drc_coverage.rst``).
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
 * 269 of the 36,414 compare points of the RTL check rest on 20,000 random
   cycles rather than a proof.

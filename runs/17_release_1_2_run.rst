@@ -165,4 +165,5 @@ Not run
 -------
 
 The hand-off views of all four were written and read back, and not checked
-further. The DRC deck judged 54 of 270 windows of each layout in this run.
+further. The DRC deck judged 54 of 270 windows of each layout in this run;
+further draws of the same layouts are in ``drc_coverage.rst``.

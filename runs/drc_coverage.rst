@@ -1,5 +1,5 @@
-DRC coverage of release 1.1
-===========================
+DRC coverage of releases 1.1 and 1.2
+====================================
 
 Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
 rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
@@ -292,15 +292,206 @@ again, since their folders are gone.
 Release 1.2
 -----------
 
-Release 1.2's layouts were judged in the windows of run 16's own draws (seed
-0), 54 windows of each of the four configurations, with no judged marker. The
-fixes drew the same windows as their revisions. One more draw of the base's
-layout, built from the same inputs as run 16's (equal final DEF), with seed 1::
+Release 1.2's layouts were drawn in the same way as release 1.1's, at 2 cores
+a draw and up to eight draws at a time, partly beside run 17. The GDS files
+drawn are those of builds from commits 7ea5b90 (base and base fix) and b0d9b87
+(multipath revision and its fix), whose final DEFs are equal byte for byte to
+those of runs 16 and 17. Compared record by record (by a short script that is
+not part of the repository), each GDS differs from run 17's only in the dates
+of its library and cell headers, 200 records each, so the draws stand for the
+released layouts:
 
-    signoff run signoff/handari_corr.toml --only drc --seed 1 -j 2 \
-        --out build/signoff/drc12_base_seed1
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-passed with no judged marker and brought the base to 93 windows (34.4%) by
-``scripts/drc_windows.py``. Further draws of release 1.2 were stopped to free
-the machine for the release run, so the coverage of release 1.2 stays well
-below release 1.1's.
+   * - Configuration
+     - GDS drawn, sha256
+   * - Base
+     - ``dfd73bb2caf446aded4140cd80d548217e9a89bd4895a2b9b5a30635ded4b797``
+   * - Multipath
+     - ``6525673ee283b9cb020b32ab284016a414c67605bd04caabc3fa1cf6f90d9638``
+   * - Base fix 1
+     - ``2e6d151bc1da29aff8ee4a594b80f99e976f171e67b343a561a60477bc5dfb2f``
+   * - Multipath fix 1
+     - ``ac0421e8996b03caf4261328a03510b41267aa90a66120e5766d478abdd9757b``
+
+The base's seed 0 is the draw of its whole sign-off run on that GDS. The other
+draws ran as in release 1.1, the revision's and the fixes' from their patched
+copies, for example::
+
+    signoff run signoff/handari_corr.toml --only drc --seed 3 -j 2 \
+        --out build/signoff/drc12_base_seed3
+
+    cd build/multipath/src
+    signoff run signoff/handari_corr_multipath.toml --only drc --seed 3 -j 2 \
+        --out ../../signoff/drc12_mp_seed3
+
+    cd build/report_fix/src
+    signoff run signoff/handari_corr_fix.toml --only drc --seed 5 -j 2 \
+        --out ../../signoff/drc12_fix_seed5
+
+Every draw of release 1.2 passed with no judged marker. Its stock markers lie
+in the same 17 rules as release 1.1's. Times are those of a loaded machine.
+
+Base
+~~~~
+
+The base met the stopping rule (two successive draws adding fewer than three
+windows each) after seeds 13 and 14. Seeds 15 to 20 were already queued and
+ran too.
+
+====  =======  ===  ======  ======  ==================  ========
+Seed  Windows  New  In all  Judged  Stock markers       Time
+====  =======  ===  ======  ======  ==================  ========
+0     54       54   54      0       58,951 in 15 rules  1,601 s
+1     54       39   93      0       57,642 in 15 rules  1,094 s
+2     54       21   114     0       59,183 in 15 rules  1,293 s
+3     54       20   134     0       60,580 in 17 rules  1,334 s
+4     54       16   150     0       57,832 in 15 rules  1,200 s
+5     54       5    155     0       59,367 in 15 rules  1,369 s
+6     54       8    163     0       59,507 in 16 rules  1,274 s
+7     54       5    168     0       60,132 in 15 rules  1,237 s
+8     54       6    174     0       60,830 in 15 rules  1,233 s
+9     54       2    176     0       59,609 in 15 rules  1,271 s
+10    54       3    179     0       58,857 in 17 rules  1,342 s
+11    54       3    182     0       59,187 in 15 rules  1,491 s
+12    54       4    186     0       57,888 in 15 rules  1,414 s
+13    54       0    186     0       60,030 in 15 rules  1,476 s
+14    54       2    188     0       60,259 in 15 rules  1,342 s
+15    54       2    190     0       60,159 in 17 rules  1,299 s
+16    54       5    195     0       57,861 in 17 rules  1,197 s
+17    54       0    195     0       59,000 in 15 rules  1,270 s
+18    54       3    198     0       57,370 in 16 rules  1,127 s
+19    54       2    200     0       60,220 in 15 rules  1,224 s
+20    54       0    200     0       61,035 in 14 rules  1,299 s
+====  =======  ===  ======  ======  ==================  ========
+
+The 21 draws checked 200 windows, 74.1% of the die, with no judged marker::
+
+       column 012345678901234567
+    row 14    mm52m1568+613m4311
+        13    m164m1+687564m272m
+        12    mm74m17869+63m.3mm
+        11    m155mm294+942m47mm
+        10    m179m27665975m66mm
+         9    mm75mm769565213+mm
+         8    m11+mm857+8+6m57mm
+         7    m136m17449743m792m
+         6    mm+5m166+46824+511
+         5    1++7++977698448364
+         4    467+9+6132357432+4
+         3    5+87+66mmmm52mmm+6
+         2    1889766mmmm+2mm1+8
+         1    .4986+7mmm1+2mmm23
+         0    .186696mm31+4m12.2
+
+Of the 70 unchecked windows, 66 lie mostly over the macros; three of those
+hold signal pins, 0,11 (2 pins), 0,12 (17) and 17,13 (13). The other four are
+0,0 and 0,1 (rows at the lower west edge with filler and taps only), 14,12
+(the channel between the two upper east RAMs, 2% logic cells) and 16,0 (rows
+at the bottom edge east of the SRAMs, 16% logic cells). Of the 178 windows
+that lie mostly outside the macros, 174 (97.8%) were checked.
+
+Multipath revision
+~~~~~~~~~~~~~~~~~~
+
+The revision met the stopping rule after seeds 13 and 14; seeds 15 to 18 were
+already queued and ran too.
+
+====  =======  ===  ======  ======  ==================  ========
+Seed  Windows  New  In all  Judged  Stock markers       Time
+====  =======  ===  ======  ======  ==================  ========
+0     54       54   54      0       59,013 in 15 rules  1,319 s
+1     54       39   93      0       58,044 in 16 rules  1,246 s
+2     54       24   117     0       59,462 in 17 rules  1,203 s
+3     54       20   137     0       60,213 in 16 rules  1,411 s
+4     54       19   156     0       57,682 in 16 rules  1,233 s
+5     54       4    160     0       59,777 in 14 rules  1,285 s
+6     54       7    167     0       59,245 in 16 rules  1,191 s
+7     54       4    171     0       60,081 in 14 rules  1,258 s
+8     54       6    177     0       61,148 in 14 rules  1,412 s
+9     54       3    180     0       60,154 in 15 rules  1,512 s
+10    54       3    183     0       58,749 in 17 rules  1,412 s
+11    54       5    188     0       60,273 in 14 rules  1,504 s
+12    54       4    192     0       58,154 in 17 rules  1,226 s
+13    54       0    192     0       60,417 in 14 rules  1,341 s
+14    54       1    193     0       60,369 in 14 rules  1,317 s
+15    54       3    196     0       60,265 in 17 rules  1,253 s
+16    54       4    200     0       58,148 in 15 rules  1,126 s
+17    54       1    201     0       60,142 in 15 rules  1,275 s
+18    54       1    202     0       58,785 in 16 rules  1,219 s
+====  =======  ===  ======  ======  ==================  ========
+
+The 19 draws checked 202 windows, 74.8% of the die, with no judged marker::
+
+       column 012345678901234567
+    row 14    mm8231576+84314211
+        13    m163m19786853m382m
+        12    mm52m15858+63m.3mm
+        11    m165mm174+84.m15mm
+        10    m156m26654781m26mm
+         9    mm64mm6565351129mm
+         8    m136mm857+794m45mm
+         7    m196m17347641m491m
+         6    mm96m.65+46865+411
+         5    2+85+9867696267142
+         4    3666994231556422+4
+         3    .9359561mmm42mmm+5
+         2    1786866mmmm+2m11+7
+         1    .8675+7mmm182mmm12
+         0    .576686m132+4m12.1
+
+Of the 68 unchecked windows, 61 lie mostly over the macros, among them the
+same three with signal pins as the base's. The other seven are 0,0 and 0,1
+(lower west edge, at most 1% logic cells), 0,3 (west edge, 13% logic cells),
+5,6 and 12,11 (beside a macro corner or edge, 46% and 45% macro), 14,12 (the
+channel between the two upper east RAMs) and 16,0 (bottom edge east of the
+SRAMs, 18% logic cells). Of the 178 windows that lie mostly outside the
+macros, 171 (96.1%) were checked.
+
+Metal fix 1
+~~~~~~~~~~~
+
+A fix changes only the wires of the nets that its stage rerouted, so its draws
+were chosen to take the windows that those nets cross. A fix's draw takes the
+same windows as its revision's with the same seed, since the draw follows the
+signal wire, which the fix barely changes: the fixes' six draws below took
+exactly their revisions' windows. ``scripts/drc_windows.py`` with ``--nets``
+lists the windows that the named nets' routed wire crosses in the fix's final
+DEF and which of them the draws checked::
+
+    python3 scripts/drc_windows.py build/signoff/drc12_fix_seed{0,5,6} \
+        --sha256 2e6d151bc1da29aff8ee4a594b80f99e976f171e67b343a561a60477bc5dfb2f \
+        --def build/report_fix/flow/results/asap7/handari_corr/base/6_final.def \
+        --nets _001464_ _045686_ _048261_ eco0_0 eco0_1 spare_050_low \
+        '{u_sequencer\/u_revision_cells\/g_bit\[4\].high}' \
+        '{u_sequencer\/u_revision_cells\/g_bit\[4\].low}'
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 32 32
+
+   * - Fix
+     - Seeds
+     - Windows the rerouted nets cross
+     - Result
+   * - Base fix 1
+     - 0, 5, 6; 106 windows
+     - 4,2 4,3 5,1 5,2 (the patch), 3,8 (revision bit 4)
+     - all 5 checked, no judged marker; stock markers 58,951, 59,368 and
+       59,506
+   * - Multipath fix 1
+     - 2, 5, 7; 114 windows
+     - 3,1 3,2 3,3 4,2 4,3 5,2 (the patch), 7,13 (revision bit 4)
+     - all 7 checked, no judged marker; stock markers 59,464, 59,777 and
+       60,081
+
+The tie-high net of revision bit 4 has no wire, since its cell now drives
+nothing. The script fails on a net that the DEF does not hold::
+
+    FAIL build/report_fix/flow/results/asap7/handari_corr/base/6_final.def has no net no_such_net
+
+Every window in which a fix's metal differs from its revision's was judged
+with no marker. The rest of each fix's layout is its revision's, judged in the
+revision's draws above.

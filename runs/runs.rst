@@ -206,5 +206,6 @@ release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
 ``14_spare_cells.rst``, metal fix 1 ``15_metal_fix_1.rst``, the first release
 run ``16_release_1_2.rst`` and the release run that passed all four in one
 call, ``17_release_1_2_run.rst``.
-``drc_coverage.rst`` records the DRC windows of both revisions, and
+``drc_coverage.rst`` records the DRC windows of both revisions and both
+metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.

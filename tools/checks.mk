@@ -8,6 +8,7 @@ VT_SHARE_DEF ?= $(CHECKS_RESULTS)/6_final.def
 CLOCK_REPORT_DEF ?= $(CHECKS_RESULTS)/6_final.def
 CLOCK_REPORT_SPEF ?= $(wildcard $(CHECKS_RESULTS)/6_final.spef)
 CLOCK_REPORT_PLACED ?= $(CHECKS_RESULTS)/3_place.def
+CLOCK_REPORT_SDC ?= constraints/func.sdc
 SCAN_SHIFT_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_SHIFT_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.rpt
 UTILIZATION_DEF ?= $(CHECKS_RESULTS)/6_final.def
@@ -41,7 +42,7 @@ reset-xcheck-fault:
 
 # SLVT share of the standard cells
 vt-share:
-	python3 scripts/vt_share.py --def $(VT_SHARE_DEF)
+	python3 scripts/vt_share.py --def $(VT_SHARE_DEF) --lef-dir $(FLOW_PLATFORM_DIR)/lef
 
 # See it fail on a small DEF that is half SLVT
 vt-share-fault:
@@ -57,7 +58,7 @@ vt-share-fault:
 clock-report:
 	@mkdir -p $(CHECKS_WORK)/clock_report
 	@echo "checks: clock report on $(CLOCK_REPORT_DEF), log in $(CHECKS_WORK)/clock_report/report.log"
-	@CLOCK_DEF=$(CLOCK_REPORT_DEF) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) openroad -no_init -exit -threads $(CHECKS_THREADS) \
+	@CLOCK_DEF=$(CLOCK_REPORT_DEF) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_SDC=$(CLOCK_REPORT_SDC) openroad -no_init -exit -threads $(CHECKS_THREADS) \
 		scripts/clock_report.tcl > $(CHECKS_WORK)/clock_report/report.log 2>&1; status=$$?; \
 		grep "^clock_report:\|^\[ERROR\|^Error" $(CHECKS_WORK)/clock_report/report.log; exit $$status
 
@@ -65,7 +66,7 @@ clock-report:
 clock-report-fault:
 	@mkdir -p $(CHECKS_WORK)/clock_fault
 	@echo "checks: clock report on $(CLOCK_REPORT_PLACED), log in $(CHECKS_WORK)/clock_fault/report.log"
-	@if CLOCK_DEF=$(CLOCK_REPORT_PLACED) openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+	@if CLOCK_DEF=$(CLOCK_REPORT_PLACED) CLOCK_SDC=$(CLOCK_REPORT_SDC) openroad -no_init -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
 		> $(CHECKS_WORK)/clock_fault/report.log 2>&1; then \
 		cat $(CHECKS_WORK)/clock_fault/report.log; echo "checks: the clock report passed ideal clocks"; exit 1; fi
 	@grep "^clock_report:" $(CHECKS_WORK)/clock_fault/report.log

@@ -7,7 +7,11 @@ FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 FLOW_TOP ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
 FLOW_THREADS ?= 8
 FLOW_CONFIG = flow/config.mk
-FLOW_SDC = constraints/flow.sdc constraints/func.sdc
+# Constraints: the layout's, which synthesis reads too, and each mode's; a speed grade gives its own
+FLOW_SYNTH_SDC ?= constraints/flow.sdc
+FLOW_SDC_func ?= constraints/func.sdc
+FLOW_SDC_shift ?= constraints/shift.sdc
+FLOW_CONSTRAINTS ?= $(FLOW_SYNTH_SDC) $(FLOW_SDC_func)
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOW_SYNTH = $(FLOW_WORK)/synth
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/handari_corr/base
@@ -17,10 +21,14 @@ FLOW_NETLIST = $(FLOW_SYNTH)/handari_corr.v
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 
-# Slow libraries for synthesis: LVT first for flops and clock buffers, then RVT, macros last
+# Slow libraries for synthesis: LVT first for flops and clock buffers, then RVT, macros last. A build that reads other
+# threshold voltages names them in FLOW_SYNTH_VTS, and one that asks for another effort of synthesis (low, medium,
+# high or max) names it in FLOW_SYNTH_EFFORT; either adds it to FLOW_SYNTH_HASH_EXTRA, so that synthesis reruns
+FLOW_SYNTH_EFFORT ?=
 FLOW_LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
 	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
-FLOW_CELL_LIBS = $(foreach vt,LVT RVT,$(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(FLOW_LIB_KINDS))))
+FLOW_SYNTH_VTS ?= LVT RVT
+FLOW_CELL_LIBS = $(foreach vt,$(FLOW_SYNTH_VTS),$(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,$(vt),$(FLOW_LIB_KINDS))))
 FLOW_MACRO_LIBS = $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # OpenROAD-flow-scripts on laypnr, on the gatesyn netlist; do- targets run a step without date checks
@@ -31,10 +39,10 @@ FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HO
 
 # Stage inputs, hashed by content: a stage reruns when its hash changes. Constraints rerun the layout from the
 # floorplan but not synthesis; remove synth.hash to synthesize against new constraints. A revision's settings
-# add their own files to FLOW_PLACE_EXTRA_INPUTS
+# add their own files to FLOW_FLOORPLAN_EXTRA_INPUTS and FLOW_PLACE_EXTRA_INPUTS
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) tools/synth.tcl
-FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/scan_replace.tcl \
-	flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/scan_replace.tcl \
+	flow/macro_place.tcl flow/pdn.tcl flow/parasitics.tcl $(FLOW_FLOORPLAN_EXTRA_INPUTS)
 FLOW_FROZEN_TABLE = flow/frozen_floorplan.txt
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_chains.tcl flow/scan_stitch.tcl flow/pins.tcl \
 	$(FLOW_FROZEN_TABLE) flow/spares.tcl flow/spares_hold.tcl flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
@@ -46,7 +54,7 @@ FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.hash flow/final_report.tcl flow/image.
 FLOW_MODES = func shift
 FLOW_HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.tcl flow/handoff_read_abstract.tcl \
 	flow/handoff_read_spef.tcl
-FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/$(FLOW_HANDOFF_AFTER).hash $(FLOW_HANDOFF_SCRIPTS) $(FLOW_MODES:%=constraints/%.sdc)
+FLOW_HANDOFF_INPUTS = $(FLOW_STAMPS)/$(FLOW_HANDOFF_AFTER).hash $(FLOW_HANDOFF_SCRIPTS) $(foreach mode,$(FLOW_MODES),$(FLOW_SDC_$(mode)))
 FLOW_TIMES = $(FLOW_WORK)/stage_times.log
 FLOW_HANDOFF ?= build/handoff/base
 # The stage whose results the hand-off views are written from; a metal fix gives its own
@@ -55,7 +63,7 @@ FLOW_HANDOFF_AFTER ?= finish
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-handoff \
 	flow-check-floorplan flow-check-floorplan-fault flow-check-spares-fault flow-check-spares-final \
 	flow-floorplan-compare flow-floorplan-compare-final \
-	flow-floorplan-compare-fault flow-image flow-layout-picture flow-clean FORCE
+	flow-floorplan-compare-fault flow-image flow-layout-picture flow-trial flow-clean FORCE
 
 flow-synth: $(FLOW_STAMPS)/synth.done
 flow-floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -88,7 +96,7 @@ define flow_end
 endef
 
 $(FLOW_STAMPS)/synth.hash: FORCE
-	$(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_NETLIST))
+	$(call flow_hash,$(FLOW_SYNTH_INPUTS),$(FLOW_NETLIST),$(FLOW_SYNTH_HASH_EXTRA))
 
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.done FORCE
 	$(call flow_hash,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,outline $(CORE_WIDTH) $(CORE_HEIGHT))
@@ -116,9 +124,9 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 	@mkdir -p $(FLOW_SYNTH)
 	$(call flow_start,synth)
 	@echo "flow: synthesis of $(FLOW_TOP) from $(words $(FLOW_RTL)) files"
-	SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL_FILES="$(abspath $(FLOW_RTL))" SYNTH_SDC=$(abspath constraints/flow.sdc) \
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL_FILES="$(abspath $(FLOW_RTL))" SYNTH_SDC=$(abspath $(FLOW_SYNTH_SDC)) \
 	SYNTH_OUTPUT=$(abspath $(FLOW_NETLIST)) SYNTH_REPORTS=$(abspath $(FLOW_SYNTH)) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS)" SYNTH_EFFORT=$(FLOW_SYNTH_EFFORT) \
 	$(GATESYN) tools/synth.tcl > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; exit 1; }
 	@if grep -q "SDC-002" $(FLOW_SYNTH)/synth.log; then grep "SDC-002" $(FLOW_SYNTH)/synth.log; exit 1; fi
 	@grep "FLOW-040" $(FLOW_SYNTH)/synth.log
@@ -129,7 +137,7 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash
 	@mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	printf 'source %s\n' $(abspath constraints/flow.sdc) > $(FLOW_RESULTS)/1_2_yosys.sdc
+	printf 'source %s\n' $(abspath $(FLOW_SYNTH_SDC)) > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(call flow_start,floorplan)
 	$(FLOW_ORFS) do-1_synth
 	$(FLOW_ORFS) do-floorplan
@@ -279,7 +287,7 @@ $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash
 
 # Constraints of each mode for each corner, resolved on the routed layout
 	$(foreach mode,$(FLOW_MODES),$(call flow_handoff_run,$(LAYPNR),flow/handoff_sdc.tcl,sdc_$(mode),HANDOFF_MODE=$(mode) \
-		HANDOFF_MODE_SDC=$(abspath constraints/$(mode).sdc) HANDOFF_SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
+		HANDOFF_MODE_SDC=$(abspath $(FLOW_SDC_$(mode))) HANDOFF_SLOW_LIBS="$(FLOW_SLOW_LIBS)" \
 		HANDOFF_FAST_LIBS="$(FLOW_FAST_LIBS)"))
 
 # Liberty in func, one session a corner, from its constraints without set_driving_cell, whose input drive would
@@ -311,6 +319,24 @@ $(FLOW_STAMPS)/handoff.done: $(FLOW_STAMPS)/handoff.hash
 	$(call flow_end,handoff)
 	@ls -l $(FLOW_HANDOFF)
 	@touch $@
+
+# Time the routed database at other constraints, a speed grade's, and sort the failing endpoints by class and unit
+FLOW_TRIAL_SDC ?= $(FLOW_SDC_func)
+FLOW_TRIAL_WORK ?= $(FLOW_WORK)/trial
+FLOW_TRIAL_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+	$(subst %,$(vt),$(FLOW_LIB_KINDS)))) $(FLOW_MACRO_LIBS)
+FLOW_TRIAL_FAST_LIBS = $(subst _SS_,_FF_,$(FLOW_TRIAL_SLOW_LIBS))
+
+flow-trial: flow-finish
+	@mkdir -p $(FLOW_TRIAL_WORK)
+	TRIAL_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb TRIAL_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	TRIAL_SDC=$(abspath $(FLOW_TRIAL_SDC)) TRIAL_SLOW_LIBS="$(FLOW_TRIAL_SLOW_LIBS)" \
+	TRIAL_FAST_LIBS="$(FLOW_TRIAL_FAST_LIBS)" TRIAL_CSV=$(abspath $(FLOW_TRIAL_WORK))/failing.csv \
+	TRIAL_REPORT=$(abspath $(FLOW_TRIAL_WORK))/worst_paths.rpt \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit grade/trial.tcl > $(FLOW_TRIAL_WORK)/trial.log 2>&1 \
+		|| { tail -20 $(FLOW_TRIAL_WORK)/trial.log; echo "flow: the trial failed"; exit 1; }
+	@grep "^trial:" $(FLOW_TRIAL_WORK)/trial.log
+	python3 grade/trial_summary.py $(FLOW_TRIAL_WORK)/failing.csv | tee $(FLOW_TRIAL_WORK)/summary.txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -29,8 +29,12 @@ set_flatten_separator /
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build, keeping the inner stages and hints for the equivalence check
-synthesize -stages $report_dir/stages
+# Build, keeping the inner stages and hints for the equivalence check; a build may name another effort
+set synth_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend synth_options -effort $::env(SYNTH_EFFORT)
+}
+synthesize -stages $report_dir/stages {*}$synth_options
 write_hints $report_dir/hints
 
 # Report

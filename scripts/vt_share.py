@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# SLVT share of the standard cells
+# SLVT share of the standard cells, with the LVT, RVT and SLVT shares of cells and, given the LEF folder, of area
 
 import argparse
 import re
@@ -61,12 +61,33 @@ def netlist_masters(path):
     return masters
 
 
+# Read each master's area from the LEF files of a folder
+def lef_areas(folder):
+    import glob
+    areas = {}
+    files = sorted(glob.glob(f"{folder}/*.lef"))
+    if not files:
+        fail(f"no LEF files in {folder}")
+    for path in files:
+        master = None
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "MACRO":
+                    master = fields[1]
+                elif master and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                    areas[master] = float(fields[1]) * float(fields[3].rstrip(";"))
+                    master = None
+    return areas
+
+
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of the standard cells in a DEF or netlist")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--def", dest="def_file", help="placed or routed DEF")
     source.add_argument("--netlist", help="flat Verilog netlist")
     parser.add_argument("--limit-pct", type=float, default=35.0, help="largest SLVT share allowed")
+    parser.add_argument("--lef-dir", help="folder of the cells' LEF files, for the shares of cell area")
     args = parser.parse_args()
 
     # Collect the masters
@@ -84,6 +105,8 @@ def main():
 
     # Count functional standard cells by Vt; taps, fillers, decaps and macros are left out
     counts = Counter()
+    area = Counter()
+    areas = lef_areas(args.lef_dir) if args.lef_dir else None
     physical = 0
     others = Counter()
     for master in masters:
@@ -94,6 +117,10 @@ def main():
             physical += 1
         else:
             counts[VT_NAMES[match.group(2)]] += 1
+            if areas is not None:
+                if master not in areas:
+                    fail(f"{master} has no size in the LEF files of {args.lef_dir}")
+                area[VT_NAMES[match.group(2)]] += areas[master]
     total = sum(counts.values())
     print(f"vt_share: {len(masters)} instances, {physical} tap, filler and decap cells and "
           f"{sum(others.values())} macros or other cells left out")
@@ -105,8 +132,12 @@ def main():
         fail("no standard cells found")
 
     # Compare the SLVT share with the limit
+    total_area = sum(area.values())
     for name in ("LVT", "RVT", "SLVT", "SRAM"):
-        print(f"vt_share: {name:4} {counts[name]:7d} cells, {100.0 * counts[name] / total:5.1f}%")
+        line = f"vt_share: {name:4} {counts[name]:7d} cells, {100.0 * counts[name] / total:5.1f}%"
+        if areas is not None and total_area > 0:
+            line += f", {area[name]:8.1f} um2, {100.0 * area[name] / total_area:5.1f}% of cell area"
+        print(line)
     share = 100.0 * counts["SLVT"] / total
     print(f"vt_share: SLVT share {share:.2f}% of {total} standard cells, limit {args.limit_pct:.2f}%")
     if share > args.limit_pct:

@@ -3,6 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/handari_corr.toml
 THREADS ?= 8
+SIM_PERIOD_NS ?= 0.888889
 PYTHON ?= python3
 
 include tools/flow.mk
@@ -11,13 +12,15 @@ include tools/checks.mk
 include eco/multipath/multipath.mk
 include eco/report_fix/report_fix.mk
 include tools/eco.mk
+include grade/grade.mk
 
 .PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
-	multipath-check clean
+	multipath-check grade-check clean
 
 help:
 	@echo "make check          what CI runs: bench, flow to placement, equivalence, early sign-off, floorplan check,"
-	@echo "                   and the metal fixes' lock, design and bench checks"
+	@echo "                   the metal fixes' lock, design and bench checks, and grade-check"
+	@echo "make grade-check    the speed grade's lock, design, bench, flow to placement, early sign-off, floorplan check"
 	@echo "make bench          sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make bench-quick    the same without coverage and mutants"
 	@echo "make sim TEST=name  one testbench run in Verilator"
@@ -28,14 +31,16 @@ help:
 	@echo "make checks-fault   each of those checks seen failing on a bad input"
 	@echo "make floorplan-check  floorplan and scan targets, spare groups and the frozen floorplan table, with their faults"
 	@echo "make flow-check-spares-final  spare groups and revision cells of the final design at their placed spots"
-	@echo "make handoff        both revisions and both fixes to GDS and their hand-off views in build/handoff/"
-	@echo "make signoff        both revisions and both fixes to GDS, the whole sign-off run and own checks on each"
+	@echo "make handoff        both revisions, both fixes and the speed grade to GDS and their views in build/handoff/"
+	@echo "make signoff        all five configurations to GDS, the whole sign-off run and own checks on each"
 	@echo "make multipath-X    target X of the multipath revision's patched copy, e.g. multipath-sim TEST=edges"
 	@echo "make fix-X          target X of metal fix 1's copy of the base, e.g. fix-bench-quick"
 	@echo "make multipath-fix-X  target X of metal fix 1's copy of the multipath revision"
 	@echo "make fix-eco        metal fix 1 of the base on its release database, to GDS in build/report_fix/flow"
 	@echo "make multipath-fix-eco  the same for the multipath revision, in build/multipath_fix/flow"
 	@echo "make fix-gds-compare  the fix's GDS against the release's, layer by layer; -fault sees it fail"
+	@echo "make grade-X        target X of the 1.25 GHz speed grade's copy, e.g. grade-flow-place or grade-signoff-run"
+	@echo "make grade-trial    release 1.2's routed base timed at the speed grade's constraints, failing endpoints sorted"
 
 # Testbench cases from the reference model
 cases:
@@ -59,7 +64,7 @@ build/sim/handari_corr_tb: $(SIM_FILES)
 		-Mdir build/sim/obj -o ../handari_corr_tb $(SIM_FILES) > build/sim.log 2>&1 || { tail -20 build/sim.log; exit 1; }
 
 sim: build/sim/handari_corr_tb
-	build/sim/handari_corr_tb +test=$(TEST) +period_ns=0.888889
+	build/sim/handari_corr_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS)
 
 # Constraints and taps on the placed design
 early: flow-place
@@ -77,20 +82,24 @@ multipath-lock:
 
 multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multipath-early multipath-floorplan-check
 
+# The speed grade's lock, design and bench, its flow to placement with the early sign-off, and its floorplan check
+grade-check: grade-lock grade-bench-quick grade-flow-place grade-early grade-floorplan-check
+
 # What CI runs
 check: bench flow-place equivalence early floorplan-check multipath-check \
-	fix-lock fix-bench-quick multipath-fix-lock multipath-fix-bench-quick
+	fix-lock fix-bench-quick multipath-fix-lock multipath-fix-bench-quick grade-check
 
 # Hand-off views of both revisions and both fixes: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode
-handoff: flow-handoff multipath-flow-handoff fix-handoff multipath-fix-handoff
+handoff: flow-handoff multipath-flow-handoff fix-handoff multipath-fix-handoff grade-flow-handoff
 
 # The whole sign-off run on the built layout; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Both revisions and both metal fixes to GDS, the whole sign-off run on each, then the project's own checks on
-# each, with the final layouts held to the frozen floorplan table and each fix's GDS to its revision's below V1
+# Both revisions, both metal fixes and the speed grade to GDS, the whole sign-off run on each, then the project's own
+# checks on each, with the final layouts held to the frozen floorplan table and each fix's GDS to its revision's below
+# V1. The speed grade comes last, since its sign-off holds it to the base fix's final layout.
 # Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.
 # A fix's copy has no placed design or scan chain report of its own, so its checks read its revision's.
 FIX_CHECKS_VARS = CLOCK_REPORT_PLACED=$(abspath $(FLOW_RESULTS))/3_place.def \
@@ -118,6 +127,11 @@ signoff:
 	$(MAKE) multipath-fix-signoff-run || status=1; \
 	$(MAKE) -k multipath-fix-checks multipath-fix-checks-fault $(MULTIPATH_FIX_CHECKS_VARS) || status=1; \
 	$(MAKE) -k multipath-fix-gds-compare multipath-fix-gds-compare-fault multipath-fix-eco-fault || status=1; \
+	$(MAKE) grade-flow-handoff || status=1; \
+	$(MAKE) grade-lock || status=1; \
+	$(MAKE) grade-signoff-run || status=1; \
+	$(MAKE) -k grade-checks grade-checks-fault grade-floorplan-check grade-flow-floorplan-compare-final \
+		grade-flow-check-spares-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed, see above"; fi; exit $$status
 
 clean:

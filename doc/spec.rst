@@ -719,3 +719,207 @@ changes no layer below V1. Each fix has a sign-off configuration of its own
 with the specification's limits, a frozen table that holds the cells, the
 layers below V1, the clock tree, ports, pins, outline and the grid's upper
 layers, and the same setup and hold targets as the all-layer revisions.
+
+Release 1.3 adds the 1.25 GHz speed grade of the base (section Speed grade)
+and keeps release 1.2's four configurations as they are: their RTL, patches,
+scripts and settings, and so their final layouts. The speed grade's targets
+stand beside release 1.2's base and base fix, whose figures are from run 17.
+Timing is the worst over both modes and all corners in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Base, 1.2
+     - Base fix 1, 1.2
+     - Speed grade, 1.3 target
+   * - Core clock
+     - 1.125 GHz
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS of ``handari_corr_1250`` under the release bars
+   * - Worst setup slack
+     - +27.9 ps
+     - +27.9 ps
+     - +10 ps at least
+   * - Worst hold slack
+     - +10.7 ps
+     - +10.7 ps
+     - +9.0 ps at least
+   * - Hold buffers
+     - 851
+     - 851
+     - 1,000 at most
+   * - SLVT share of standard cells
+     - 0%
+     - 0%
+     - 35% at most, with the SLVT, LVT and RVT shares of cells and of cell
+       area
+   * - Utilization, project definition, spares included
+     - 51.59%
+     - 51.59%
+     - 52% at most, the base's figure; no layout above 56%
+   * - Static drop per rail
+     - 0.41% VDD, 0.36% VSS
+     - 0.41% VDD, 0.36% VSS
+     - 3% at most, at 1.25 GHz
+   * - ``symbol_cycles``
+     - 25,248
+     - 25,248
+     - exactly 25,248, as the locked cases check
+   * - Leakage at the typical corner, and power on the workload
+     - 1.694 mW, 47.7 mW
+     - 1.694 mW, 47.7 mW
+     - reported beside the base's
+   * - ID
+     - 0x01
+     - 0x11
+     - 0x11
+
+The speed grade is the base function, so its utilization target is the
+base's 52%: LVT and SLVT cells have RVT's footprints, so a swap of threshold
+voltage costs no area, while sizing and buffering do. Every other figure is
+reported beside the base's. A target that three different attempts miss is
+listed with its best figure and cause, and the rest goes on.
+
+Speed grade
+-----------
+
+The 1.25 GHz speed grade is a new all-layer database of the base at a core
+period of 800 ps, and a drop-in replacement for the base: the same ports, pins
+and pin order, outline, macro placement and power grid, built by the same
+floorplan, scan, clock-tree, spare and revision-cell scripts. Its settings and
+constraints are in ``grade/``, and make builds it in a copy of its own
+(``make grade-X``), so that release 1.2's configurations and their layouts do
+not change.
+
+Its RTL is the base fix's, the checkout with ``eco/report_fix/base/`` applied,
+so ID reads 0x11 and every test of the base fix applies to it. A new
+all-layer database would not ship a fault that metal already fixes in the
+base. The speed grade and the base fix are the same function with the same ID;
+they are told apart outside the block, by the part that carries each.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in section Timing budgets, with the period of
+800 ps and the same uncertainty, OCV and macro derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Path
+     - Budget
+     - At 1.125 GHz
+   * - Register to register
+     - (800 - 27) / 1.05 = 736 ps
+     - 821 ps
+   * - From an SRAM or register-file output, after its clock-to-output of
+       218 ps
+     - (773 - 1.10 x 218) / 1.05 = 508 ps
+     - 593 ps
+   * - Into an SRAM or register file
+     - 736 - 1.10 x 50 = 681 ps, less the lead of the macro's clock over the
+       launching register's
+     - 766 ps
+   * - ``smp_`` inside
+     - 736 - 320 = 416 ps
+     - 501 ps
+   * - ``rep_`` and ``rpt_`` inside
+     - 736 - 445 = 291 ps
+     - 376 ps
+   * - ``apb_`` inside, and ``scan_`` in ``shift``
+     - unchanged, 2,736 ps and 5,498 ps
+     - the same
+
+The functional constraints hold the period and the figures derived from it,
+so the speed grade has its own, ``grade/func.sdc``: the base's, with the core
+period at 800 ps, 320 ps (40% of the period) on the scan, reset and
+shift-enable inputs, 1,600 ps (two periods) on the core reset and 800 ps on
+each clock-domain crossing. ``grade/flow.sdc`` is the layout's, as the base's
+``constraints/flow.sdc``; it also drops the setup check from the free shift
+enable, launched on ``core_clk``, into the APB clock's flops, a path that
+exists in neither sign-off mode. The shift mode's constraints are the base's.
+
+Plan
+~~~~
+
+Release 1.2's routed base, timed at these constraints (run 18), missed on 756
+endpoints, by at most 66.9 ps, all of them register to register: 517 in the
+lane loop (through a lane's 17-bit adder into its accumulator or shadow
+register), 78 in the peak search, 119 in the combiner, 10 in the noncoherent
+store, 29 in the sequencer and one in the sample ring, and two from the
+``rpt_tready`` port into the search (-13.0 ps). No SRAM or register-file
+input or output, clock-gate enable, broadcast or delay-line endpoint missed.
+The register files' write pins kept +32.7 ps and the SRAM inputs +11.1 ps on
+release 1.2's tree, so the miss of about 68 ps foretold from release 1.1's
+figures does not occur there.
+
+The misses are 5 to 9% of the budget, within what LVT gives over RVT on paths
+of this depth, so the plan changes no RTL and gives every failing path the
+same fix: faster cells.
+
+- Synthesis builds against 800 ps at high effort, with the slow LVT and RVT
+  libraries. At its default effort it gave 101.8 um2 more area (15,310.5 um2
+  with the macros) and an estimate of the layout 20 ps short of 800 ps; at
+  high effort 15,208.7 um2, the area of the base's synthesis at 888.9 ps, and
+  2 ps short.
+- Timing repair after the tree and after global routing swaps cells on the
+  failing paths between RVT and LVT as it sizes them, and aims 5 ps past the
+  setup target. LVT keeps RVT's footprint, so a swap costs no area.
+- The layout reads no SLVT. A path that still missed with LVT would get SLVT
+  by a swap of its cells alone; none did.
+- The clock tree is built anew by the base's scripts, with the SRAM groups'
+  cloned gates, since no macro input missed.
+- Hold repair may use the RVT delay cells HB1xp67 to HB4xp67, which pad a path
+  with one cell where buffers would take several, so that faster logic does
+  not raise the count of hold cells.
+- Global routing frees the M6 reserve over both noncoherent pairs and routes
+  for up to 100 rounds: layouts of the speed grade ended the first global
+  route with one to six tracks of overflow over the pairs, where the outer
+  macros' read data and the report data cross them on M6.
+
+What it cost, from run 19 against the base of release 1.2 (run 17). Cell area,
+leakage and power are sign-off's figures, the shares are the SLVT check's and
+the hold buffers the hold-buffer script's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base, 1.2
+     - Speed grade
+     - Change
+   * - Standard-cell area (sign-off)
+     - 8,509.2 um2
+     - 8,529.3 um2
+     - +0.2%
+   * - Utilization, project definition
+     - 51.59%
+     - 51.71%
+     - +0.12 points
+   * - LVT share of cells, of cell area
+     - 21.0%, 16.6%
+     - 23.8%, 17.3%
+     - +2.8, +0.7 points
+   * - Hold buffers
+     - 851
+     - 604
+     - -247
+   * - Leakage at the typical corner, macros included
+     - 1.694 mW
+     - 1.696 mW
+     - +0.1%
+   * - Power on the workload
+     - 47.7 mW at 1.125 GHz
+     - 50.1 mW at 1.25 GHz
+     - +5.0%
+
+Registers retimed for timing: none. The speed grade's RTL is the base fix's
+without change, so every pass keeps its 25,248 cycles a symbol.

@@ -44,11 +44,10 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -706,3 +710,14 @@
- with the specification's limits, a frozen table that holds the cells, the
+@@ -720,6 +724,17 @@
  layers below V1, the clock tree, ports, pins, outline and the grid's upper
  layers, and the same setup and hold targets as the all-layer revisions.
-+
+ 
 +Metal fix 1 of release 1.2 changes only the metal layers of each revision's
 +release 1.2 layout. A cell with a pass that overran reports no path (section
 +Noise floor and earliest peak), and the revision field of ID reads 0x11 on the
@@ -59,3 +58,7 @@
 +peak registers different between the fixed netlist and the resynthesized RTL,
 +which sign-off's equivalence check compares register by register. Nothing else
 +changes.
++
+ Release 1.3 adds the 1.25 GHz speed grade of the base (section Speed grade)
+ and keeps release 1.2's four configurations as they are: their RTL, patches,
+ scripts and settings, and so their final layouts. The speed grade's targets

@@ -1,5 +1,5 @@
-DRC coverage of releases 1.1 and 1.2
-====================================
+DRC coverage of releases 1.1, 1.2 and 1.3
+=========================================
 
 Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
 rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
@@ -495,3 +495,61 @@ nothing. The script fails on a net that the DEF does not hold::
 Every window in which a fix's metal differs from its revision's was judged
 with no marker. The rest of each fix's layout is its revision's, judged in the
 revision's draws above.
+
+Speed grade of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's layout of run 19 (final DEF ``4e92d847a2363574``) was drawn
+nine times: seed 0 in its whole sign-off run, on the GDS written before the
+hooks gained their Vt report, and seeds 1 to 8 from its patched copy on the
+GDS of the same DEF written again (sha256 ``ebbf228a62329e26``), which differs
+from the first only in header dates. Two draws ran at a time with 2 cores
+each, beside release run 20::
+
+    cd build/grade/src
+    signoff run signoff/handari_corr_1250.toml --only drc --seed 3 -j 2 \
+        --out ../../signoff/drc13_grade_seed3
+
+====  =======  ===  ======  ======  ==================  ========
+Seed  Windows  New  In all  Judged  Stock markers       Time
+====  =======  ===  ======  ======  ==================  ========
+0     54       54   54      0       59,679 in 16 rules  1,222 s
+1     54       38   92      0       58,871 in 14 rules  1,058 s
+2     54       21   113     0       58,883 in 14 rules  1,059 s
+3     54       22   135     0       61,038 in 17 rules  1,091 s
+4     54       20   155     0       57,936 in 14 rules  1,008 s
+5     54       6    161     0       60,513 in 15 rules  1,242 s
+6     54       6    167     0       59,861 in 16 rules  1,199 s
+7     54       3    170     0       60,513 in 14 rules  957 s
+8     54       5    175     0       62,035 in 14 rules  963 s
+====  =======  ===  ======  ======  ==================  ========
+
+The nine draws checked 175 windows, 64.8% of the die, with no judged marker.
+They were stopped short of the base's 75% rule because the new windows per
+draw had fallen to three to six::
+
+       column 012345678901234567
+    row 14    mm21212344..2m22m1
+        13    mm23m13541213m15mm
+        12    mm1.m12423633m.1mm
+        11    mm21mm.2235..m33mm
+        10    m132m2343133.m23mm
+         9    mm62mm224322.132mm
+         8    mm.4mm4436452m31mm
+         7    mm34mm2232221m.41m
+         6    mm11m.33313433621m
+         5    .56563333233143231
+         4    2433462...42221.63
+         3    .524341mmmm11mmm83
+         2    .752311mmmm61mm132
+         1    .232232mmm162m1m22
+         0    1343453mm1m53mm1.2
+
+Of the 95 unchecked windows, 74 lie mostly over the macros, among them the
+same three with signal pins as the base's. The other 21 lie mostly outside
+them: the west edge's 0,1, 0,2, 0,3 and 0,5 (up to 25% logic cells), 2,8,
+3,12, 6,11 and 11,11 (32 to 71% logic cells), the windows along macro edges
+5,6, 7,4, 8,4, 9,4, 12,9, 12,10, 12,11, 14,7, 14,12 and 15,4, and 10,14,
+11,14 and 16,0 at the top and bottom edges. Of the 178 windows that lie mostly
+outside the macros, 157 (88.2%) were checked, against 174 on release 1.2's
+base.

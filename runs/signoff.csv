@@ -55,3 +55,17 @@ handari_corr_multipath_fix,setup_slack_ns,0.03619
 handari_corr_multipath_fix,synth_cells,47559
 handari_corr_multipath_fix,timed_endpoints,49740
 handari_corr_multipath_fix,wire_length_um,310479
+handari_corr_1250,bench_symbol_cycles,25248
+handari_corr_1250,cell_area_um2,8529.29
+handari_corr_1250,core_area_um2,24984.4
+handari_corr_1250,die_area_um2,26374.5
+handari_corr_1250,excepted_endpoints,268
+handari_corr_1250,exceptions,18
+handari_corr_1250,hold_slack_ns,0.012812
+handari_corr_1250,max_delays_ns,17.4
+handari_corr_1250,period_ns,0.8
+handari_corr_1250,power_mw,50.1327
+handari_corr_1250,setup_slack_ns,0.026807
+handari_corr_1250,synth_cells,46511
+handari_corr_1250,timed_endpoints,48842
+handari_corr_1250,wire_length_um,306178

@@ -364,3 +364,82 @@ and a reconnected tie cell, the setup, hold and hold-buffer targets against
 release 1.1's figures, the multipath revision's third report word under
 overrun, or a full report FIFO, a core reset, scan shift and report order
 under the fix.
+
+Release 1.3
+-----------
+
+The plan's section on release 1.3, the 1.25 GHz speed grade, was reviewed
+against the requirements, the specification's budgets, the constraints, the
+flow and synthesis settings, the sign-off configurations, the base fix's
+patches, the locked cases and the run records of releases 1.1 and 1.2, before
+it was built. Nothing was run for the review itself; each case below names the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The port budgets left out the OCV divisor: 773 - 320 = 453 ps inside
+       for ``smp_`` and 773 - 445 = 328 ps for ``rep_`` and ``rpt_``, where the
+       specification's rule gives 416 and 291 ps, so the east-edge ports lose
+       85 ps, not 48
+     - Serious
+     - The specification's section Speed grade gives 416 and 291 ps by the
+       rule of section Timing budgets; the trial sorts port paths as a class of
+       their own
+     - Run 18 (``rpt_tready`` into the search -13.0 ps, ``rpt_`` outputs
+       +12.7 ps, ``rep_`` inputs +27.2 ps on release 1.2's base); the speed
+       grade's sign-off in run 19 and the release run, which time the ports
+       against the locked port budgets at 800 ps
+   * - F2
+     - The register files' write pins, with 20.7 ps of setup slack at
+       888.9 ps behind their early, cloned clock gates in release 1.1, would
+       miss by about 68 ps at 800 ps on the same tree, and a faster launch
+       shortens the FF hold paths
+     - Serious
+     - A budget into the macros of 681 ps less the macro clock's lead; the
+       speed grade's tree is built anew by the base's scripts, with a write
+       register beside each register file under the exact-cycle rule if the
+       trial or a layout shows a miss
+     - Run 18: the register files' inputs keep +32.7 ps of setup at 800 ps on
+       release 1.2's layout, so no write register was added. The speed
+       grade's final layout keeps +119.6 ps at its register-file inputs and
+       +62.0 ps at its SRAM inputs (flow parasitics), and sign-off reads hold
+       +12.8 ps at FF over the whole block (run 19)
+   * - F3
+     - The plan allowed ``symbol_cycles`` up to 25,344, while the locked
+       workload, replica and overrun cases check ``pass_cycles`` exactly
+       (25,248 a symbol), so a timing patch that adds a cycle to a pass fails
+       them
+     - Minor
+     - An RTL change for timing may add no cycle to a pass: only retiming that
+       keeps the pass's start and end. None was needed: the speed grade's RTL
+       is the base fix's without change
+     - The speed grade's bench in sign-off (``bench_symbol_cycles`` 25,248,
+       every locked case and the fix's patched cases passing, run 19); ``make
+       grade-bench-quick`` in CI
+   * - F4
+     - The plan set a utilization ceiling of 56% for the speed grade, which is
+       the base function, whose figure is 52%
+     - Minor
+     - The target is 52%, spares included; LVT and SLVT keep RVT footprints,
+       so Vt swaps cost no area; no layout goes above 56%
+     - ``make grade-utilization`` (51.71%, at most 52.0%) and the floorplan
+       check's placed band on the speed grade, run 19
+
+The review left four points to the design. The functional constraints hold
+figures derived from the period, so the speed grade has its own
+(``grade/func.sdc``), and release 1.2's builds and their final layouts do not
+change (release run of release 1.3). The spare gates stay RVT: they are
+dont_touch, and the floorplan check counts 72 complete groups on the speed
+grade with the farthest cell 17.85 um away. Hold buffers after the Vt swaps
+number 604, against 851 on the base, with the RVT delay cells freed for hold
+repair (``make grade-hold-buffers``). The clock gates' enables, the cloned
+gates' among them, keep +140.8 ps of setup and +104.4 ps of hold on the speed
+grade's final layout (flow parasitics, run 19).

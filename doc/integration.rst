@@ -8,11 +8,14 @@ guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.2, built from commit af55229 by run 17, one
-``make signoff`` that built both revisions and the first metal fix of each and
-gave SIGNOFF PASS on all four. Its figures are from run 16, the first release
-run from commit 7ea5b90, whose layouts run 17 built again byte for byte with
-the same figures. The cell count above is the base's.
+This guide is for release 1.3, built from commit 8a9095c by run 20, one
+``make signoff`` that built both revisions, the first metal fix of each and
+the 1.25 GHz speed grade of the base, and gave SIGNOFF PASS on all five.
+Release 1.3 keeps release 1.2's four configurations byte for byte, so their
+figures below are from run 16, the first release run of release 1.2, whose
+layouts runs 17 and 20 built again with the same figures. The speed grade's
+are from runs 19 and 20 (section Speed grade). The cell count above is the
+base's.
 
 Release 1.2 has the same outline, pins, supply pins and views as releases 1.0
 and 1.1, so a top built on their views takes 1.2's views in their place. What
@@ -582,6 +585,85 @@ Software tells the revisions apart by the lower four bits of the revision
 byte of the ID register.
 Your report receiver must take ``rpt_tuser`` as the first word and
 ``rpt_tlast`` as the last, so that it reads either revision's reports.
+
+Speed grade
+-----------
+
+Release 1.3 adds a 1.25 GHz speed grade of the base, ``handari_corr_1250``
+in sign-off, a new all-layer database that replaces the base in place. Its
+outline, pins and pin order, supply pins, macro placement and power grid are
+the base's; sign-off holds its ports, pin shapes and order, outline and the
+M8, M9, V7 and V8 shapes to the base fix's final layout, and the project's
+floorplan check holds its pins, macros, rows and grid to the frozen table. A
+top built on the base's abstract takes the speed grade's abstract unchanged.
+Its function is the base with metal fix 1, so the ID register reads
+0x4843_3811, as the base fix does. Software cannot tell the two apart; the
+part that carries the block tells them apart.
+
+What differs from the base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base, release 1.2
+     - Speed grade, release 1.3
+   * - ``core_clk``
+     - 1.125 GHz (888.9 ps)
+     - 1.25 GHz (800 ps); ``apb_pclk`` 200 MHz and ``shift`` 100 MHz as the
+       base
+   * - Port budgets outside the block
+     - ``smp_`` 320 ps, ``rep_`` and ``rpt_`` 445 ps, ``apb_`` 2.0 ns
+     - the same outside; inside, ``smp_`` keeps 416 ps and ``rep_`` and
+       ``rpt_`` 291 ps, 85 ps less than the base
+   * - Constraints
+     - ``constraints/func.sdc``, ``shift.sdc``
+     - ``grade/func.sdc`` (800 ps and the figures derived from it) and the
+       base's ``shift.sdc``
+   * - Views
+     - ``build/handoff/base``
+     - ``build/handoff/grade``, the same file names, timing models and
+       constraints written at 800 ps
+   * - ``core_clk`` mean arrival at the registers, slow and fast
+     - 286.1 and 157.5 ps (run 16)
+     - 242.6 and 144.6 ps (run 19 layout)
+   * - ``apb_pclk`` mean arrival, slow and fast
+     - 107.0 and 57.2 ps
+     - 109.7 and 66.7 ps
+   * - Setup and hold slack, sign-off
+     - +27.9 and +10.7 ps
+     - +26.8 and +12.8 ps (runs 19 and 20)
+   * - Power on the workload, typical corner
+     - 47.7 mW at 1.125 GHz
+     - 50.1 mW at 1.25 GHz
+   * - Leakage at the typical corner, macros included
+     - 1.694 mW
+     - 1.696 mW
+   * - Static IR drop, worse rail
+     - 0.41%
+     - 0.40%
+   * - LVT share of the standard cells, of their area; SLVT
+     - 21.0%, 16.6%; none
+     - 23.8%, 17.3%; none
+   * - Hold buffers
+     - 851
+     - 604, 266 of them RVT delay cells (HB1xp67 to HB4xp67)
+   * - Lockup latches on scan links
+     - 24
+     - 13
+   * - ID register (0x000)
+     - 0x4843_3801; 0x4843_3811 with metal fix 1
+     - 0x4843_3811
+
+Take all of the speed grade's views from ``build/handoff/grade``, and balance
+your tree to its mean arrival, which is 43.5 ps earlier than the base's at the
+slow corner: a top built for the base must move its registers that exchange
+data with the block. The speed grade's scan chains, lockup latches and
+stitching come from the same scripts as the base's but from its own placement,
+so its tester patterns are its own. Its metal fixes, if any, are made on its
+own database with its spare cells, as section Spare cells and metal fixes
+describes for the base.
 
 Spare cells and metal fixes
 ---------------------------

@@ -195,6 +195,36 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.59% / 52.46%
+   * - 18
+     - Speed grade trial: release 1.2's routed base timed at 800 ps
+     - Timing of the final database
+     - -66.9
+     - n/a
+     - none failing
+     - n/a
+     - n/a
+     - 756 failing endpoints, all register to register or port
+   * - 19
+     - Speed grade layouts A to G4, and the whole sign-off of G4's settings
+     - SIGNOFF FAIL on power, ir (workload at 0.888 ns) and record (no rows);
+       power and ir then passed; own checks passed
+     - +26.8 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 51.71%
+   * - 20
+     - Release 1.3: all five configurations from a clean checkout of 8a9095c,
+       one ``make signoff`` with the release bars
+     - SIGNOFF PASS on all five; own checks and fault cases passed; release
+       1.2's final DEFs equal run 17's, the speed grade's run 19's
+     - +27.9 / +36.2 / +26.8
+     - 0
+     - +10.7 / +11.6 / +12.8
+     - 0
+     - 0
+     - 51.59% / 52.46% / 51.71%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -205,7 +235,9 @@ the multipath revision's ``multipath_trial.rst``,
 release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
 ``14_spare_cells.rst``, metal fix 1 ``15_metal_fix_1.rst``, the first release
 run ``16_release_1_2.rst`` and the release run that passed all four in one
-call, ``17_release_1_2_run.rst``.
+call, ``17_release_1_2_run.rst``, and release 1.3's speed grade trial
+``18_speed_grade_trial.rst`` and layouts ``19_speed_grade_layouts.rst``, and
+the release run of release 1.3, ``20_release_1_3_run.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions and both
 metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.

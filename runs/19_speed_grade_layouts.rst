@@ -1,6 +1,10 @@
 Run 19: layouts of the 1.25 GHz speed grade
 =============================================
 
+Commits 7f015ee and 8a9095c, named below, are not in this repository's
+history. Their files were committed again in 4875fb6 to d2fec37, and release
+run 21 (``21_release_1_3_run.rst``) built the same final DEF from d2fec37.
+
 From the plan of the trial (``18_speed_grade_trial.rst``) the speed grade was
 laid out by ``make grade-flow-finish``, in its own copy and work folder, and
 its settings were changed where a layout showed a cause. The layouts below

@@ -1,6 +1,10 @@
 Run 20: release 1.3, one make signoff passing all five configurations
 ======================================================================
 
+Commit 8a9095c is not in this repository's history. Run 21
+(``21_release_1_3_run.rst``) built the same five layouts again from d2fec37,
+the commit that release 1.3 names.
+
 Commit 8a9095c was cloned into an empty folder beside the lock folder, with
 ``build/`` linked to a new empty folder, and built and judged with one call::
 

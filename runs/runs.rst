@@ -225,6 +225,17 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.59% / 52.46% / 51.71%
+   * - 21
+     - Release 1.3 again: all five configurations from a clean checkout of
+       d2fec37, one ``make signoff`` with the release bars
+     - SIGNOFF PASS on all five; own checks and fault cases passed; all five
+       final DEFs equal run 20's
+     - +27.9 / +36.2 / +26.8
+     - 0
+     - +10.7 / +11.6 / +12.8
+     - 0
+     - 0
+     - 51.59% / 52.46% / 51.71%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -237,7 +248,8 @@ release 1.1's ``13_release_1_1.rst``, release 1.2's spare cells
 run ``16_release_1_2.rst`` and the release run that passed all four in one
 call, ``17_release_1_2_run.rst``, and release 1.3's speed grade trial
 ``18_speed_grade_trial.rst`` and layouts ``19_speed_grade_layouts.rst``, and
-the release run of release 1.3, ``20_release_1_3_run.rst``.
+the release runs of release 1.3, ``20_release_1_3_run.rst`` and
+``21_release_1_3_run.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions and both
 metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.

@@ -553,3 +553,73 @@ them: the west edge's 0,1, 0,2, 0,3 and 0,5 (up to 25% logic cells), 2,8,
 11,14 and 16,0 at the top and bottom edges. Of the 178 windows that lie mostly
 outside the macros, 157 (88.2%) were checked, against 174 on release 1.2's
 base.
+
+Speed grade, draws beside release run 21
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same layout (final DEF ``4e92d847a2363574``) was built again from commit
+d2fec37 at 4 threads in a work folder of its own, beside release run 21, and
+its GDS (sha256 ``b623d372d4c05b6e``) was drawn with seeds 9 to 24, two at a
+time with 2 cores each. That GDS and run 21's (``75a2b9acfb2735ee``) hold the
+same 9,954,286 records and differ only in the date fields of their library
+and cell headers (compared record by record with those fields left out)::
+
+    cd build/grade/src
+    signoff run signoff/handari_corr_1250.toml --only drc --seed 9 -j 2 \
+        --out ../../signoff/drc14_grade_seed9
+    cd ../../..
+    python3 scripts/drc_windows.py --def build/grade/flow/results/asap7/handari_corr/base/6_final.def \
+        --lef-dir $FLOW_HOME/platforms/asap7/lef build/signoff/drc14_grade_seed{9..24}
+
+The cut files of seeds 0 to 8 were not kept, so these 16 draws are counted by
+themselves, not joined with the nine above.
+
+====  =======  ===  ======  ======  ==================  ========
+Seed  Windows  New  In all  Judged  Stock markers       Time
+====  =======  ===  ======  ======  ==================  ========
+9     54       54   54      0       60,218 in 14 rules  1,521 s
+10    54       34   88      0       58,604 in 16 rules  1,390 s
+11    54       33   121     0       59,861 in 15 rules  1,362 s
+12    54       21   142     0       57,625 in 15 rules  1,336 s
+13    54       8    150     0       60,350 in 14 rules  1,403 s
+14    54       8    158     0       60,590 in 15 rules  1,394 s
+15    54       10   168     0       60,564 in 16 rules  1,186 s
+16    54       7    175     0       58,138 in 17 rules  1,138 s
+17    54       5    180     0       60,507 in 14 rules  1,326 s
+18    54       4    184     0       59,992 in 16 rules  1,234 s
+19    54       2    186     0       61,383 in 15 rules  1,321 s
+20    54       2    188     0       61,865 in 14 rules  1,330 s
+21    54       3    191     0       60,991 in 15 rules  1,384 s
+22    54       2    193     0       60,301 in 14 rules  1,367 s
+23    54       3    196     0       60,673 in 16 rules  1,344 s
+24    54       1    197     0       60,018 in 16 rules  1,362 s
+====  =======  ===  ======  ======  ==================  ========
+
+The 16 draws checked 197 windows, 73.0% of the die, with no judged marker.
+They were stopped when the new windows per draw had fallen to one to three,
+short of the base's 75%::
+
+       column 012345678901234567
+    row 14    mm42225558..2m3411
+        13    m153mm9295552m143m
+        12    mm641m766774.m.2mm
+        11    m114mm3838354m16mm
+        10    mm64mm7464782m64mm
+         9    mm84mm7467651m47mm
+         8    m115mm5245862m36mm
+         7    m115118227441m85mm
+         6    mm+6m14593456495m1
+         5    287678867565458475
+         4    1766672132.5621275
+         3    4+44441mmmm51mmm65
+         2    1853585mmm181mmm52
+         1    .567697m1m27311m14
+         0    .252454m12181m1115
+
+Of the 73 unchecked windows, 66 lie mostly over the macros, among them the
+same three with signal pins as the base's (0,11, 0,12 and 17,13). The other
+seven lie mostly outside them: 0,0 and 0,1 at the south-west corner (3% and
+0% logic cells), 10,4 and 12,12 beside macro edges (15% and 17%), 14,12 (3%),
+and 10,14 and 11,14 at the top edge (2% and 7%). Of the 178 windows that lie
+mostly outside the macros, 171 (96.1%) were checked, against 174 on release
+1.2's base.

@@ -8,13 +8,13 @@ guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.3, built from commit 8a9095c by run 20, one
+This guide is for release 1.3, built from commit d2fec37 by run 21, one
 ``make signoff`` that built both revisions, the first metal fix of each and
 the 1.25 GHz speed grade of the base, and gave SIGNOFF PASS on all five.
 Release 1.3 keeps release 1.2's four configurations byte for byte, so their
 figures below are from run 16, the first release run of release 1.2, whose
-layouts runs 17 and 20 built again with the same figures. The speed grade's
-are from runs 19 and 20 (section Speed grade). The cell count above is the
+layouts runs 17, 20 and 21 built again with the same figures. The speed
+grade's are from runs 19, 20 and 21 (section Speed grade). The cell count above is the
 base's.
 
 Release 1.2 has the same outline, pins, supply pins and views as releases 1.0
@@ -633,7 +633,7 @@ What differs from the base:
      - 109.7 and 66.7 ps
    * - Setup and hold slack, sign-off
      - +27.9 and +10.7 ps
-     - +26.8 and +12.8 ps (runs 19 and 20)
+     - +26.8 and +12.8 ps (runs 19, 20 and 21)
    * - Power on the workload, typical corner
      - 47.7 mW at 1.125 GHz
      - 50.1 mW at 1.25 GHz
@@ -730,9 +730,10 @@ These items are open or were not checked for the base:
 
 * The DRC deck of a sign-off run covers 54 of the die's 270 windows. Release
   1.2's base layout was judged in 200 windows (74.1%) in 21 draws and the
-  multipath revision's in 202 (74.8%) in 19, with no judged marker; every
-  window that a metal fix's rerouted nets cross was judged in the fix's own
-  draws. Most of the windows left lie over the macros
+  multipath revision's in 202 (74.8%) in 19, and the speed grade's in 197
+  (73.0%) in 16, with no judged marker; every window that a metal fix's
+  rerouted nets cross was judged in the fix's own draws. Most of the windows
+  left lie over the macros
   (``runs/drc_coverage.rst``).
 * ASAP7 has no LVS deck. Sign-off traced the metal to the cells' pins instead.
 * 269 of the 36,414 compare points of the RTL check rest on 20,000 random

@@ -232,6 +232,7 @@ class Schedule:
         self.start_cycle = start_cycle
         self.first_sample = first_sample
         self.free = -1e18
+        self.turn = -1e18
         self.log = []
         self.symbols = []
         self.cell_end = {}
@@ -242,12 +243,23 @@ class Schedule:
     def newest(self, cycle):
         return self.first_sample + int(math.floor((cycle - self.start_cycle) / self.period))
 
-    def symbol(self, label, base, windows, cells, overrun=(), margin=150):
-        """Run the passes of one processed symbol; cells lists the cells whose pass runs."""
+    def symbol(self, label, base, windows, cells, overrun=(), margin=150, skips=()):
+        """Run the turns of one processed symbol; cells lists the cells whose pass runs, skips those skipped.
+
+        A skip waits for its samples and for the running pass to end, like a pass, but takes no pass time.
+        """
         first = None
-        for c in cells:
+        end = None
+        for c in sorted(set(cells) | set(skips)):
             ready = self.arrival(base + windows[c] + PASS_TRIGGER) + self.latency
-            start = max(self.free, ready)
+            start = max(self.free, ready, self.turn)
+            self.turn = start
+            if first is None:
+                first = start
+            if c in skips:
+                end = start
+                self.log.append((label, c, start, None, None))
+                continue
             newest = self.newest(start)
             distance = newest - (base + windows[c] + OVERRUN_DISTANCE)
             if c in overrun:
@@ -259,15 +271,17 @@ class Schedule:
                 assert start - self.cell_end[c] >= 600, f"{label} cell {c}: no time to load the replica"
             self.free = start + PASS_CYCLES_ONE
             self.cell_end[c] = self.free
-            if first is None:
-                first = start
+            end = self.free
             self.log.append((label, c, start, newest, distance))
-        self.symbols.append((label, base, first, self.free))
-        return first, self.free
+        self.symbols.append((label, base, first, end))
+        return first, end
 
 
 def check_waiting(schedule, strobe, margin_cycles=2000):
-    """Check that at most one earlier processed symbol is waiting at a strobe, far from the limit."""
+    """Check that at most one earlier processed symbol is waiting at a strobe, far from the limit.
+
+    A symbol waits from its strobe until its first pass or skip starts.
+    """
     cycle = schedule.arrival(strobe)
-    busy = [s for s in schedule.symbols if s[1] < strobe and s[3] > cycle - margin_cycles]
-    assert len(busy) <= 1, f"strobe {strobe}: symbols {[s[0] for s in busy]} still wait"
+    waiting = [s for s in schedule.symbols if s[1] < strobe and s[2] > cycle - margin_cycles]
+    assert len(waiting) <= 1, f"strobe {strobe}: symbols {[s[0] for s in waiting]} still wait"

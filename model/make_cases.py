@@ -849,6 +849,119 @@ def search_overlap(seed=1010):
     return case
 
 
+# A symbol that arrives while one symbol is processed and one waits
+def symbol_queue(seed=1111):
+    case = Case("symbol_queue", seed)
+    rng = case.rng
+    bases = [0, 1500, 3000]
+    cells = [0, 1]
+    active = hm.ActiveSet([0, 3000] + [0] * 10, [41, 0] + [0] * 10, None, [1, 1] + [0] * 10, nsym=2, pshift=12)
+    outcomes = [["run", "skip"] + ["skip"] * 10, ["skip"] * 12, ["run", "skip"] + ["skip"] * 10]
+    length = bases[2] + active.windows[1] + PASS_TRIGGER + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [0, 2], [0])
+    paths = random_paths(rng, 2)
+    for m in (0, 2):
+        epoch.add_paths(bases[m], active.windows[0], replicas[(m, 0)], paths, active.steps[0])
+    epoch.render()
+
+    # Symbol 0's pass has begun and symbol 1 waits when symbol 2's strobe arrives
+    schedule = Schedule(1)
+    schedule.symbol("symbol 0", bases[0], active.windows, [0], skips=[1])
+    schedule.symbol("symbol 1", bases[1], active.windows, [], skips=cells)
+    schedule.symbol("symbol 2", bases[2], active.windows, [0], skips=[1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=500)
+    assert schedule.symbols[0][3] > schedule.arrival(bases[2]) + 1000
+    expect_measurement(case, epoch, 0, active, bases, outcomes, pass_replicas(replicas, range(3)), "symbol_queue")
+
+    prologue(case, 40, "symbol_queue: a strobe while one symbol is processed and one waits")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, [0]))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + active.windows[0] + PASS_TRIGGER + 100)
+    last = load_tag(case, replicas, 2, [0])
+    case.cmd("wait_smp", bases[2] + 100)
+    case.rd(SYMBOLS, 3)
+    case.rd(SKIPPED, 0)
+    case.rd(STATUS, 0x0001, 0xFF03)
+    case.cmd("wait_pkt", last)
+    case.cmd("wait_rpt", 2)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 4)
+    case.rd(LOADED, 0)
+    case.rd(STATUS, 0x0000, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# The same at the nominal rate, twelve cells sharing a late window
+def symbol_queue_nominal(seed=1212):
+    case = Case("symbol_queue_nominal", seed)
+    rng = case.rng
+    bases = [SYMBOL_SAMPLES * m for m in range(4)]
+    cells = list(range(hm.CELLS))
+    windows = [1100] * hm.CELLS
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x70)) for _ in cells]
+    active = hm.ActiveSet(windows, steps, thresholds, [1] * hm.CELLS, nsym=3, pshift=12)
+    length = bases[3] + windows[11] + PASS_TRIGGER + int(hm.CELLS * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(4), cells)
+    for c in cells:
+        paths = random_paths(rng, int(rng.integers(1, 4)))
+        for m in range(4):
+            epoch.add_paths(bases[m], windows[c], replicas[(m, c)], paths, steps[c])
+    epoch.render()
+
+    # Each strobe finds the previous symbol's passes begun and at most one symbol waiting
+    schedule = Schedule(NOMINAL_PERIOD)
+    for m in range(4):
+        schedule.symbol(f"symbol {m}", bases[m], windows, cells)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    last_start = [entry[2] for entry in schedule.log if entry[0] == "symbol 0"][-1]
+    assert last_start > schedule.arrival(bases[2]) + 1000
+    readings = []
+    for m in range(4):
+        at = schedule.newest(schedule.symbols[m][3]) + 200
+        if m < 3:
+            assert schedule.arrival(at) < schedule.symbols[m + 1][2] - 2000
+        readings.append(at)
+    expect_measurement(case, epoch, 0, active, bases, all_run(4), pass_replicas(replicas, range(4)), "nominal")
+
+    prologue(case, 260, "symbol_queue_nominal: 12 cells at window 1100, 4 symbols, 61.44 Msps")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for m in range(1, 4):
+        load_tag(case, replicas, m, cells)
+    for m in range(4):
+        case.cmd("wait_smp", readings[m])
+        case.cmd("pass_cycles", 12 * PASS_CYCLES_ONE)
+        case.say(f"symbol {m} processed")
+    case.cmd("wait_rpt", 12)
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0000, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1234,7 +1347,7 @@ def random_3():
 
 
 TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-         random_3, search_overlap]
+         random_3, search_overlap, symbol_queue, symbol_queue_nominal]
 
 
 def main():

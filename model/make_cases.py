@@ -962,6 +962,114 @@ def symbol_queue_nominal(seed=1212):
     return case
 
 
+# Measurements back to back whose skipped cells' searches come in a burst
+def measurement_sets(seed=1313):
+    case = Case("measurement_sets", seed)
+    count = 8
+    spacing = 1500
+    bases = [spacing * k for k in range(count)]
+    active = hm.ActiveSet([0, 100] + [0] * 10, None, None, [1, 1] + [0] * 10, nsym=0, pshift=12)
+    length = bases[-1] + active.windows[1] + PASS_TRIGGER + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    epoch.render()
+    schedule = Schedule(1)
+    for k, base in enumerate(bases):
+        schedule.symbol(f"symbol {k}", base, active.windows, [], skips=[0, 1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=500)
+    for k, base in enumerate(bases):
+        expect_measurement(case, epoch, k, active, [base], [["skip"] * hm.CELLS], [[None] * hm.CELLS],
+                           f"measurement {k}")
+
+    prologue(case, 40, "measurement_sets: 8 measurements of skipped passes back to back with CONTINUOUS")
+    case.configure(active)
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k in (3, 5):
+        case.cmd("wait_smp", bases[k] + 100)
+        case.rd(STATUS, (k << 8) | 0x3, 0xFF03)
+        case.cmd("chk_smp_below", bases[k + 1] - 200)
+    case.cmd("wait_smp", bases[count - 2] + 100)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[count - 1] - 200)
+    case.cmd("wait_rpt", 2 * count)
+    case.cmd("wait_stream")
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    case.rd(CTRL, 0x0, 0x3)
+    case.rd(SYMBOLS, count)
+    case.rd(SKIPPED, 2 * count)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# Measurements back to back at the nominal rate, with the last cell's pass still running two starts later
+def measurement_sets_nominal(seed=1414):
+    case = Case("measurement_sets_nominal", seed)
+    rng = case.rng
+    count = 3
+    bases = [SYMBOL_SAMPLES * k for k in range(count)]
+    cells = list(range(hm.CELLS))
+    windows = [int(rng.integers(10 * c, 40 * c + 1)) for c in range(hm.CELLS - 1)] + [2250]
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x70)) for _ in cells]
+    active = hm.ActiveSet(windows, steps, thresholds, [1] * hm.CELLS, nsym=0, pshift=12)
+    length = bases[-1] + windows[11] + PASS_TRIGGER + int(PASS_CYCLES_ONE / NOMINAL_PERIOD) + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(count), cells)
+    for c in cells:
+        paths = random_paths(rng, int(rng.integers(1, 4)))
+        for k in range(count):
+            epoch.add_paths(bases[k], windows[c], replicas[(k, c)], paths, steps[c])
+    epoch.render()
+
+    # Measurement 2 starts while cell 11's pass of measurement 0 runs
+    schedule = Schedule(NOMINAL_PERIOD)
+    for k in range(count):
+        schedule.symbol(f"symbol {k}", bases[k], windows, cells)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    last_start = [entry[2] for entry in schedule.log if entry[0] == "symbol 0" and entry[1] == 11][0]
+    assert last_start + 300 < schedule.arrival(bases[2]) < last_start + PASS_CYCLES_ONE - 300
+    for k in range(count):
+        expect_measurement(case, epoch, k, active, [bases[k]], all_run(1), pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    prologue(case, 220, "measurement_sets_nominal: 3 measurements with CONTINUOUS, cell 11 at window 2250, "
+                        "61.44 Msps")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k in range(1, count):
+        load_tag(case, replicas, k, cells)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.rd(STATUS, 0x0103, 0xFF03)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[2] - 300)
+    case.cmd("wait_smp", bases[2] + 100)
+    case.rd(STATUS, 0x0201, 0xFF03)
+    case.cmd("wait_rpt", 12 * count)
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0200, 0xFF03)
+    case.rd(SYMBOLS, count)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1347,7 +1455,7 @@ def random_3():
 
 
 TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-         random_3, search_overlap, symbol_queue, symbol_queue_nominal]
+         random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets, measurement_sets_nominal]
 
 
 def main():

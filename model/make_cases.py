@@ -1070,6 +1070,83 @@ def measurement_sets_nominal(seed=1414):
     return case
 
 
+# A skip decided as the cell's pass ends, so that the search follows the pass at once
+def search_after_skip(seed=1515):
+    case = Case("search_after_skip", seed)
+    rng = case.rng
+
+    # Symbol 1's last needed sample comes before the end of symbol 0's pass, 2 cycles and 24 cycles after it
+    periods = [4, 2, 4]
+    afters = [None, 2, 24]
+    gaps = [100] + [(PASS_CYCLES_ONE + after) // period for period, after in zip(periods[1:], afters[1:])]
+    cells = [2, 6, 10]
+    windows = [120, 0, 200]
+    spacing = 5000
+    firsts = [32 + spacing * k for k in range(len(gaps))]
+    length = firsts[-1] + gaps[-1] + windows[-1] + PASS_TRIGGER + 300
+    epoch = Epoch(case, length)
+    sets = []
+    bases = []
+    for k, (cell, window, gap) in enumerate(zip(cells, windows, gaps)):
+        enables = [0] * hm.CELLS
+        enables[cell] = 1
+        cell_windows = [0] * hm.CELLS
+        cell_windows[cell] = window
+        cell_steps = [0] * hm.CELLS
+        cell_steps[cell] = int(rng.integers(12, 80))
+        sets.append(hm.ActiveSet(cell_windows, cell_steps, None, enables, nsym=1, pshift=12))
+        bases.append([firsts[k], firsts[k] + gap])
+    epoch.strobes = [b for pair in bases for b in pair]
+    replicas = {}
+    for k, active in enumerate(sets):
+        replicas[(2 * k, cells[k])] = random_replica(rng)
+        epoch.add_paths(bases[k][0], windows[k], replicas[(2 * k, cells[k])], random_paths(rng, 2),
+                        active.steps[cells[k]])
+    epoch.render()
+
+    # A skip waits for the running pass to end, or for its samples after that
+    for k, active in enumerate(sets):
+        schedule = Schedule(periods[k], start_cycle=0, first_sample=firsts[k])
+        schedule.symbol(f"symbol {2 * k}", bases[k][0], active.windows, [cells[k]])
+        schedule.symbol(f"symbol {2 * k + 1}", bases[k][1], active.windows, [], skips=[cells[k]])
+        for strobe in bases[k]:
+            check_waiting(schedule, strobe)
+        triggers = [base + windows[k] + PASS_TRIGGER for base in bases[k]]
+        after = schedule.arrival(triggers[1]) - schedule.arrival(triggers[0]) - PASS_CYCLES_ONE
+        assert after < -300 if afters[k] is None else after == afters[k]
+        if k + 1 < len(sets):
+            assert schedule.newest(schedule.symbols[-1][3]) + 500 < firsts[k + 1]
+    outcomes = [["run"] * hm.CELLS, ["skip"] * hm.CELLS]
+    for k, active in enumerate(sets):
+        symbols = [2 * k, 2 * k + 1]
+        expect_measurement(case, epoch, k, active, bases[k], outcomes, pass_replicas(replicas, symbols),
+                           f"measurement {k}")
+
+    prologue(case, 60, "search_after_skip: the last symbol's skip as the cell's pass ends")
+    case.cmd("rpt", 1, 0)
+    case.cmd("smp_at", epoch.start)
+    for k, active in enumerate(sets):
+        if afters[k] is None:
+            case.say(f"cell {cells[k]}: the skip waits for the pass to end")
+        else:
+            case.say(f"cell {cells[k]}: the skip {afters[k]} cycles after the pass ends")
+        case.configure(active)
+        case.cmd("wait_pkt", case.packet(replicas[(2 * k, cells[k])], cells[k], 2 * k))
+        case.wr(CTRL, 1)
+        case.cmd("pace", 1, periods[k])
+        stop = firsts[k + 1] if k + 1 < len(sets) else length
+        case.cmd("stream", stop - (firsts[k] if k > 0 else 0))
+        case.cmd("wait_rpt", k + 1)
+        case.cmd("wait_stream")
+        case.rd(SKIPPED, k + 1)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(STATUS, (len(sets) - 1) << 8, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1455,7 +1532,8 @@ def random_3():
 
 
 TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-         random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets, measurement_sets_nominal]
+         random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets, measurement_sets_nominal,
+         search_after_skip]
 
 
 def main():

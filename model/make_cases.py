@@ -1147,6 +1147,82 @@ def search_after_skip(seed=1515):
     return case
 
 
+# Twelve searches due at once, then a measurement whose searches follow them and a third whose passes follow
+def search_backlog(seed=1616):
+    case = Case("search_backlog", seed)
+    rng = case.rng
+    period = 4
+    cells = list(range(hm.CELLS))
+    late = [8, 9, 10, 11]
+    bases = [0, 600, 7400]
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x60)) for _ in cells]
+    set_a = hm.ActiveSet([0] * hm.CELLS, steps, thresholds, [1] * hm.CELLS, nsym=0, pshift=12)
+    set_b = hm.ActiveSet([370 * c for c in cells], steps, thresholds, [1] * hm.CELLS, nsym=0, pshift=12)
+    set_c = set_a
+    length = bases[2] + PASS_TRIGGER + len(late) * (PASS_CYCLES_ONE // period) + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [1], cells)
+    replicas.update(replica_set(case, [2], late))
+    for c in cells:
+        epoch.add_paths(bases[1], set_b.windows[c], replicas[(1, c)], random_paths(rng, 2), steps[c])
+    for c in late:
+        epoch.add_paths(bases[2], set_c.windows[c], replicas[(2, c)], random_paths(rng, 2), steps[c])
+    epoch.render()
+
+    # C's passes start within one pass of B's last pass, long before B's searches end at one per pass length
+    schedule = Schedule(period)
+    schedule.symbol("symbol 0", bases[0], set_a.windows, [], skips=cells)
+    schedule.symbol("symbol 1", bases[1], set_b.windows, cells)
+    schedule.symbol("symbol 2", bases[2], set_c.windows, late, skips=cells[:8], margin=300)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe)
+    first_c = [entry[2] for entry in schedule.log if entry[0] == "symbol 2" and entry[1] == late[0]][0]
+    assert schedule.symbols[1][3] < first_c < schedule.symbols[1][3] + PASS_CYCLES_ONE
+    outcomes_a = [["skip"] * hm.CELLS]
+    outcomes_c = [["run" if c in late else "skip" for c in cells]]
+    expect_measurement(case, epoch, 0, set_a, bases[:1], outcomes_a, [[None] * hm.CELLS], "A")
+    expect_measurement(case, epoch, 1, set_b, bases[1:2], all_run(1), pass_replicas(replicas, [1]), "B")
+    expect_measurement(case, epoch, 2, set_c, bases[2:], outcomes_c, pass_replicas(replicas, [2]), "C")
+
+    prologue(case, 100, "search_backlog: twelve skipped cells' searches, then a measurement's searches "
+                        "behind them")
+    case.configure(set_a)
+    case.cmd("wait_pkt", load_tag(case, replicas, 1, cells))
+    case.rd(LOADED, 0xFFF)
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 20)
+    case.say("measurement B: window 370c, every cell loaded")
+    case.configure(set_b)
+    case.wr(CTRL, 1)
+    case.cmd("chk_smp_below", bases[1] - 50)
+
+    # Send C's replicas once A's passes are skipped, so that each waits for B's pass of its cell
+    case.cmd("wait_smp", bases[0] + set_a.windows[hm.CELLS - 1] + PASS_TRIGGER + 100)
+    case.rd(SKIPPED, hm.CELLS)
+    load_tag(case, replicas, 2, late)
+    case.cmd("wait_rpt", hm.CELLS)
+    case.say("measurement C: window 0, cells 8 to 11 loaded")
+    case.configure(set_c)
+    case.wr(CTRL, 1)
+    case.cmd("chk_smp_below", bases[2] - 200)
+    case.cmd("wait_rpt", 3 * hm.CELLS)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, hm.CELLS + 8)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, 0x0200, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1533,7 +1609,7 @@ def random_3():
 
 TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
          random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets, measurement_sets_nominal,
-         search_after_skip]
+         search_after_skip, search_backlog]
 
 
 def main():

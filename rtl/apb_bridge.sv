@@ -136,9 +136,11 @@ module apb_bridge (
   end
 
   // Bring the request into the core domain
+  // The core reset leaves this synchronizer running, so that an acknowledge given before the reset is held until
+  // the request falls, as the handshake needs.
   sync_2ff u_request_sync (
     .clk (core_clk),
-    .rst (core_rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_seen)
   );
@@ -172,7 +174,9 @@ module apb_bridge (
     if (core_rst) begin
       reg_request <= 1'b0;
       pending <= 1'b0;
-      acknowledge <= 1'b0;
+      if (~request_seen) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       reg_request <= request_new & ~refuse;
       if (request_new) begin
@@ -208,8 +212,9 @@ module apb_bridge (
   end
 
   // Hold the response for the APB side
-  // These registers load only with a response and have no reset, so a core reset while the APB side
-  // samples them cannot turn the access into a read of 0 without an error.
+  // These registers load only when the core answers a request or refuses one that it has not acknowledged. The
+  // acknowledge stays high through a core reset until the request falls, so they are stable from before the
+  // acknowledge rises until the request falls, and they have no reset.
   always_ff @(posedge core_clk) begin
     if (~core_rst & request_new & refuse) begin
       response_data <= '0;

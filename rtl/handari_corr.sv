@@ -201,7 +201,9 @@ module handari_corr
   logic [9:0]  pass_step;
   logic [4:0]  pass_pshift;
   logic        pass_first;
-  logic        pass_set;
+  logic        search_taken;
+  logic        search_finished;
+  logic [3:0]  search_finished_cell;
 
   pass_sequencer u_sequencer (
     .clk                (core_clk),
@@ -232,6 +234,9 @@ module handari_corr
     .replica_start      (replica_start),
     .replica_cell       (replica_cell),
     .report_lost        (report_lost),
+    .search_taken       (search_taken),
+    .search_finished    (search_finished),
+    .search_finished_cell (search_finished_cell),
     .search_request     (search_request),
     .search_cell        (search_cell),
     .search_measurement (search_measurement),
@@ -246,8 +251,7 @@ module handari_corr
     .pass_cell          (pass_cell),
     .pass_step          (pass_step),
     .pass_pshift        (pass_pshift),
-    .pass_first         (pass_first),
-    .pass_set           (pass_set)
+    .pass_first         (pass_first)
   );
 
   // Lane array
@@ -261,7 +265,6 @@ module handari_corr
   logic [9:0]                 sum_step;
   logic [4:0]                 sum_pshift;
   logic                       sum_first;
-  logic                       pass_ended;
 
   lane_array u_lanes (
     .clk               (core_clk),
@@ -286,8 +289,7 @@ module handari_corr
     .sum_cell          (sum_cell),
     .sum_step          (sum_step),
     .sum_pshift        (sum_pshift),
-    .sum_first         (sum_first),
-    .pass_ended        (pass_ended)
+    .sum_first         (sum_first)
   );
 
   // Doppler combiner
@@ -367,7 +369,7 @@ module handari_corr
     .search_skipped     (search_skipped),
     .search_overrun     (search_overrun),
     .search_has_data    (search_has_data),
-    .pass_ended         (pass_ended),
+    .pass_launched      (stream_start),
     .pass_done          (pass_done),
     .read_request       (read_request),
     .read_cell          (read_cell),
@@ -381,7 +383,10 @@ module handari_corr
     .rpt_tlast          (rpt_tlast),
     .rpt_tuser          (rpt_tuser),
     .rpt_tready         (rpt_tready),
-    .report_lost        (report_lost)
+    .report_lost        (report_lost),
+    .search_taken       (search_taken),
+    .search_finished    (search_finished),
+    .search_finished_cell (search_finished_cell)
   );
 
   // Scan chains are stitched in the layout

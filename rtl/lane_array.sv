@@ -25,8 +25,7 @@ module lane_array
   output logic [3:0]                        sum_cell,
   output logic [9:0]                        sum_step,
   output logic [4:0]                        sum_pshift,
-  output logic                              sum_first,
-  output logic                              pass_ended
+  output logic                              sum_first
 );
 
   localparam int OPERAND_BITS = SAMPLE_BITS + 1;
@@ -91,14 +90,12 @@ module lane_array
   // The next pass may start preloading while this segment drains, so the combiner reads these copies.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pass_ended    <= 1'b0;
       sum_segment   <= '0;
       sum_cell      <= '0;
       sum_step      <= '0;
       sum_pshift    <= '0;
       sum_first     <= 1'b0;
     end else begin
-      pass_ended    <= segment_last && (segment_count == 3'(SEGMENTS - 1));
       if (segment_last) begin
         sum_segment <= segment_count;
         sum_cell    <= pass_cell;

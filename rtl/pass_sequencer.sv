@@ -37,6 +37,9 @@ module pass_sequencer
   output logic [3:0]  replica_cell,
 
   input  logic        report_lost,
+  input  logic        search_taken,
+  input  logic        search_finished,
+  input  logic [3:0]  search_finished_cell,
   output logic        search_request,
   output logic [3:0]  search_cell,
   output logic [7:0]  search_measurement,
@@ -52,15 +55,15 @@ module pass_sequencer
   output logic [3:0]  pass_cell,
   output logic [9:0]  pass_step,
   output logic [4:0]  pass_pshift,
-  output logic        pass_first,
-  output logic        pass_set
+  output logic        pass_first
 );
 
   localparam int PASS_LENGTH = LANES + PASS_SAMPLES;
   localparam int READY_OFFSET = LANES + PASS_SAMPLES - 1;
   localparam int OVERRUN_OFFSET = RING_SAMPLES - 7;
   localparam int PASS_COUNT_BITS = 12;
-  localparam int TOKENS_MAX = 4;
+  localparam int RECORDS = 4;
+  localparam int SEARCH_QUEUE = 4;
 
   // Register map, word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -184,31 +187,38 @@ module pass_sequencer
   end
 
   // Claim each strobe for a measurement
-  logic       claim_active;
-  logic [3:0] claim_left;
-  logic       claim_set;
-  logic [7:0] measurement_next;
-  logic [7:0] measurement_latest;
-  logic       strobe_claimed;
-  logic       strobe_set;
-  logic       strobe_final;
-  logic [1:0] strobe_measurement;
+  // A measurement that finds no free record still claims its strobes, so that measurements keep their numbers and
+  // follow each other without a gap, but none of its symbols is queued.
+  logic             claim_active;
+  logic [3:0]       claim_left;
+  logic [1:0]       claim_record;
+  logic             claim_lost;
+  logic [7:0]       measurement_next;
+  logic [7:0]       measurement_latest;
+  logic [RECORDS-1:0] record_busy;
+  logic [1:0]       record_tail;
+  logic             start_lost;
+  logic             strobe_claimed;
+  logic             strobe_lost;
+  logic [1:0]       strobe_record;
+  logic             strobe_final;
 
   assign measurement_start = symbol_strobe & ~claim_active & ctrl_queued;
+  assign start_lost = record_busy[record_tail];
 
   always_comb begin
     strobe_claimed = 1'b0;
-    strobe_set = claim_set;
+    strobe_lost = claim_lost;
+    strobe_record = claim_record;
     strobe_final = 1'b0;
-    strobe_measurement = measurement_latest[1:0];
     if (symbol_strobe & claim_active) begin
       strobe_claimed = 1'b1;
       strobe_final = (claim_left == 4'd0);
     end else if (measurement_start) begin
       strobe_claimed = 1'b1;
-      strobe_set = measurement_next[0];
+      strobe_lost = start_lost;
+      strobe_record = record_tail;
       strobe_final = (config_nsym == 4'd0);
-      strobe_measurement = measurement_next[1:0];
     end
   end
 
@@ -216,7 +226,8 @@ module pass_sequencer
     if (rst) begin
       claim_active <= 1'b0;
       claim_left <= '0;
-      claim_set <= 1'b0;
+      claim_record <= '0;
+      claim_lost <= 1'b0;
       measurement_next <= '0;
       measurement_latest <= '0;
     end else if (symbol_strobe & claim_active) begin
@@ -225,13 +236,51 @@ module pass_sequencer
     end else if (measurement_start) begin
       claim_active <= (config_nsym != 4'd0);
       claim_left <= config_nsym - 4'd1;
-      claim_set <= measurement_next[0];
+      claim_record <= record_tail;
+      claim_lost <= start_lost;
       measurement_next <= measurement_next + 8'd1;
       measurement_latest <= measurement_next;
     end
   end
 
-  // Copy the active sets at measurement start
+  // Choose the active set of a starting measurement
+  // The registers are copied only into the set that no measurement in flight uses. While both sets are in use,
+  // the new measurement shares the newest set, and a write since its copy waits for a later start.
+  logic       config_write;
+  logic       config_written;
+  logic       config_newest;
+  logic       record_config [RECORDS];
+  logic [1:0] config_used;
+  logic       copy_take;
+  logic       start_config;
+
+  assign config_write = cell_write | (write_request & (reg_address == ADDRESS_CONFIG));
+
+  always_comb begin
+    config_used = '0;
+    for (int j = 0; j < RECORDS; j++) begin
+      if (record_busy[j]) begin
+        config_used[record_config[j]] = 1'b1;
+      end
+    end
+  end
+
+  assign copy_take = measurement_start & ~start_lost & config_written & ~config_used[~config_newest];
+  assign start_config = copy_take ? ~config_newest : config_newest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_written <= 1'b1;
+      config_newest <= 1'b0;
+    end else begin
+      config_written <= config_write | (config_written & ~copy_take);
+      if (copy_take) begin
+        config_newest <= ~config_newest;
+      end
+    end
+  end
+
+  // Copy the active set
   logic [1:0]       set_copy;
   logic             set_clock;
   logic [11:0]      active_window [2][CELLS];
@@ -239,14 +288,13 @@ module pass_sequencer
   logic [7:0]       active_threshold [2][CELLS];
   logic [CELLS-1:0] active_enable [2];
   logic [4:0]       active_pshift [2];
-  logic [7:0]       active_measurement [2];
 
-  assign set_copy[0] = measurement_start & ~measurement_next[0];
-  assign set_copy[1] = measurement_start & measurement_next[0];
+  assign set_copy[0] = copy_take & config_newest;
+  assign set_copy[1] = copy_take & ~config_newest;
 
   clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (rst | measurement_start),
+    .enable      (rst | copy_take),
     .test_enable (scan_en),
     .gated_clk   (set_clock)
   );
@@ -261,7 +309,6 @@ module pass_sequencer
         end
         active_enable[s] <= '0;
         active_pshift[s] <= '0;
-        active_measurement[s] <= '0;
       end
     end else begin
       for (int s = 0; s < 2; s++) begin
@@ -273,80 +320,109 @@ module pass_sequencer
           end
           active_enable[s] <= cell_enable;
           active_pshift[s] <= config_pshift;
-          active_measurement[s] <= measurement_next;
         end
       end
     end
   end
 
   // Queue of symbols to process
+  // The head symbol waits until its first pass or skip starts; two more symbols can wait behind it.
   logic        head_valid;
   logic [19:0] head_base;
   logic [3:0]  head_tag;
-  logic        head_set;
+  logic [1:0]  head_record;
   logic        head_final;
   logic        head_id;
+  logic        head_begun;
   logic        next_valid;
   logic [19:0] next_base;
   logic [3:0]  next_tag;
-  logic        next_set;
+  logic [1:0]  next_record;
   logic        next_final;
-  logic [1:0]  next_measurement;
+  logic        third_valid;
+  logic [19:0] third_base;
+  logic [3:0]  third_tag;
+  logic [1:0]  third_record;
+  logic        third_final;
   logic        head_release;
+  logic        queue_two_waiting;
   logic        strobe_dropped;
   logic        strobe_queued;
   logic        drop_marks_next;
+  logic        drop_marks_third;
 
   logic        head_valid_new;
   logic [19:0] head_base_new;
   logic [3:0]  head_tag_new;
-  logic        head_set_new;
+  logic [1:0]  head_record_new;
   logic        head_final_new;
   logic        next_valid_new;
   logic [19:0] next_base_new;
   logic [3:0]  next_tag_new;
-  logic        next_set_new;
+  logic [1:0]  next_record_new;
   logic        next_final_new;
-  logic [1:0]  next_measurement_new;
+  logic        third_valid_new;
+  logic [19:0] third_base_new;
+  logic [3:0]  third_tag_new;
+  logic [1:0]  third_record_new;
+  logic        third_final_new;
 
-  assign strobe_dropped = strobe_claimed & head_valid & next_valid;
-  assign strobe_queued = strobe_claimed & ~strobe_dropped;
-  assign drop_marks_next = strobe_dropped & strobe_final & (next_measurement == strobe_measurement);
+  assign queue_two_waiting = next_valid & (third_valid | ~head_begun);
+  assign strobe_dropped = strobe_claimed & ~strobe_lost & queue_two_waiting;
+  assign strobe_queued = strobe_claimed & ~strobe_lost & ~queue_two_waiting;
+
+  // A dropped last symbol leaves its measurement's end to the youngest waiting symbol of the same measurement
+  assign drop_marks_third = strobe_dropped & strobe_final & third_valid & (third_record == strobe_record);
+  assign drop_marks_next = strobe_dropped & strobe_final & ~third_valid & (next_record == strobe_record);
 
   // Advance the queue
   always_comb begin
     head_valid_new = head_valid;
     head_base_new = head_base;
     head_tag_new = head_tag;
-    head_set_new = head_set;
+    head_record_new = head_record;
     head_final_new = head_final;
     next_valid_new = next_valid;
     next_base_new = next_base;
     next_tag_new = next_tag;
-    next_set_new = next_set;
+    next_record_new = next_record;
     next_final_new = next_final | drop_marks_next;
-    next_measurement_new = next_measurement;
+    third_valid_new = third_valid;
+    third_base_new = third_base;
+    third_tag_new = third_tag;
+    third_record_new = third_record;
+    third_final_new = third_final | drop_marks_third;
     if (head_release) begin
       head_valid_new = next_valid;
       head_base_new = next_base;
       head_tag_new = next_tag;
-      head_set_new = next_set;
+      head_record_new = next_record;
       head_final_new = next_final | drop_marks_next;
-      next_valid_new = 1'b0;
+      next_valid_new = third_valid;
+      next_base_new = third_base;
+      next_tag_new = third_tag;
+      next_record_new = third_record;
+      next_final_new = third_final | drop_marks_third;
+      third_valid_new = 1'b0;
     end
     if (strobe_queued & ~head_valid_new) begin
       head_valid_new = 1'b1;
       head_base_new = symbol_base;
       head_tag_new = symbol_count[3:0];
-      head_set_new = strobe_set;
+      head_record_new = strobe_record;
       head_final_new = strobe_final;
-    end else if (strobe_queued) begin
+    end else if (strobe_queued & ~next_valid_new) begin
       next_valid_new = 1'b1;
       next_base_new = symbol_base;
       next_tag_new = symbol_count[3:0];
-      next_set_new = strobe_set;
+      next_record_new = strobe_record;
       next_final_new = strobe_final;
-      next_measurement_new = strobe_measurement;
+    end else if (strobe_queued) begin
+      third_valid_new = 1'b1;
+      third_base_new = symbol_base;
+      third_tag_new = symbol_count[3:0];
+      third_record_new = strobe_record;
+      third_final_new = strobe_final;
     end
   end
 
@@ -355,36 +431,47 @@ module pass_sequencer
       head_valid <= 1'b0;
       head_base <= '0;
       head_tag <= '0;
-      head_set <= 1'b0;
+      head_record <= '0;
       head_final <= 1'b0;
       head_id <= 1'b0;
       next_valid <= 1'b0;
       next_base <= '0;
       next_tag <= '0;
-      next_set <= 1'b0;
+      next_record <= '0;
       next_final <= 1'b0;
-      next_measurement <= '0;
+      third_valid <= 1'b0;
+      third_base <= '0;
+      third_tag <= '0;
+      third_record <= '0;
+      third_final <= 1'b0;
     end else begin
       head_valid <= head_valid_new;
       head_base <= head_base_new;
       head_tag <= head_tag_new;
-      head_set <= head_set_new;
+      head_record <= head_record_new;
       head_final <= head_final_new;
       head_id <= head_id ^ (head_release | (strobe_queued & ~head_valid));
       next_valid <= next_valid_new;
       next_base <= next_base_new;
       next_tag <= next_tag_new;
-      next_set <= next_set_new;
+      next_record <= next_record_new;
       next_final <= next_final_new;
-      next_measurement <= next_measurement_new;
+      third_valid <= third_valid_new;
+      third_base <= third_base_new;
+      third_tag <= third_tag_new;
+      third_record <= third_record_new;
+      third_final <= third_final_new;
     end
   end
 
-  // Per-measurement bookkeeping of each cell
-  logic [4:0]       cell_passes [2][CELLS];
-  logic [CELLS-1:0] cell_skipped [2];
-  logic [CELLS-1:0] cell_overrun [2];
-  logic [CELLS-1:0] cell_final_done [2];
+  // Per-measurement bookkeeping of each cell, one record per measurement in flight
+  logic [4:0]       cell_passes [RECORDS][CELLS];
+  logic [CELLS-1:0] cell_skipped [RECORDS];
+  logic [CELLS-1:0] cell_overrun [RECORDS];
+  logic [CELLS-1:0] cell_final_done [RECORDS];
+  logic             head_config;
+
+  assign head_config = record_config[head_record];
 
   // Look up the window of the cell in turn
   logic [3:0]  cell_pointer;
@@ -401,23 +488,26 @@ module pass_sequencer
 
   // Select the cell in turn
   // The pointer is 4 bits wide for 12 cells; a pointer past the last cell selects zeros.
-  logic [11:0] turn_window;
-  logic [9:0]  turn_step;
-  logic [4:0]  turn_passes;
-  logic        turn_enable;
-  logic        turn_loaded;
+  logic [11:0]      turn_window;
+  logic [9:0]       turn_step;
+  logic [4:0]       turn_passes;
+  logic             turn_enable;
+  logic             turn_loaded;
+  logic             turn_unread;
+  logic [CELLS-1:0] sums_unread;
 
-  assign turn_enable = 1'(16'(active_enable[head_set]) >> cell_pointer);
+  assign turn_enable = 1'(16'(active_enable[head_config]) >> cell_pointer);
   assign turn_loaded = 1'(16'(slot_loaded) >> cell_pointer);
+  assign turn_unread = 1'(16'(sums_unread) >> cell_pointer);
 
   always_comb begin
     turn_window = '0;
     turn_step = '0;
     turn_passes = '0;
     for (int c = 0; c < CELLS; c++) begin
-      turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_set][c];
-      turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_set][c];
-      turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[head_set][c];
+      turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_config][c];
+      turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_config][c];
+      turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[head_record][c];
     end
   end
 
@@ -453,6 +543,8 @@ module pass_sequencer
   end
 
   // Schedule passes in cell order
+  // A cell's first pass or skip in a measurement waits while an earlier measurement's search of the cell has not
+  // read its sums, because that pass would overwrite them.
   logic                       checking;
   logic                       pass_running;
   logic [PASS_COUNT_BITS-1:0] pass_countdown;
@@ -460,11 +552,12 @@ module pass_sequencer
   logic                       cell_in_turn;
   logic                       slot_ready;
   logic                       slot_usable;
+  logic                       turn_blocked;
   logic                       pass_launch;
   logic                       pass_skip;
   logic                       head_started;
   logic [3:0]                 seq_cell;
-  logic                       seq_set;
+  logic [1:0]                 seq_record;
   logic                       seq_final;
   logic [9:0]                 seq_step;
   logic [4:0]                 seq_pshift;
@@ -474,6 +567,7 @@ module pass_sequencer
   assign cell_in_turn = head_valid & (cell_pointer < 4'(CELLS));
   assign slot_ready = ~pass_running | (pass_countdown <= PASS_COUNT_BITS'(1));
   assign slot_usable = turn_loaded & (4'(slot_tags >> {cell_pointer, 2'b00}) == head_tag);
+  assign turn_blocked = (turn_passes == 5'd0) & turn_unread;
   assign pass_launch = checking & slot_usable;
   assign pass_skip = checking & ~slot_usable;
   assign head_release = head_valid & ~checking & (cell_pointer == 4'(CELLS));
@@ -481,8 +575,8 @@ module pass_sequencer
   logic [3:0] cell_pointer_new;
   logic       select_go;
 
-  assign select_go = ~checking & cell_in_turn & turn_enable & samples_ready &
-                     slot_ready & (ready_key == {head_id, cell_pointer});
+  assign select_go = ~checking & cell_in_turn & turn_enable & samples_ready & slot_ready & ~turn_blocked &
+                     (ready_key == {head_id, cell_pointer});
 
   always_comb begin
     if (head_release) begin
@@ -498,9 +592,30 @@ module pass_sequencer
     if (rst) begin
       cell_pointer <= '0;
       checking <= 1'b0;
+      head_begun <= 1'b0;
     end else begin
       cell_pointer <= cell_pointer_new;
       checking <= select_go;
+      if (head_release) begin
+        head_begun <= 1'b0;
+      end else if (checking) begin
+        head_begun <= 1'b1;
+      end
+    end
+  end
+
+  // Mark the cells whose sums wait for their search
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sums_unread <= '0;
+    end else begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (pass_launch & (cell_pointer == 4'(c))) begin
+          sums_unread[c] <= 1'b1;
+        end else if (search_finished & (search_finished_cell == 4'(c))) begin
+          sums_unread[c] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -516,7 +631,7 @@ module pass_sequencer
       replica_start <= 1'b0;
       replica_cell <= '0;
       seq_cell <= '0;
-      seq_set <= 1'b0;
+      seq_record <= '0;
       seq_final <= 1'b0;
       seq_step <= '0;
       seq_pshift <= '0;
@@ -532,10 +647,10 @@ module pass_sequencer
         slot_clear_cell <= cell_pointer;
         replica_cell <= cell_pointer;
         seq_cell <= cell_pointer;
-        seq_set <= head_set;
+        seq_record <= head_record;
         seq_final <= head_final;
         seq_step <= turn_step;
-        seq_pshift <= active_pshift[head_set];
+        seq_pshift <= active_pshift[head_config];
         seq_first <= (turn_passes == 5'd0);
       end else if (pass_running) begin
         pass_running <= ~pass_ending;
@@ -592,6 +707,7 @@ module pass_sequencer
   logic [PASS_COUNT_BITS-1:0] lane_step_next;
   logic                       lane_final;
   logic                       lane_pass_end;
+  logic [1:0]                 pass_record;
 
   assign lane_step_next = lane_step + PASS_COUNT_BITS'(1);
 
@@ -608,7 +724,7 @@ module pass_sequencer
       pass_step <= '0;
       pass_pshift <= '0;
       pass_first <= 1'b0;
-      pass_set <= 1'b0;
+      pass_record <= '0;
     end else begin
       lane_delay <= {lane_delay[2:0], stream_start};
       if (lane_delay[3]) begin
@@ -622,7 +738,7 @@ module pass_sequencer
         pass_step <= seq_step;
         pass_pshift <= seq_pshift;
         pass_first <= seq_first;
-        pass_set <= seq_set;
+        pass_record <= seq_record;
       end else if (lane_active) begin
         lane_active <= (lane_step_next != PASS_COUNT_BITS'(PASS_LENGTH));
         lane_step <= lane_step_next;
@@ -640,19 +756,88 @@ module pass_sequencer
     end
   end
 
-  // Count the enabled cells of a dropped symbol
+  // Count the enabled cells of a dropped symbol and the reports of a measurement without a record
+  logic [CELLS-1:0] lost_enables;
   logic [CELLS-1:0] drop_enables;
   logic [3:0]       drop_count;
+  logic [3:0]       lost_count;
 
-  assign drop_enables = measurement_start ? cell_enable : active_enable[strobe_set];
+  always_comb begin
+    if (measurement_start & strobe_lost) begin
+      drop_enables = cell_enable;
+    end else if (strobe_lost) begin
+      drop_enables = lost_enables;
+    end else if (measurement_start) begin
+      drop_enables = active_enable[start_config];
+      if (copy_take) begin
+        drop_enables = cell_enable;
+      end
+    end else begin
+      drop_enables = active_enable[record_config[strobe_record]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lost_enables <= '0;
       drop_count <= '0;
+      lost_count <= '0;
     end else begin
+      if (measurement_start) begin
+        lost_enables <= cell_enable;
+      end
       drop_count <= '0;
-      if (strobe_dropped) begin
+      if (strobe_dropped | (strobe_claimed & strobe_lost)) begin
         drop_count <= 4'($countones(drop_enables));
+      end
+      lost_count <= '0;
+      if (measurement_start & start_lost) begin
+        lost_count <= 4'($countones(cell_enable));
+      end
+    end
+  end
+
+  // Take a record for each measurement and free it after its last search
+  // A record stays busy until its measurement claims no more strobes and has no symbol queued, so that its set is
+  // kept even when every search has been issued early.
+  logic             record_take;
+  logic [1:0]       search_record;
+  logic             search_set_done;
+  logic [RECORDS-1:0] record_settled;
+  logic [7:0]       record_measurement [RECORDS];
+
+  assign record_take = measurement_start & ~start_lost;
+
+  always_comb begin
+    for (int j = 0; j < RECORDS; j++) begin
+      record_settled[j] = ~(claim_active & ~claim_lost & (claim_record == 2'(j))) &
+                        ~(head_valid & (head_record == 2'(j))) &
+                        ~(next_valid & (next_record == 2'(j))) &
+                        ~(third_valid & (third_record == 2'(j)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_busy <= '0;
+      record_tail <= '0;
+      for (int j = 0; j < RECORDS; j++) begin
+        record_config[j] <= 1'b0;
+        record_measurement[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < RECORDS; j++) begin
+        if (search_set_done & (search_record == 2'(j))) begin
+          record_busy[j] <= 1'b0;
+        end
+        if (record_take & (record_tail == 2'(j))) begin
+          record_busy[j] <= 1'b1;
+          record_config[j] <= start_config;
+          record_measurement[j] <= measurement_next;
+        end
+      end
+      if (record_take) begin
+        record_tail <= record_tail + 2'd1;
       end
     end
   end
@@ -660,7 +845,7 @@ module pass_sequencer
   // Keep the bookkeeping
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < RECORDS; s++) begin
         for (int c = 0; c < CELLS; c++) begin
           cell_passes[s][c] <= '0;
         end
@@ -669,24 +854,26 @@ module pass_sequencer
         cell_final_done[s] <= '0;
       end
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < RECORDS; s++) begin
+        logic             cleared;
         logic [CELLS-1:0] skipped;
         logic [CELLS-1:0] overrun;
         logic [CELLS-1:0] final_done;
-        skipped = set_copy[s] ? '0 : cell_skipped[s];
-        overrun = set_copy[s] ? '0 : cell_overrun[s];
-        final_done = set_copy[s] ? '0 : cell_final_done[s];
-        if (strobe_dropped & (strobe_set == 1'(s))) begin
+        cleared = record_take & (record_tail == 2'(s));
+        skipped = cleared ? '0 : cell_skipped[s];
+        overrun = cleared ? '0 : cell_overrun[s];
+        final_done = cleared ? '0 : cell_final_done[s];
+        if (strobe_dropped & (strobe_record == 2'(s))) begin
           skipped = skipped | drop_enables;
-          if (strobe_final & ~drop_marks_next) begin
+          if (strobe_final & ~drop_marks_next & ~drop_marks_third) begin
             final_done = '1;
           end
         end
         for (int c = 0; c < CELLS; c++) begin
-          if (set_copy[s]) begin
+          if (cleared) begin
             cell_passes[s][c] <= '0;
           end
-          if (checking & (head_set == 1'(s)) & (cell_pointer == 4'(c))) begin
+          if (checking & (head_record == 2'(s)) & (cell_pointer == 4'(c))) begin
             if (slot_usable) begin
               cell_passes[s][c] <= cell_passes[s][c] + 5'd1;
               overrun[c] = overrun[c] | samples_overrun;
@@ -695,7 +882,7 @@ module pass_sequencer
               final_done[c] = final_done[c] | head_final;
             end
           end
-          if (lane_pass_end & lane_final & (pass_set == 1'(s)) & (pass_cell == 4'(c))) begin
+          if (lane_pass_end & lane_final & (pass_record == 2'(s)) & (pass_cell == 4'(c))) begin
             final_done[c] = 1'b1;
           end
         end
@@ -754,17 +941,13 @@ module pass_sequencer
   end
 
   // Issue searches in measurement and cell order
-  // Tokens keep to one request per pass length on average, with bursts of four.
-  logic [1:0]                 search_pending;
-  logic                       search_set;
-  logic [3:0]                 search_pointer;
-  logic [2:0]                 search_tokens;
-  logic [PASS_COUNT_BITS-1:0] token_timer;
-  logic                       token_refill;
-  logic                       search_cell_ready;
-  logic                       search_issue;
-  logic                       search_advance;
-  logic                       search_set_done;
+  // A request waits only for room in the peak search's request queue.
+  logic [2:0]  search_outstanding;
+  logic [3:0]  search_pointer;
+  logic        search_config;
+  logic        search_cell_ready;
+  logic        search_issue;
+  logic        search_advance;
 
   // Select the cell to search
   // The pointer is 4 bits wide for 12 cells; a pointer past the last cell selects zeros.
@@ -776,54 +959,42 @@ module pass_sequencer
   logic        search_cell_overrun;
   logic        search_cell_final;
 
-  assign search_cell_enable = 1'(16'(active_enable[search_set]) >> search_pointer);
-  assign search_cell_skipped = 1'(16'(cell_skipped[search_set]) >> search_pointer);
-  assign search_cell_overrun = 1'(16'(cell_overrun[search_set]) >> search_pointer);
-  assign search_cell_final = 1'(16'(cell_final_done[search_set]) >> search_pointer);
+  assign search_config = record_config[search_record];
+  assign search_cell_enable = 1'(16'(active_enable[search_config]) >> search_pointer);
+  assign search_cell_skipped = 1'(16'(cell_skipped[search_record]) >> search_pointer);
+  assign search_cell_overrun = 1'(16'(cell_overrun[search_record]) >> search_pointer);
+  assign search_cell_final = 1'(16'(cell_final_done[search_record]) >> search_pointer);
 
   always_comb begin
     search_cell_window = '0;
     search_cell_threshold = '0;
     search_cell_passes = '0;
     for (int c = 0; c < CELLS; c++) begin
-      search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_set][c];
-      search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_set][c];
-      search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[search_set][c];
+      search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_config][c];
+      search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_config][c];
+      search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[search_record][c];
     end
   end
 
-  assign token_refill = (token_timer == '0);
-  assign search_cell_ready = search_cell_final & (search_tokens != 3'd0);
-  assign search_advance = (search_pending != 2'd0) &
-                          (~search_cell_enable | search_cell_ready);
+  assign search_cell_ready = search_cell_final & (search_outstanding != 3'(SEARCH_QUEUE));
+  assign search_advance = record_busy[search_record] & (~search_cell_enable | search_cell_ready) &
+                          ((search_pointer != 4'(CELLS - 1)) | record_settled[search_record]);
   assign search_issue = search_advance & search_cell_enable;
   assign search_set_done = search_advance & (search_pointer == 4'(CELLS - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      search_pending <= '0;
-      search_set <= 1'b0;
+      search_record <= '0;
       search_pointer <= '0;
-      search_tokens <= 3'(TOKENS_MAX);
-      token_timer <= PASS_COUNT_BITS'(PASS_LENGTH - 1);
+      search_outstanding <= '0;
     end else begin
-      if (measurement_start & ~search_set_done & (search_pending != 2'd3)) begin
-        search_pending <= search_pending + 2'd1;
-      end else if (search_set_done & ~measurement_start) begin
-        search_pending <= search_pending - 2'd1;
-      end
       if (search_set_done) begin
         search_pointer <= '0;
-        search_set <= ~search_set;
+        search_record <= search_record + 2'd1;
       end else if (search_advance) begin
         search_pointer <= search_pointer + 4'd1;
       end
-      token_timer <= token_refill ? PASS_COUNT_BITS'(PASS_LENGTH - 1) : token_timer - PASS_COUNT_BITS'(1);
-      if (search_issue & ~(token_refill & (search_tokens != 3'(TOKENS_MAX)))) begin
-        search_tokens <= search_tokens - 3'd1;
-      end else if (~search_issue & token_refill & (search_tokens != 3'(TOKENS_MAX))) begin
-        search_tokens <= search_tokens + 3'd1;
-      end
+      search_outstanding <= search_outstanding + 3'(search_issue) - 3'(search_taken);
     end
   end
 
@@ -842,7 +1013,7 @@ module pass_sequencer
       search_request <= search_issue;
       if (search_issue) begin
         search_cell <= search_pointer;
-        search_measurement <= active_measurement[search_set];
+        search_measurement <= record_measurement[search_record];
         search_window <= search_cell_window;
         search_threshold <= search_cell_threshold;
         search_symbols <= 8'(search_cell_passes);
@@ -893,7 +1064,7 @@ module pass_sequencer
                                     write_request & (reg_address == ADDRESS_SKIPPED));
       count_overruns <= counter_next(count_overruns, 5'(overrun_event),
                                      write_request & (reg_address == ADDRESS_OVERRUNS));
-      count_reports_lost <= counter_next(count_reports_lost, 5'(report_lost),
+      count_reports_lost <= counter_next(count_reports_lost, 5'(report_lost) + 5'(lost_count),
                                          write_request & (reg_address == ADDRESS_REPORTS_LOST));
     end
   end
@@ -901,7 +1072,7 @@ module pass_sequencer
   // Report the status
   logic status_running;
 
-  assign status_running = claim_active | head_valid | (search_pending != 2'd0);
+  assign status_running = claim_active | (|record_busy);
 
   // Read the addressed register
   // The read is a parallel select that gives 0 at every unmapped address, so the mapped decode only sets the error.

@@ -15,7 +15,7 @@ module peak_search
   input  logic                        search_skipped,
   input  logic                        search_overrun,
   input  logic                        search_has_data,
-  input  logic                        pass_ended,
+  input  logic                        pass_launched,
   input  logic                        pass_done,
   output logic                        read_request,
   output logic [3:0]                  read_cell,
@@ -29,7 +29,10 @@ module peak_search
   output logic                        rpt_tlast,
   output logic                        rpt_tuser,
   input  logic                        rpt_tready,
-  output logic                        report_lost
+  output logic                        report_lost,
+  output logic                        search_taken,
+  output logic                        search_finished,
+  output logic [3:0]                  search_finished_cell
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -77,12 +80,12 @@ module peak_search
     end
   end
 
-  // Count passes that entered the lane array and passes whose writes are done
+  // Count passes that the sequencer launched and passes whose writes are done
   logic [PASS_COUNT_BITS-1:0] passes_entered;
   logic [PASS_COUNT_BITS-1:0] passes_done;
   logic [PASS_COUNT_BITS-1:0] passes_entered_next;
 
-  assign passes_entered_next = passes_entered + PASS_COUNT_BITS'(pass_ended);
+  assign passes_entered_next = passes_entered + PASS_COUNT_BITS'(pass_launched);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -482,6 +485,11 @@ module peak_search
                       ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
                       ((state == FLOOR_DIVIDE) && !divide_busy && !divide_start);
   assign report_push = (state == REPORT);
+
+  // Tell the sequencer when a request leaves the queue and when a search has read the sums
+  assign search_taken = queue_pop;
+  assign search_finished = report_push && job.has_data;
+  assign search_finished_cell = job.cell_index;
 
   // Start the divider for the floor and for the offset
   logic divide_floor;

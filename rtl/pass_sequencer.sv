@@ -464,12 +464,18 @@ module pass_sequencer
     end
   end
 
-  // Per-measurement bookkeeping of each cell, one record per measurement in flight
-  logic [4:0]       cell_passes [RECORDS][CELLS];
-  logic [CELLS-1:0] cell_skipped [RECORDS];
-  logic [CELLS-1:0] cell_overrun [RECORDS];
-  logic [CELLS-1:0] cell_final_done [RECORDS];
-  logic             head_config;
+  // Bookkeeping of each cell for the measurement that it serves
+  // A cell's entry is owed to its search from the cell's first pass or skip in a measurement until that search is
+  // issued. Symbols dropped whole are kept in the measurement's record instead.
+  logic [1:0]         cell_record [CELLS];
+  logic [4:0]         cell_passes [CELLS];
+  logic [CELLS-1:0]   cell_skipped;
+  logic [CELLS-1:0]   cell_overrun;
+  logic [CELLS-1:0]   cell_final_done;
+  logic [CELLS-1:0]   cell_owed;
+  logic [RECORDS-1:0] record_dropped;
+  logic [RECORDS-1:0] record_ended;
+  logic               head_config;
 
   assign head_config = record_config[head_record];
 
@@ -491,6 +497,8 @@ module pass_sequencer
   logic [11:0]      turn_window;
   logic [9:0]       turn_step;
   logic [4:0]       turn_passes;
+  logic             turn_live;
+  logic             turn_owed;
   logic             turn_enable;
   logic             turn_loaded;
   logic             turn_unread;
@@ -499,15 +507,21 @@ module pass_sequencer
   assign turn_enable = 1'(16'(active_enable[head_config]) >> cell_pointer);
   assign turn_loaded = 1'(16'(slot_loaded) >> cell_pointer);
   assign turn_unread = 1'(16'(sums_unread) >> cell_pointer);
+  assign turn_owed = 1'(16'(cell_owed) >> cell_pointer);
 
   always_comb begin
     turn_window = '0;
     turn_step = '0;
     turn_passes = '0;
+    turn_live = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
       turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_config][c];
       turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_config][c];
-      turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[head_record][c];
+      turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[c];
+      turn_live |= (cell_pointer == 4'(c)) & cell_owed[c] & (cell_record[c] == head_record);
+    end
+    if (~turn_live) begin
+      turn_passes = '0;
     end
   end
 
@@ -543,8 +557,8 @@ module pass_sequencer
   end
 
   // Schedule passes in cell order
-  // A cell's first pass or skip in a measurement waits while an earlier measurement's search of the cell has not
-  // read its sums, because that pass would overwrite them.
+  // A cell's first pass or skip in a measurement waits until an earlier measurement's search of the cell has been
+  // issued and has read the sums, because the cell's bookkeeping and sums are kept once.
   logic                       checking;
   logic                       pass_running;
   logic [PASS_COUNT_BITS-1:0] pass_countdown;
@@ -557,7 +571,6 @@ module pass_sequencer
   logic                       pass_skip;
   logic                       head_started;
   logic [3:0]                 seq_cell;
-  logic [1:0]                 seq_record;
   logic                       seq_final;
   logic [9:0]                 seq_step;
   logic [4:0]                 seq_pshift;
@@ -567,7 +580,7 @@ module pass_sequencer
   assign cell_in_turn = head_valid & (cell_pointer < 4'(CELLS));
   assign slot_ready = ~pass_running | (pass_countdown <= PASS_COUNT_BITS'(1));
   assign slot_usable = turn_loaded & (4'(slot_tags >> {cell_pointer, 2'b00}) == head_tag);
-  assign turn_blocked = (turn_passes == 5'd0) & turn_unread;
+  assign turn_blocked = ~turn_live & (turn_owed | turn_unread);
   assign pass_launch = checking & slot_usable;
   assign pass_skip = checking & ~slot_usable;
   assign head_release = head_valid & ~checking & (cell_pointer == 4'(CELLS));
@@ -631,7 +644,6 @@ module pass_sequencer
       replica_start <= 1'b0;
       replica_cell <= '0;
       seq_cell <= '0;
-      seq_record <= '0;
       seq_final <= 1'b0;
       seq_step <= '0;
       seq_pshift <= '0;
@@ -647,7 +659,6 @@ module pass_sequencer
         slot_clear_cell <= cell_pointer;
         replica_cell <= cell_pointer;
         seq_cell <= cell_pointer;
-        seq_record <= head_record;
         seq_final <= head_final;
         seq_step <= turn_step;
         seq_pshift <= active_pshift[head_config];
@@ -707,7 +718,6 @@ module pass_sequencer
   logic [PASS_COUNT_BITS-1:0] lane_step_next;
   logic                       lane_final;
   logic                       lane_pass_end;
-  logic [1:0]                 pass_record;
 
   assign lane_step_next = lane_step + PASS_COUNT_BITS'(1);
 
@@ -724,7 +734,6 @@ module pass_sequencer
       pass_step <= '0;
       pass_pshift <= '0;
       pass_first <= 1'b0;
-      pass_record <= '0;
     end else begin
       lane_delay <= {lane_delay[2:0], stream_start};
       if (lane_delay[3]) begin
@@ -738,7 +747,6 @@ module pass_sequencer
         pass_step <= seq_step;
         pass_pshift <= seq_pshift;
         pass_first <= seq_first;
-        pass_record <= seq_record;
       end else if (lane_active) begin
         lane_active <= (lane_step_next != PASS_COUNT_BITS'(PASS_LENGTH));
         lane_step <= lane_step_next;
@@ -842,57 +850,6 @@ module pass_sequencer
     end
   end
 
-  // Keep the bookkeeping
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 0; s < RECORDS; s++) begin
-        for (int c = 0; c < CELLS; c++) begin
-          cell_passes[s][c] <= '0;
-        end
-        cell_skipped[s] <= '0;
-        cell_overrun[s] <= '0;
-        cell_final_done[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < RECORDS; s++) begin
-        logic             cleared;
-        logic [CELLS-1:0] skipped;
-        logic [CELLS-1:0] overrun;
-        logic [CELLS-1:0] final_done;
-        cleared = record_take & (record_tail == 2'(s));
-        skipped = cleared ? '0 : cell_skipped[s];
-        overrun = cleared ? '0 : cell_overrun[s];
-        final_done = cleared ? '0 : cell_final_done[s];
-        if (strobe_dropped & (strobe_record == 2'(s))) begin
-          skipped = skipped | drop_enables;
-          if (strobe_final & ~drop_marks_next & ~drop_marks_third) begin
-            final_done = '1;
-          end
-        end
-        for (int c = 0; c < CELLS; c++) begin
-          if (cleared) begin
-            cell_passes[s][c] <= '0;
-          end
-          if (checking & (head_record == 2'(s)) & (cell_pointer == 4'(c))) begin
-            if (slot_usable) begin
-              cell_passes[s][c] <= cell_passes[s][c] + 5'd1;
-              overrun[c] = overrun[c] | samples_overrun;
-            end else begin
-              skipped[c] = 1'b1;
-              final_done[c] = final_done[c] | head_final;
-            end
-          end
-          if (lane_pass_end & lane_final & (pass_record == 2'(s)) & (pass_cell == 4'(c))) begin
-            final_done[c] = 1'b1;
-          end
-        end
-        cell_skipped[s] <= skipped;
-        cell_overrun[s] <= overrun;
-        cell_final_done[s] <= final_done;
-      end
-    end
-  end
-
   // Measure the symbol's pass cycles
   logic [31:0] cycle_counter;
   logic [31:0] cycles_held;
@@ -958,22 +915,36 @@ module pass_sequencer
   logic        search_cell_skipped;
   logic        search_cell_overrun;
   logic        search_cell_final;
+  logic        search_live;
 
   assign search_config = record_config[search_record];
   assign search_cell_enable = 1'(16'(active_enable[search_config]) >> search_pointer);
-  assign search_cell_skipped = 1'(16'(cell_skipped[search_record]) >> search_pointer);
-  assign search_cell_overrun = 1'(16'(cell_overrun[search_record]) >> search_pointer);
-  assign search_cell_final = 1'(16'(cell_final_done[search_record]) >> search_pointer);
 
   always_comb begin
     search_cell_window = '0;
     search_cell_threshold = '0;
     search_cell_passes = '0;
+    search_live = 1'b0;
+    search_cell_skipped = 1'b0;
+    search_cell_overrun = 1'b0;
+    search_cell_final = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
       search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_config][c];
       search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_config][c];
-      search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[search_record][c];
+      search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[c];
+      search_live |= (search_pointer == 4'(c)) & cell_owed[c] & (cell_record[c] == search_record);
+      search_cell_skipped |= (search_pointer == 4'(c)) & cell_skipped[c];
+      search_cell_overrun |= (search_pointer == 4'(c)) & cell_overrun[c];
+      search_cell_final |= (search_pointer == 4'(c)) & cell_final_done[c];
     end
+    if (~search_live) begin
+      search_cell_passes = '0;
+      search_cell_skipped = 1'b0;
+      search_cell_overrun = 1'b0;
+      search_cell_final = 1'b0;
+    end
+    search_cell_skipped |= record_dropped[search_record];
+    search_cell_final |= record_ended[search_record];
   end
 
   assign search_cell_ready = search_cell_final & (search_outstanding != 3'(SEARCH_QUEUE));
@@ -1020,6 +991,64 @@ module pass_sequencer
         search_skipped <= search_cell_skipped;
         search_overrun <= search_cell_overrun;
         search_has_data <= (search_cell_passes != 5'd0);
+      end
+    end
+  end
+
+  // Keep the bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_dropped <= '0;
+      record_ended <= '0;
+    end else begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_take & (record_tail == 2'(r))) begin
+          record_dropped[r] <= 1'b0;
+          record_ended[r] <= 1'b0;
+        end
+        if (strobe_dropped & (strobe_record == 2'(r))) begin
+          record_dropped[r] <= 1'b1;
+          if (strobe_final & ~drop_marks_next & ~drop_marks_third) begin
+            record_ended[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < CELLS; c++) begin
+        cell_record[c] <= '0;
+        cell_passes[c] <= '0;
+      end
+      cell_skipped <= '0;
+      cell_overrun <= '0;
+      cell_final_done <= '0;
+      cell_owed <= '0;
+    end else begin
+      for (int c = 0; c < CELLS; c++) begin
+        if (checking & (cell_pointer == 4'(c))) begin
+          if (turn_live) begin
+            cell_passes[c] <= cell_passes[c] + 5'(slot_usable);
+            cell_skipped[c] <= cell_skipped[c] | ~slot_usable;
+            cell_overrun[c] <= cell_overrun[c] | (slot_usable & samples_overrun);
+            cell_final_done[c] <= cell_final_done[c] | (~slot_usable & head_final);
+          end else begin
+            cell_record[c] <= head_record;
+            cell_passes[c] <= 5'(slot_usable);
+            cell_skipped[c] <= ~slot_usable;
+            cell_overrun[c] <= slot_usable & samples_overrun;
+            cell_final_done[c] <= ~slot_usable & head_final;
+            cell_owed[c] <= 1'b1;
+          end
+        end
+        if (lane_pass_end & lane_final & (pass_cell == 4'(c))) begin
+          cell_final_done[c] <= 1'b1;
+        end
+        if (search_issue & search_live & (search_pointer == 4'(c))) begin
+          cell_owed[c] <= 1'b0;
+        end
       end
     end
   end

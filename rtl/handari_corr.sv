@@ -370,6 +370,7 @@ module handari_corr
     .search_overrun     (search_overrun),
     .search_has_data    (search_has_data),
     .pass_launched      (stream_start),
+    .pass_launched_cell (replica_cell),
     .pass_done          (pass_done),
     .read_request       (read_request),
     .read_cell          (read_cell),

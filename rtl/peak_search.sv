@@ -16,6 +16,7 @@ module peak_search
   input  logic                        search_overrun,
   input  logic                        search_has_data,
   input  logic                        pass_launched,
+  input  logic [3:0]                  pass_launched_cell,
   input  logic                        pass_done,
   output logic                        read_request,
   output logic [3:0]                  read_cell,
@@ -37,7 +38,6 @@ module peak_search
 
   localparam int QUEUE_DEPTH = 4;
   localparam int FIFO_REPORTS = 4;
-  localparam int PASS_COUNT_BITS = 6;
   localparam int TOTAL_BITS = POWER_BITS + LANE_INDEX_BITS;
   localparam int LEVEL_BITS = POWER_BITS + 4;
   localparam int DIVIDEND_BITS = TOTAL_BITS + 1;
@@ -55,7 +55,6 @@ module peak_search
     logic                       skipped;
     logic                       overrun;
     logic                       has_data;
-    logic [PASS_COUNT_BITS-1:0] target;
   } request_t;
 
   // Register the request next to its source
@@ -76,29 +75,47 @@ module peak_search
       request_in.skipped      <= search_skipped;
       request_in.overrun      <= search_overrun;
       request_in.has_data     <= search_has_data;
-      request_in.target       <= '0;
     end
   end
 
-  // Count passes that the sequencer launched and passes whose writes are done
-  logic [PASS_COUNT_BITS-1:0] passes_entered;
-  logic [PASS_COUNT_BITS-1:0] passes_done;
-  logic [PASS_COUNT_BITS-1:0] passes_entered_next;
-
-  assign passes_entered_next = passes_entered + PASS_COUNT_BITS'(pass_launched);
+  // Track the cells of the passes whose noncoherent writes are not done
+  // Passes start at least 2,104 cycles apart and finish their writes in order well within two pass lengths, so two
+  // entries hold every pass in flight.
+  logic [1:0]       flight_valid;
+  logic [3:0]       flight_cell [2];
+  logic [CELLS-1:0] writes_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      passes_entered <= '0;
-      passes_done    <= '0;
+      flight_valid <= '0;
+      flight_cell[0] <= '0;
+      flight_cell[1] <= '0;
     end else begin
-      passes_entered <= passes_entered_next;
-      passes_done    <= passes_done + PASS_COUNT_BITS'(pass_done);
+      if (pass_done) begin
+        flight_valid[0] <= flight_valid[1];
+        flight_cell[0] <= flight_cell[1];
+        flight_valid[1] <= 1'b0;
+      end
+      if (pass_launched) begin
+        if (pass_done ? ~flight_valid[1] : ~flight_valid[0]) begin
+          flight_valid[0] <= 1'b1;
+          flight_cell[0] <= pass_launched_cell;
+        end else begin
+          flight_valid[1] <= 1'b1;
+          flight_cell[1] <= pass_launched_cell;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CELLS; c++) begin
+      writes_pending[c] = (flight_valid[0] & (flight_cell[0] == 4'(c))) | (flight_valid[1] & (flight_cell[1] == 4'(c)));
     end
   end
 
   // Queue the requests
-  // Each request waits for every pass counted when it arrived, so its target is the count after this cycle.
+  // A request with data waits until no pass of its cell has writes to do.
   request_t                       queue [QUEUE_DEPTH];
   logic [$clog2(QUEUE_DEPTH)-1:0] queue_head;
   logic [$clog2(QUEUE_DEPTH)-1:0] queue_tail;
@@ -108,15 +125,15 @@ module peak_search
   logic                           queue_full;
   logic                           queue_lost;
   logic                           head_ready;
-  logic [PASS_COUNT_BITS-1:0]     head_behind;
+  logic                           head_waits;
   request_t                       head;
 
   assign queue_full = (queue_count == ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH));
   assign queue_push = request_in_valid && !queue_full;
   assign queue_lost = request_in_valid && queue_full;
   assign head = queue[queue_head];
-  assign head_behind = head.target - passes_done;
-  assign head_ready = (queue_count != '0) && (head_behind == '0 || head_behind[PASS_COUNT_BITS-1]);
+  assign head_waits = head.has_data && writes_pending[head.cell_index];
+  assign head_ready = (queue_count != '0) && !head_waits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,9 +145,8 @@ module peak_search
       end
     end else begin
       if (queue_push) begin
-        queue[queue_tail]        <= request_in;
-        queue[queue_tail].target <= passes_entered_next;
-        queue_tail               <= queue_tail + 1'b1;
+        queue[queue_tail] <= request_in;
+        queue_tail        <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 1'b1;
@@ -156,10 +172,7 @@ module peak_search
 
   state_t   state;
 
-  // The job keeps the whole request, whose pass target only matters while it is queued
-  /* verilator lint_off UNUSEDSIGNAL */
   request_t job;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Issue the reads of one pass over the cell's words
   logic                       issue_active;

@@ -19,7 +19,7 @@
    localparam logic [LANE_INDEX_BITS-1:0] LAST_LANE = LANE_INDEX_BITS'(LANES - 1);
  
    typedef struct packed {
-@@ -148,6 +149,9 @@
+@@ -164,6 +165,9 @@
      LEVEL,
      PEAK,
      PEAK_LAST,
@@ -29,8 +29,8 @@
      INTERP_DIFFERENCE,
      INTERP_SUM,
      INTERP_DIVIDE,
-@@ -162,8 +166,12 @@
-   /* verilator lint_on UNUSEDSIGNAL */
+@@ -175,8 +179,12 @@
+   request_t job;
  
    // Issue the reads of one pass over the cell's words
 +  // The fourth read pauses at each candidate for the second path, and resumes after the two lanes it holds.
@@ -42,7 +42,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -172,6 +180,11 @@
+@@ -185,6 +193,11 @@
      end else if (pass_start) begin
        issue_active <= 1'b1;
        read_lane    <= '0;
@@ -54,7 +54,7 @@
      end else if (issue_active && read_grant) begin
        issue_active <= (read_lane != LAST_LANE);
        read_lane    <= read_lane + 1'b1;
-@@ -218,7 +231,6 @@
+@@ -231,7 +244,6 @@
    logic [TOTAL_BITS-1:0]       total;
    logic [TOTAL_BITS-1:0]       low_sum;
    logic [LANE_INDEX_BITS:0]    low_count;
@@ -62,7 +62,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -284,52 +296,148 @@
+@@ -297,52 +309,148 @@
    logic [POWER_BITS-1:0]      peak_value;
    logic [POWER_BITS-1:0]      peak_previous;
    logic [POWER_BITS-1:0]      peak_next;
@@ -230,7 +230,7 @@
        end
      end
    end
-@@ -354,6 +462,16 @@
+@@ -367,6 +475,16 @@
        peak_value         <= '0;
        peak_previous      <= '0;
        peak_next          <= '0;
@@ -247,7 +247,7 @@
        rise               <= '0;
        fall               <= '0;
        spread             <= '0;
-@@ -363,11 +481,18 @@
+@@ -376,11 +494,18 @@
        case (state)
          IDLE: begin
            if (head_ready) begin
@@ -271,7 +271,7 @@
            end
          end
  
-@@ -443,16 +568,94 @@
+@@ -456,16 +581,94 @@
              peak_value      <= window_current;
              peak_previous   <= window_previous;
              peak_next       <= '0;
@@ -279,8 +279,7 @@
 +            state           <= SECOND;
 +          end else if (found) begin
 +            state <= edge_peak ? SECOND : INTERP_DIFFERENCE;
-           end else begin
--            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
++          end else begin
 +            state <= REPORT;
 +          end
 +        end
@@ -356,7 +355,8 @@
 +            state <= REPORT;
 +          end else if (items == (LANE_INDEX_BITS+1)'(LANES)) begin
 +            state <= SECOND_LAST;
-+          end else begin
+           end else begin
+-            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
 +            state <= SECOND;
            end
          end
@@ -370,7 +370,7 @@
            state <= INTERP_SUM;
          end
  
-@@ -465,7 +668,13 @@
+@@ -478,7 +681,13 @@
  
          INTERP_DIVIDE: begin
            if (!divide_busy && !divide_start) begin
@@ -385,7 +385,7 @@
            end
          end
  
-@@ -483,7 +692,12 @@
+@@ -496,7 +705,12 @@
    assign queue_pop = (state == IDLE) && head_ready;
    assign pass_start = (queue_pop && head.has_data) ||
                        ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
@@ -399,7 +399,7 @@
    assign report_push = (state == REPORT);
  
    // Tell the sequencer when a request leaves the queue and when a search has read the sums
-@@ -511,23 +725,22 @@
+@@ -524,23 +738,22 @@
    assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
  
    // Keep the reports in a FIFO, one slot per report
@@ -427,7 +427,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -540,7 +753,7 @@
+@@ -553,7 +766,7 @@
      end else begin
        report_lost <= (report_push && !fifo_push) || queue_lost;
        if (fifo_push) begin
@@ -436,7 +436,7 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -549,38 +762,133 @@
+@@ -562,38 +775,133 @@
      end
    end
  
@@ -593,7 +593,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -595,9 +903,9 @@
+@@ -608,9 +916,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;

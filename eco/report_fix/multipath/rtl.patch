@@ -11,7 +11,7 @@
  
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
-@@ -542,7 +542,7 @@
+@@ -555,7 +555,7 @@
          PEAK: begin
            if (word_valid) begin
              if (candidate_check && candidate_peak && !found) begin
@@ -20,7 +20,7 @@
                peak_lane       <= candidate_lane;
                peak_hypothesis <= window_hypothesis;
                peak_value      <= window_current;
-@@ -562,7 +562,7 @@
+@@ -575,7 +575,7 @@
          PEAK_LAST: begin
            items <= '0;
            if (candidate_peak && !found) begin

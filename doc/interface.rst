@@ -218,8 +218,7 @@ Reports
 Each enabled cell gives exactly one report for each measurement, after its last
 pass or skip in the measurement's last symbol. A base report is two words.
 ``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the second. Reports
-leave in the order their searches end, which is the cell order within a
-measurement.
+leave in measurement order, and in cell order within a measurement.
 
 Word 0:
 
@@ -402,18 +401,34 @@ claims. If a measurement is already queued, START has no further effect. With
 CONTINUOUS set, a new measurement is queued each time one starts, so
 measurements follow each other without a gap until you clear it.
 
-When a measurement starts, the cell registers and CONFIG are copied into one of
-two active sets, chosen by bit 0 of the measurement number. Its passes, searches
-and reports use that set alone. A write to a cell register or CONFIG therefore
-takes effect from the next measurement, and the last passes and searches of one
-measurement are not disturbed by the start of the next.
+A measurement is in flight from its start until the search of its last enabled
+cell has been requested, and up to four measurements can be in flight. Each
+uses its own copy of the cell registers and CONFIG, taken from one of two active
+sets, and its passes, searches and reports use that copy alone. A starting
+measurement takes a fresh copy into the set that no measurement in flight uses
+if a cell register or CONFIG was written since the newest copy was taken, and
+shares the newest copy otherwise. A write therefore takes effect from the next
+measurement, or, while both sets are in use, from the first later start that
+finds the older set free. The last passes and searches of one measurement are
+never disturbed by the start of the next.
+
+A measurement that starts while four are in flight is not processed. It still
+claims its NSYM + 1 strobes and its number, so the next measurement starts as
+usual. Each of its strobes counts one skipped pass for each cell enabled at its
+start, and REPORTS_LOST counts one report for each of those cells. This needs
+strobes far closer together than any symbol of the air interface.
 
 In each symbol of a measurement the enabled cells are processed in index order.
 A pass of cell ``c`` starts once the previous pass has finished and sample
 ``base + WINDOW[c] + LANES + 2046`` has been accepted. Passes that find their
-samples already there run back to back, 2,048 + ``LANES`` cycles each. A symbol
-whose strobe arrives while two earlier symbols still wait to be processed is not
-processed: each enabled cell counts one skipped pass for it.
+samples already there run back to back, 2,048 + ``LANES`` cycles each.
+
+A symbol waits from its strobe until its first pass or skip starts. A symbol in
+which no cell is enabled waits until the sequencer has stepped past the twelve
+cells, about 13 cycles after it reaches the head of the queue. A symbol whose
+strobe arrives while two earlier symbols still wait is not processed: each
+enabled cell counts one skipped pass for it. The block thus holds the symbol
+being processed and two waiting symbols.
 
 A pass overruns when, as it starts, the newest sample accepted is
 ``base + WINDOW[c] + 4088`` or later, because its oldest samples can then be
@@ -421,9 +436,21 @@ overwritten before they are read. Windows that ascend with the cell index never
 overrun.
 
 The first pass of a cell to complete in a measurement writes its noncoherent
-sums, and each later pass adds to them. A cell's search starts after its last
-pass or skip in the measurement. PASS_CYCLES is 12 x (2,048 + ``LANES``) =
-25,248 for a symbol whose twelve passes run back to back.
+sums, and each later pass adds to them. A cell's search is requested once its
+last pass in the measurement has ended or its last skip has started, in
+measurement order and, within a measurement, in cell order. Up to four requests
+wait in the search's queue, and a search of a cell with a completed pass waits
+for the noncoherent writes of that cell's last pass. A cell's first pass or skip in a
+measurement waits until the search of the same cell in an earlier measurement
+has been requested and, if that measurement had a pass of the cell, has read
+the sums.
+
+A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
+or its last skip starts: 182 cycles for the writes of that pass, then the
+searches of at most twelve cells with a completed pass, 361 cycles each, and of
+at most 47 cells without one, 4 cycles each. PASS_CYCLES
+is 12 x (2,048 + ``LANES``) = 25,248 for a symbol whose twelve passes run back
+to back.
 
 Resets
 ------

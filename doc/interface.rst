@@ -209,8 +209,10 @@ skipped: SKIPPED counts it and the report's skipped flag is set. A slot loaded
 with another tag is left as it is, so that a replica loaded early for a later
 symbol is kept.
 
-A replica read and a replica write on one macro in one cycle are resolved
-inside the block, and never show at the port.
+Cells ``4k`` to ``4k + 3`` keep their slots in one macro. While a pass runs,
+it reads its replica from that macro once in 32 cycles, and a beat of a packet
+to one of the other three cells of the macro that meets such a read waits one
+cycle, with ``rep_tready`` low for one cycle. No beat is lost.
 
 Reports
 -------
@@ -485,6 +487,9 @@ Outcomes where requests meet
      - No further effect
    * - Replica packet to a cell whose pass runs
      - Waits until the pass has ended
+   * - Replica read and replica write on one macro in one cycle
+     - The read goes first and the write waits one cycle. ``rep_tready`` is
+       low in the next cycle, for one cycle
    * - Ring read and ring write on one macro in one cycle
      - The read goes first; the written word waits in a one-word buffer.
        Not visible at the ports

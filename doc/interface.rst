@@ -402,7 +402,9 @@ A measurement is NSYM + 1 consecutive symbols. Writing CTRL.START queues one. A
 queued measurement starts at the first strobe that no running measurement
 claims. If a measurement is already queued, START has no further effect. With
 CONTINUOUS set, a new measurement is queued each time one starts, so
-measurements follow each other without a gap until you clear it.
+measurements follow each other without a gap until you clear it. Clearing it
+queues no further measurement, and one that is already queued still runs.
+Measurements are numbered from 0 in the order they start after the core reset.
 
 When a measurement starts, the cell registers and CONFIG are copied into one of
 two active sets, chosen by bit 0 of the measurement number. Its passes, searches
@@ -412,15 +414,28 @@ measurement are not disturbed by the start of the next.
 
 In each symbol of a measurement the enabled cells are processed in index order.
 A pass of cell ``c`` starts once the previous pass has finished and sample
-``base + WINDOW[c] + LANES + 2046`` has been accepted. Passes that find their
-samples already there run back to back, 2,048 + ``LANES`` cycles each. A symbol
-whose strobe arrives while two earlier symbols still wait to be processed is not
-processed: each enabled cell counts one skipped pass for it.
+``base + WINDOW[c] + LANES + 2046`` has been accepted. Its first preload cycle
+comes 6 cycles after that sample is accepted, or 7 when the sample's ring write
+meets a ring read. Passes that find their samples already there run back to
+back, 2,048 + ``LANES`` cycles each. A pass that finds no usable replica is
+skipped in the cycle that would have been its first preload cycle, so a skip
+waits for its samples and for the previous pass as a pass does. The next pass
+can start 5 cycles after a skip, and one cycle later for each cell not enabled
+in between.
+
+A symbol whose strobe arrives while two earlier symbols still wait to be
+processed is not processed: each enabled cell counts one skipped pass for it. A
+symbol of a measurement in which no cell is enabled is queued and waits like any
+other, so it can cause a later symbol to be dropped. It leaves the queue once
+the sequencer has stepped past all twelve cells, about 13 cycles after it
+becomes the symbol being processed.
 
 A pass overruns when, as it starts, the newest sample accepted is
 ``base + WINDOW[c] + 4088`` or later, because its oldest samples can then be
-overwritten before they are read. Windows that ascend with the cell index never
-overrun.
+overwritten before they are read. At the nominal rate, windows that ascend with
+the cell index never overrun, as long as each symbol's last pass ends before the
+next symbol's first pass has its samples, so that the next symbol's passes are
+not held up.
 
 The first pass of a cell to complete in a measurement writes its noncoherent
 sums, and each later pass adds to them. A cell's search starts after its last
@@ -491,8 +506,8 @@ Outcomes where requests meet
      - The read goes first and the write waits one cycle. ``rep_tready`` is
        low in the next cycle, for one cycle
    * - Ring read and ring write on one macro in one cycle
-     - The read goes first; the written word waits in a one-word buffer.
-       Not visible at the ports
+     - The read goes first; the written word waits in a one-word buffer. A
+       pass that waits for a sample of that word starts one cycle later
    * - Noncoherent update and peak search on one macro in one cycle
      - The update goes first and the search waits. Not visible at the ports
    * - Report ready while the FIFO is empty

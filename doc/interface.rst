@@ -329,8 +329,9 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x004
      - CTRL
      - RW
-     - 0 START (write 1 to queue a measurement; reads 1 while one is queued),
-       1 CONTINUOUS (queue the next measurement as each one starts)
+     - 0 START (write 1 to queue a measurement, and writing 0 takes back
+       nothing; reads 1 while one is queued), 1 CONTINUOUS (queue the next
+       measurement as each one starts)
    * - 0x008
      - CONFIG
      - RW
@@ -339,13 +340,17 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x00C
      - STATUS
      - RO
-     - 0 RUNNING (a measurement is in progress), 1 QUEUED, 15:8 the number of
-       the latest measurement started
+     - 0 RUNNING (1 from a measurement's start while any measurement claims
+       strobes, has a symbol queued or has a search not yet issued, and the
+       last reports can still follow after it falls), 1 QUEUED, 15:8 the
+       number of the latest measurement started
    * - 0x010
      - PASS_CYCLES
      - RO
-     - 31:0 cycles from the first preload cycle of the last processed symbol's
-       first pass to the last accumulate cycle of its last pass
+     - 31:0 cycles from the first preload cycle of a symbol's first pass to the
+       last accumulate cycle of its last pass, taken once the symbol's last
+       pass or skip has started and its last pass has ended. A symbol whose
+       passes were all skipped or dropped leaves it unchanged
    * - 0x014
      - LOADED
      - RO
@@ -353,26 +358,27 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x018
      - SYMBOLS
      - RO
-     - 15:0 symbol strobes counted since the core reset
+     - 15:0 symbol strobes counted since the core reset, wrapping after
+       0xFFFF
    * - 0x020
      - REPLICA_ERRORS
-     - RC
+     - WC
      - 15:0 replica packets of the wrong length or cell
    * - 0x024
      - REPLICA_LATE
-     - RC
+     - WC
      - 15:0 replica packets for a symbol already passed
    * - 0x028
      - SKIPPED
-     - RC
+     - WC
      - 15:0 passes skipped
    * - 0x02C
      - OVERRUNS
-     - RC
+     - WC
      - 15:0 passes flagged as overrun
    * - 0x030
      - REPORTS_LOST
-     - RC
+     - WC
      - 15:0 reports dropped at a full FIFO
    * - 0x100 + 16c
      - WINDOW[c]
@@ -392,8 +398,9 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
      - RW
      - 0 cell ``c`` takes part in measurements (reset 0)
 
-``c`` is 0 to 11. The counters (RC) saturate at 0xFFFF, and any write clears
-them. A write and a count in the same cycle leave the counter at 0.
+``c`` is 0 to 11. The counters (WC) saturate at 0xFFFF. Any write clears
+them, whatever its data, and a read leaves them unchanged. A write and a count
+in the same cycle leave the counter at 0.
 
 Measurements
 ------------

@@ -175,9 +175,11 @@ at the beat with ``rep_tlast`` high.
 Each cell has one replica slot with a loaded bit and a stored tag. Define the
 next symbol of cell ``c`` as the symbol of cell ``c``'s next pass: the symbol
 being processed, if cell ``c``'s pass in it has not started or been skipped,
-and otherwise the next symbol to be processed. A symbol outside a measurement
-counts as processed when its strobe arrives. For a packet to cell ``c`` with tag
-``T``, let ``d = (T - next symbol) mod 16``.
+and otherwise the next symbol to be processed. For a cell that is not enabled
+in the symbol being processed, that symbol stays the next symbol until the
+sequencer has passed the cell's index, as if its pass had been skipped there. A
+symbol outside a measurement counts as processed when its strobe arrives. For a
+packet to cell ``c`` with tag ``T``, let ``d = (T - next symbol) mod 16``.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +510,16 @@ Outcomes where requests meet
    * - CTRL.START written while a measurement is queued
      - No further effect
    * - Replica packet to a cell whose pass runs
-     - Waits until the pass has ended
+     - Waits until the pass has ended. Its next beat can be taken 2 cycles
+       after the pass's last accumulate cycle
+   * - First beat of a replica packet near its cell's pass start or skip,
+       where the cell's next symbol changes
+     - A first beat is judged when it leaves the skid buffer, at the earliest
+       in the cycle after the port accepts it. One judged 2 or more cycles
+       before the pass's first preload cycle or the skip meets the old next
+       symbol. One judged later meets the new next symbol, after the skip, or
+       after a pass once the pass has ended. A first beat accepted 2 cycles
+       before or later therefore always meets the new next symbol
    * - Replica read and replica write on one macro in one cycle
      - The read goes first and the write waits one cycle. ``rep_tready`` is
        low in the next cycle, for one cycle

@@ -300,7 +300,9 @@ nothing.
 
 The report stream may be held off for any time. Reports then wait in a FIFO of
 4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
-counts it. The lanes never stall for the report stream.
+counts it. A report keeps its FIFO slot until the rising edge after the one that
+loads its word 1 into the port register, and the slot takes a new report from
+the next rising edge on. The lanes never stall for the report stream.
 
 APB
 ---

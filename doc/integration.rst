@@ -449,19 +449,18 @@ each output that sees more load.
 The reset ports have no hold check, since their synchronizers release on the
 clock. Inside the block, setup was closed with 27 ps of clock uncertainty and
 5% of on-chip variation on cells and nets, 10% on the macros, and hold with
-8 ps. Run 13 left +40.7 ps of setup slack and +9.8 ps of hold slack on the
-base, and +23.9 ps and +9.9 ps on the multipath revision, worst over both
+8 ps. Run 21 left +27.9 ps of setup slack and +10.7 ps of hold slack on the
+base, and +36.2 ps and +11.6 ps on the multipath revision, worst over both
 modes and corners. That hold margin is small, so time the block flat in the
 top, with its netlist and the parasitics of each corner, before you rely on
 the timing models for hold.
 
 Sign-off launches an input at the early clock arrival of a register inside the
 block, and the hand-off constraints launch it at the mean arrival, so the
-constraints leave more hold on the input paths than sign-off found. At the
-fast corner the worst port path holds +15.7 ps with the hand-off constraints
-on the base, where sign-off found +11.0 ps, and +13.5 ps on the multipath
-revision, where sign-off found +9.9 ps. Keep that difference in hand when you
-close hold at the block's inputs.
+constraints leave more hold on the input paths than sign-off found. Run 21
+read its hand-off views back but did not record the port paths' slack from
+that read-back, so the size of that difference on these views is not given.
+Keep the difference in hand when you close hold at the block's inputs.
 
 Hand-off views
 --------------

@@ -161,7 +161,9 @@ Clocks
 
 The two clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block, so you can source them from unrelated
-clocks.
+clocks. Either clock may stop outside reset, and the block resumes where it
+stopped when the clock runs again. An APB access waits while ``core_clk`` is
+stopped, and completes once it runs.
 
 .. list-table::
    :header-rows: 1

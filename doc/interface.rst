@@ -529,8 +529,17 @@ Outcomes where requests meet
      - Outcome
    * - Counter cleared by a write in the cycle it counts
      - The counter reads 0
-   * - Cell register written during a measurement
-     - Takes effect from the next measurement
+   * - Cell register or CONFIG written during a measurement
+     - Takes effect from the next measurement, or, while both active sets are
+       in use, from the first later start that finds the older set free
+   * - Measurement start while four measurements are in flight
+     - Not processed. Its strobes count skipped passes and REPORTS_LOST counts
+       its reports
+   * - Strobe while two earlier symbols wait
+     - The symbol is not processed. Its enabled cells count skipped passes
+   * - Cell's first pass or skip in a measurement while the cell's search in
+       an earlier measurement is not requested or has not read the sums
+     - The pass or skip waits, and later cells wait behind it
    * - CTRL.START written while a measurement is queued
      - No further effect
    * - Replica packet to a cell whose pass runs

@@ -153,7 +153,8 @@ the east side. The pass sequencer and the APB bridge sit under the north edge.
      - Noise floor, earliest local maximum, interpolation by a sequential
        divider, report FIFO and report stream
    * - ``pass_sequencer``
-     - Cell registers, the two active sets, measurement and symbol scheduling,
+     - Cell registers, the two active sets, four measurement records, the
+       symbol queue, each cell's bookkeeping, pass and search scheduling,
        status, counters and the pass-cycle counter
    * - ``apb_bridge``
      - APB slave on ``apb_pclk``, four-phase request and acknowledge into the
@@ -176,8 +177,35 @@ passes run back to back, and 12 passes take 12 x 2,104 = 25,248 of the about
 The shadow chain moves one lane's segment sum toward the combiner every 3
 cycles, so a segment's 3 x ``LANES`` = 168 rotations finish well within the
 next segment's 256 cycles. After the eighth segment the combiner computes the
-power straight from the final coherent sum. A cell's search starts after its
-last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
+power straight from the final coherent sum. The last noncoherent write of a
+pass comes 3 x ``LANES`` + 14 = 182 cycles after its last accumulate cycle, and
+a search of the cell starts after it.
+
+Scheduling
+~~~~~~~~~~
+
+The sequencer keeps a queue of three symbols: the one whose passes have begun
+and two that wait. Each entry holds the symbol's base, tag, last-symbol flag and
+the record of its measurement. A record is taken at each measurement start and
+freed once the measurement's last search has been requested and none of its
+symbols is queued or still to be claimed. It holds the measurement number, the
+active set that the measurement uses and two flags for symbols dropped whole.
+Four records cover the symbols in the queue, the measurement claiming strobes
+and the searches that lag behind them.
+
+The two active sets hold 754 flops, so they are shared: a start copies the
+registers only into the set that no record uses, and only after a write. Each
+cell's pass count and its skipped, overrun and last-pass flags are kept once,
+with the record they belong to. They are owed to the search from the cell's
+first pass or skip in a measurement until that search is requested, and a later
+measurement's first pass or skip of the cell waits for it. The same pass also
+waits until that search has read the cell's noncoherent sums, because the pass
+would overwrite them. Searches are requested in measurement and cell order as
+long as the peak search's four-entry queue has room, and a request with data
+waits in the queue until no pass of its cell has writes to do. The peak search
+tracks those passes from the sequencer's launch to the store's last write; two
+entries suffice, because passes start at least 2,104 cycles apart and finish
+their writes about 2,290 cycles after their launch.
 
 Memories
 ~~~~~~~~

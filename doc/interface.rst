@@ -175,9 +175,11 @@ at the beat with ``rep_tlast`` high.
 Each cell has one replica slot with a loaded bit and a stored tag. Define the
 next symbol of cell ``c`` as the symbol of cell ``c``'s next pass: the symbol
 being processed, if cell ``c``'s pass in it has not started or been skipped,
-and otherwise the next symbol to be processed. A symbol outside a measurement
-counts as processed when its strobe arrives. For a packet to cell ``c`` with tag
-``T``, let ``d = (T - next symbol) mod 16``.
+and otherwise the next symbol to be processed. For a cell that is not enabled
+in the symbol being processed, that symbol stays the next symbol until the
+sequencer has passed the cell's index, as if its pass had been skipped there. A
+symbol outside a measurement counts as processed when its strobe arrives. For a
+packet to cell ``c`` with tag ``T``, let ``d = (T - next symbol) mod 16``.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +211,10 @@ skipped: SKIPPED counts it and the report's skipped flag is set. A slot loaded
 with another tag is left as it is, so that a replica loaded early for a later
 symbol is kept.
 
-A replica read and a replica write on one macro in one cycle are resolved
-inside the block, and never show at the port.
+Cells ``4k`` to ``4k + 3`` keep their slots in one macro. While a pass runs,
+it reads its replica from that macro once in 32 cycles, and a beat of a packet
+to one of the other three cells of the macro that meets such a read waits one
+cycle, with ``rep_tready`` low for one cycle. No beat is lost.
 
 Reports
 -------
@@ -218,8 +222,7 @@ Reports
 Each enabled cell gives exactly one report for each measurement, after its last
 pass or skip in the measurement's last symbol. A base report is two words.
 ``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the second. Reports
-leave in the order their searches end, which is the cell order within a
-measurement.
+leave in measurement order, and in cell order within a measurement.
 
 Word 0:
 
@@ -296,7 +299,9 @@ nothing.
 
 The report stream may be held off for any time. Reports then wait in a FIFO of
 4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
-counts it. The lanes never stall for the report stream.
+counts it. A report keeps its FIFO slot until the rising edge after the one that
+loads its word 1 into the port register, and the slot takes a new report from
+the next rising edge on. The lanes never stall for the report stream.
 
 APB
 ---
@@ -327,8 +332,9 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x004
      - CTRL
      - RW
-     - 0 START (write 1 to queue a measurement; reads 1 while one is queued),
-       1 CONTINUOUS (queue the next measurement as each one starts)
+     - 0 START (write 1 to queue a measurement, and writing 0 takes back
+       nothing; reads 1 while one is queued), 1 CONTINUOUS (queue the next
+       measurement as each one starts)
    * - 0x008
      - CONFIG
      - RW
@@ -337,13 +343,17 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x00C
      - STATUS
      - RO
-     - 0 RUNNING (a measurement is in progress), 1 QUEUED, 15:8 the number of
-       the latest measurement started
+     - 0 RUNNING (1 from a measurement's start while any measurement claims
+       strobes, has a symbol queued or has a search not yet issued, and the
+       last reports can still follow after it falls), 1 QUEUED, 15:8 the
+       number of the latest measurement started
    * - 0x010
      - PASS_CYCLES
      - RO
-     - 31:0 cycles from the first preload cycle of the last processed symbol's
-       first pass to the last accumulate cycle of its last pass
+     - 31:0 cycles from the first preload cycle of a symbol's first pass to the
+       last accumulate cycle of its last pass, taken once the symbol's last
+       pass or skip has started and its last pass has ended. A symbol whose
+       passes were all skipped or dropped leaves it unchanged
    * - 0x014
      - LOADED
      - RO
@@ -351,26 +361,27 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x018
      - SYMBOLS
      - RO
-     - 15:0 symbol strobes counted since the core reset
+     - 15:0 symbol strobes counted since the core reset, wrapping after
+       0xFFFF
    * - 0x020
      - REPLICA_ERRORS
-     - RC
+     - WC
      - 15:0 replica packets of the wrong length or cell
    * - 0x024
      - REPLICA_LATE
-     - RC
+     - WC
      - 15:0 replica packets for a symbol already passed
    * - 0x028
      - SKIPPED
-     - RC
+     - WC
      - 15:0 passes skipped
    * - 0x02C
      - OVERRUNS
-     - RC
+     - WC
      - 15:0 passes flagged as overrun
    * - 0x030
      - REPORTS_LOST
-     - RC
+     - WC
      - 15:0 reports dropped at a full FIFO
    * - 0x100 + 16c
      - WINDOW[c]
@@ -390,8 +401,9 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
      - RW
      - 0 cell ``c`` takes part in measurements (reset 0)
 
-``c`` is 0 to 11. The counters (RC) saturate at 0xFFFF, and any write clears
-them. A write and a count in the same cycle leave the counter at 0.
+``c`` is 0 to 11. The counters (WC) saturate at 0xFFFF. Any write clears
+them, whatever its data, and a read leaves them unchanged. A write and a count
+in the same cycle leave the counter at 0.
 
 Measurements
 ------------
@@ -400,30 +412,68 @@ A measurement is NSYM + 1 consecutive symbols. Writing CTRL.START queues one. A
 queued measurement starts at the first strobe that no running measurement
 claims. If a measurement is already queued, START has no further effect. With
 CONTINUOUS set, a new measurement is queued each time one starts, so
-measurements follow each other without a gap until you clear it.
+measurements follow each other without a gap until you clear it. Clearing it
+queues no further measurement, and one that is already queued still runs.
+Measurements are numbered from 0 in the order they start after the core reset.
 
-When a measurement starts, the cell registers and CONFIG are copied into one of
-two active sets, chosen by bit 0 of the measurement number. Its passes, searches
-and reports use that set alone. A write to a cell register or CONFIG therefore
-takes effect from the next measurement, and the last passes and searches of one
-measurement are not disturbed by the start of the next.
+A measurement is in flight from its start until the search of its last enabled
+cell has been requested, and up to four measurements can be in flight. Each
+uses its own copy of the cell registers and CONFIG, taken from one of two active
+sets, and its passes, searches and reports use that copy alone. A starting
+measurement takes a fresh copy into the set that no measurement in flight uses
+if a cell register or CONFIG was written since the newest copy was taken, and
+shares the newest copy otherwise. A write therefore takes effect from the next
+measurement, or, while both sets are in use, from the first later start that
+finds the older set free. The last passes and searches of one measurement are
+never disturbed by the start of the next.
+
+A measurement that starts while four are in flight is not processed. It still
+claims its NSYM + 1 strobes and its number, so the next measurement starts as
+usual. Each of its strobes counts one skipped pass for each cell enabled at its
+start, and REPORTS_LOST counts one report for each of those cells. This needs
+strobes far closer together than any symbol of the air interface.
 
 In each symbol of a measurement the enabled cells are processed in index order.
 A pass of cell ``c`` starts once the previous pass has finished and sample
-``base + WINDOW[c] + LANES + 2046`` has been accepted. Passes that find their
-samples already there run back to back, 2,048 + ``LANES`` cycles each. A symbol
-whose strobe arrives while two earlier symbols still wait to be processed is not
-processed: each enabled cell counts one skipped pass for it.
+``base + WINDOW[c] + LANES + 2046`` has been accepted. Its first preload cycle
+comes 6 cycles after that sample is accepted, or 7 when the sample's ring write
+meets a ring read. Passes that find their samples already there run back to
+back, 2,048 + ``LANES`` cycles each. A pass that finds no usable replica is
+skipped in the cycle that would have been its first preload cycle, so a skip
+waits for its samples and for the previous pass as a pass does. The next pass
+can start 5 cycles after a skip, and one cycle later for each cell not enabled
+in between.
+
+A symbol waits from its strobe until its first pass or skip starts. A symbol
+whose strobe arrives while two earlier symbols still wait is not processed: each
+enabled cell counts one skipped pass for it. The block thus holds the symbol
+being processed and two waiting symbols. A symbol of a measurement in which no
+cell is enabled is queued and waits like any other, so it can cause a later
+symbol to be dropped. It leaves the queue once the sequencer has stepped past
+all twelve cells, about 13 cycles after it becomes the symbol being processed.
 
 A pass overruns when, as it starts, the newest sample accepted is
 ``base + WINDOW[c] + 4088`` or later, because its oldest samples can then be
-overwritten before they are read. Windows that ascend with the cell index never
-overrun.
+overwritten before they are read. At the nominal rate, windows that ascend with
+the cell index never overrun, as long as each symbol's last pass ends before the
+next symbol's first pass has its samples, so that the next symbol's passes are
+not held up.
 
 The first pass of a cell to complete in a measurement writes its noncoherent
-sums, and each later pass adds to them. A cell's search starts after its last
-pass or skip in the measurement. PASS_CYCLES is 12 x (2,048 + ``LANES``) =
-25,248 for a symbol whose twelve passes run back to back.
+sums, and each later pass adds to them. A cell's search is requested once its
+last pass in the measurement has ended or its last skip has started, in
+measurement order and, within a measurement, in cell order. Up to four requests
+wait in the search's queue, and a search of a cell with a completed pass waits
+for the noncoherent writes of that cell's last pass. A cell's first pass or skip
+in a measurement waits until the search of the same cell in an earlier
+measurement has been requested and, if that measurement had a pass of the cell,
+has read the sums.
+
+A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
+or its last skip starts: 182 cycles for the writes of that pass, then the
+searches of at most twelve cells with a completed pass, 361 cycles each, and of
+at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
+``LANES``) = 25,248 for a symbol whose twelve passes run back to back.
 
 Resets
 ------
@@ -479,15 +529,36 @@ Outcomes where requests meet
      - Outcome
    * - Counter cleared by a write in the cycle it counts
      - The counter reads 0
-   * - Cell register written during a measurement
-     - Takes effect from the next measurement
+   * - Cell register or CONFIG written during a measurement
+     - Takes effect from the next measurement, or, while both active sets are
+       in use, from the first later start that finds the older set free
+   * - Measurement start while four measurements are in flight
+     - Not processed. Its strobes count skipped passes and REPORTS_LOST counts
+       its reports
+   * - Strobe while two earlier symbols wait
+     - The symbol is not processed. Its enabled cells count skipped passes
+   * - Cell's first pass or skip in a measurement while the cell's search in
+       an earlier measurement is not requested or has not read the sums
+     - The pass or skip waits, and later cells wait behind it
    * - CTRL.START written while a measurement is queued
      - No further effect
    * - Replica packet to a cell whose pass runs
-     - Waits until the pass has ended
+     - Waits until the pass has ended. Its next beat can be taken 2 cycles
+       after the pass's last accumulate cycle
+   * - First beat of a replica packet near its cell's pass start or skip,
+       where the cell's next symbol changes
+     - A first beat is judged when it leaves the skid buffer, at the earliest
+       in the cycle after the port accepts it. One judged 2 or more cycles
+       before the pass's first preload cycle or the skip meets the old next
+       symbol. One judged later meets the new next symbol, after the skip, or
+       after a pass once the pass has ended. A first beat accepted 2 cycles
+       before or later therefore always meets the new next symbol
+   * - Replica read and replica write on one macro in one cycle
+     - The read goes first and the write waits one cycle. ``rep_tready`` is
+       low in the next cycle, for one cycle
    * - Ring read and ring write on one macro in one cycle
-     - The read goes first; the written word waits in a one-word buffer.
-       Not visible at the ports
+     - The read goes first; the written word waits in a one-word buffer. A
+       pass that waits for a sample of that word starts one cycle later
    * - Noncoherent update and peak search on one macro in one cycle
      - The update goes first and the search waits. Not visible at the ports
    * - Report ready while the FIFO is empty

@@ -912,7 +912,7 @@ def symbol_queue_nominal(seed=1212):
     steps = [int(rng.integers(12, 80)) for _ in cells]
     thresholds = [int(rng.integers(0x30, 0x70)) for _ in cells]
     active = hm.ActiveSet(windows, steps, thresholds, [1] * hm.CELLS, nsym=3, pshift=12)
-    length = bases[3] + windows[11] + PASS_TRIGGER + int(hm.CELLS * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 200
+    length = bases[3] + windows[11] + PASS_TRIGGER + int(hm.CELLS * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 500
     epoch = Epoch(case, length)
     epoch.strobes = list(bases)
     replicas = replica_set(case, range(4), cells)
@@ -936,6 +936,7 @@ def symbol_queue_nominal(seed=1212):
         if m < 3:
             assert schedule.arrival(at) < schedule.symbols[m + 1][2] - 2000
         readings.append(at)
+    assert readings[-1] < length - 100
     expect_measurement(case, epoch, 0, active, bases, all_run(4), pass_replicas(replicas, range(4)), "nominal")
 
     prologue(case, 260, "symbol_queue_nominal: 12 cells at window 1100, 4 symbols, 61.44 Msps")

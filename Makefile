@@ -53,14 +53,14 @@ bench:
 bench-quick:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench_quick -j $(THREADS)
 
-# One run in Verilator
+# One run in Verilator, with the bench's checks inside the RTL, which sign-off's builds leave out
 SIM_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('design.json')); print(' '.join(d['files']))") \
 	tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv tb/handari_corr_tb.sv
 TEST ?= workload
 
 build/sim/handari_corr_tb: $(SIM_FILES)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module handari_corr_tb \
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module handari_corr_tb +define+RTL_CHECKS \
 		-Mdir build/sim/obj -o ../handari_corr_tb $(SIM_FILES) > build/sim.log 2>&1 || { tail -20 build/sim.log; exit 1; }
 
 sim: build/sim/handari_corr_tb

@@ -247,6 +247,26 @@ def core_reset(seed=202):
     return case
 
 
+# APB accesses cut by a short core reset around their acknowledge
+def access_reset(seed=212):
+    case = Case("access_reset", seed)
+    prologue(case, 400, "access_reset: core resets of 3 to 8 edges around an APB acknowledge")
+
+    # Sweep the reset across the acknowledge, which comes 24 or 25 core edges after the setup
+    for phase in range(8):
+        for length in range(3, 9):
+            for delay in range(21, 30):
+                case.cmd("cut_timing", phase, delay, length)
+                case.cmd("cut_rd", ID, ID_VALUE)
+                case.cmd("cut_wr", window_reg(3), 0x777, 0)
+    case.cmd("cut_outcomes")
+    case.rd(window_reg(3), 0)
+    case.wr(window_reg(3), 0x777)
+    case.rd(window_reg(3), 0x777)
+    case.cmd("end")
+    return case
+
+
 # APB reset alone
 def apb_reset(seed=303):
     case = Case("apb_reset", seed)
@@ -1233,8 +1253,8 @@ def random_3():
     return random_run(3, 1003)
 
 
-TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-         random_3, search_overlap]
+TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
+         random_2, random_3, search_overlap]
 
 
 def main():

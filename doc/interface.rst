@@ -454,8 +454,12 @@ domain goes on running.
    * - APB access while the bridge sees the core in reset
      - Completes with ``apb_pslverr`` high, reads 0 and writes nothing
    * - APB access in flight when the core reset starts
-     - Waits for the core to leave reset, then completes with ``apb_pslverr``
-       high and writes nothing
+     - If the core domain answered the access before the core logic reset,
+       the access completes normally with its read data and ``apb_pslverr``
+       low, possibly while the core domain is still in reset. A write was then
+       carried out, and the reset undoes it. Otherwise the access waits for the
+       core to leave reset, then completes with ``apb_pslverr`` high, reads 0
+       and writes nothing
    * - ``apb_presetn`` falls
      - The bridge returns to idle and ``apb_pready`` is low. An access in flight
        is either carried out whole in the core domain or not at all, never with

@@ -264,20 +264,25 @@ The crossings are:
    * - Crossing
      - Scheme
    * - APB request, ``apb_pclk`` to ``core_clk``
-     - Level, two-flop synchronizer; address, data and direction are held
-       stable from before the request rises until the acknowledge is seen
+     - Level, two-flop synchronizer without a reset. Address, data and
+       direction are held stable from before the request rises until the
+       acknowledge is seen
    * - Acknowledge, ``core_clk`` to ``apb_pclk``
-     - Level, two-flop synchronizer; read data and error are held stable from
-       before the acknowledge rises until the request falls
+     - Level, two-flop synchronizer. The acknowledge stays high through a core
+       reset until the request is seen low. Read data and error are held stable
+       from before the acknowledge rises until the request falls
    * - Core reset state, ``core_clk`` to ``apb_pclk``
      - Two-flop synchronizer
    * - ``core_rst_n``, ``apb_presetn``
      - ``reset_sync``
 
-After the core domain leaves reset it keeps a flag that refuses the APB request
-until it has seen the request low once. A request that was in flight across a
-core reset is then acknowledged with an error and not carried out, so the
-access cannot both fail and take effect.
+An access that the core acknowledged before a core reset therefore completes
+normally, even while the core is still in reset. After the core domain leaves
+reset it keeps a flag that refuses the APB request until it has seen the request
+low once. A request that the core had not acknowledged when the reset began is
+then acknowledged with an error and not carried out, so the access cannot both
+fail and take effect. The read data and error registers load only when the core
+answers a request or refuses one that it has not acknowledged.
 
 Scan and clock gating
 ---------------------

@@ -86,4 +86,4 @@ reason = "held stable from before the request rises until the acknowledge is see
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
-reason = "held stable from before the acknowledge rises until the request falls; the APB side loads them when the synchronized acknowledge is first seen"
+reason = "loaded only when the core answers a request or refuses one that it has not acknowledged, and the acknowledge stays high through a core reset until the request is seen low, so they are stable from before the acknowledge rises until the request falls; the APB side loads them when the synchronized acknowledge is first seen"

@@ -174,26 +174,23 @@ module apb_bridge (
     if (core_rst) begin
       reg_request <= 1'b0;
       pending <= 1'b0;
-      if (~request_seen) begin
-        acknowledge <= 1'b0;
-      end
     end else begin
       reg_request <= request_new & ~refuse;
-      if (request_new) begin
-        if (refuse) begin
-          acknowledge <= 1'b1;
-        end else begin
-          pending <= 1'b1;
-        end
+      if (request_new & ~refuse) begin
+        pending <= 1'b1;
       end
       if (pending & reg_response) begin
         pending <= 1'b0;
-        acknowledge <= 1'b1;
-      end
-      if (acknowledge & ~request_seen) begin
-        acknowledge <= 1'b0;
       end
     end
+  end
+
+  // Hold the acknowledge until the request falls, through a core reset as well
+  // The flop has no reset and is written as one expression, so that an unknown synchronizer output at power-up
+  // clears it as soon as the request is seen low.
+  always_ff @(posedge core_clk) begin
+    acknowledge <= (acknowledge & request_seen) |
+                   (~core_rst & ((request_new & refuse) | (pending & reg_response)));
   end
 
   // Capture the held access in the core domain

@@ -1,14 +1,3 @@
---- a/rtl/pass_sequencer.sv
-+++ b/rtl/pass_sequencer.sv
-@@ -1139,7 +1139,7 @@
-   // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
-   logic [7:0] revision;
- 
--  revision_cells #(.VALUE(8'h01)) u_revision_cells (
-+  revision_cells #(.VALUE(8'h02)) u_revision_cells (
-     .revision(revision)
-   );
- 
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
 @@ -44,6 +44,7 @@
@@ -605,4 +594,15 @@
 +      rpt_tuser  <= (next_part == 2'd0);
      end
    end
+ 
+--- a/rtl/pass_sequencer.sv
++++ b/rtl/pass_sequencer.sv
+@@ -1139,7 +1139,7 @@
+   // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
+   logic [7:0] revision;
+ 
+-  revision_cells #(.VALUE(8'h01)) u_revision_cells (
++  revision_cells #(.VALUE(8'h02)) u_revision_cells (
+     .revision(revision)
+   );
  

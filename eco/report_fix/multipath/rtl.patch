@@ -1,14 +1,3 @@
---- a/rtl/pass_sequencer.sv
-+++ b/rtl/pass_sequencer.sv
-@@ -1139,7 +1139,7 @@
-   // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
-   logic [7:0] revision;
- 
--  revision_cells #(.VALUE(8'h02)) u_revision_cells (
-+  revision_cells #(.VALUE(8'h12)) u_revision_cells (
-     .revision(revision)
-   );
- 
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
 @@ -555,7 +555,7 @@
@@ -29,3 +18,14 @@
              peak_lane       <= candidate_lane;
              peak_hypothesis <= window_hypothesis;
              peak_value      <= window_current;
+--- a/rtl/pass_sequencer.sv
++++ b/rtl/pass_sequencer.sv
+@@ -1139,7 +1139,7 @@
+   // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
+   logic [7:0] revision;
+ 
+-  revision_cells #(.VALUE(8'h02)) u_revision_cells (
++  revision_cells #(.VALUE(8'h12)) u_revision_cells (
+     .revision(revision)
+   );
+ 

@@ -14,7 +14,7 @@ include eco/report_fix/report_fix.mk
 include tools/eco.mk
 include grade/grade.mk
 
-.PHONY: help check bench bench-quick cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
+.PHONY: help check bench bench-quick bench-rtl-checks cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
 	multipath-check grade-check clean
 
 help:
@@ -24,6 +24,7 @@ help:
 	@echo "make bench          sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make bench-quick    the same without coverage and mutants"
 	@echo "make sim TEST=name  one testbench run in Verilator"
+	@echo "make bench-rtl-checks  the run whose checks reach inside the RTL (APB response under a core reset)"
 	@echo "make cases          regenerate the testbench cases from the reference model"
 	@echo "make flow-place     synthesis, floorplan and placement"
 	@echo "make equivalence    prove the placed netlist equal to the RTL"
@@ -60,11 +61,18 @@ SIM_FILES = $(shell $(PYTHON) -c "import json; d=json.load(open('design.json'));
 TEST ?= workload
 
 build/sim/handari_corr_tb: $(SIM_FILES)
+	@mkdir -p build/sim
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module handari_corr_tb +define+RTL_CHECKS \
 		-Mdir build/sim/obj -o ../handari_corr_tb $(SIM_FILES) > build/sim.log 2>&1 || { tail -20 build/sim.log; exit 1; }
 
 sim: build/sim/handari_corr_tb
 	build/sim/handari_corr_tb +test=$(TEST) +period_ns=$(SIM_PERIOD_NS)
+
+# The run whose checks reach inside the RTL, judged by the bench's last line
+bench-rtl-checks: build/sim/handari_corr_tb
+	build/sim/handari_corr_tb +test=core_reset,access_reset +period_ns=$(SIM_PERIOD_NS) > build/sim/rtl_checks.log 2>&1; \
+		grep -E '^BENCH (PASS|FAIL)' build/sim/rtl_checks.log | tail -1; \
+		grep -E '^BENCH (PASS|FAIL)' build/sim/rtl_checks.log | tail -1 | grep -q '^BENCH PASS'
 
 # Constraints and taps on the placed design
 early: flow-place
@@ -86,7 +94,7 @@ multipath-check: multipath-lock multipath-bench-quick multipath-flow-place multi
 grade-check: grade-lock grade-bench-quick grade-flow-place grade-early grade-floorplan-check
 
 # What CI runs
-check: bench flow-place equivalence early floorplan-check multipath-check \
+check: bench bench-rtl-checks flow-place equivalence early floorplan-check multipath-check \
 	fix-lock fix-bench-quick multipath-fix-lock multipath-fix-bench-quick grade-check
 
 # Hand-off views of both revisions and both fixes: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode

@@ -197,9 +197,10 @@ Resets
 ------
 
 Each domain has an active-low reset that asserts asynchronously and is
-released on its own clock. Every register but the two reset synchronizers
-resets synchronously, so the clock must run while its reset is low and
-through its release. Hold each reset low for at least three rising edges of
+released on its own clock. Apart from the two reset synchronizers and the APB
+bridge's registers that must keep their value through a core reset, every
+register resets synchronously, so the clock must run while its reset is low
+and through its release. Hold each reset low for at least three rising edges of
 its clock, because the core logic resets on the third edge after
 ``core_rst_n`` falls.
 
@@ -224,8 +225,11 @@ then release them in either order. An APB access completes with
      - The core runs from the fifth ``core_clk`` edge. The first sample or
        replica beat can be accepted on the seventh
    * - Core domain alone in reset
-     - The APB bridge goes on running. Its accesses complete with
-       ``apb_pslverr`` high and write nothing until the core leaves reset
+     - The APB bridge goes on running. An access that starts in this time
+       completes with ``apb_pslverr`` high and writes nothing. An access in
+       flight when the reset starts completes normally if the core had
+       already answered it, and otherwise with ``apb_pslverr`` high once the
+       core has left reset
    * - ``apb_presetn`` falls
      - The bridge returns to idle. An access in flight is carried out whole in
        the core domain or not at all

@@ -78,11 +78,11 @@
 +       interpolation by a shared sequential divider, report FIFO and report
 +       stream
     * - ``pass_sequencer``
-      - Cell registers, the two active sets, measurement and symbol scheduling,
-        status, counters and the pass-cycle counter
-@@ -179,6 +230,22 @@
- power straight from the final coherent sum. A cell's search starts after its
- last noncoherent write, about 3 x ``LANES`` + 20 cycles after its pass ends.
+      - Cell registers, the two active sets, four measurement records, the
+        symbol queue, each cell's bookkeeping, pass and search scheduling,
+@@ -207,6 +258,22 @@
+ entries suffice, because passes start at least 2,104 cycles apart and finish
+ their writes about 2,290 cycles after their launch.
  
 +The search reads the cell's ``LANES`` noncoherent words four times: for the
 +total, for the low set, for the earliest peak, and for the second path and the
@@ -105,22 +105,22 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -216,10 +216,11 @@
+@@ -220,9 +220,11 @@
  -------
  
  Each enabled cell gives exactly one report for each measurement, after its last
 -pass or skip in the measurement's last symbol. A base report is two words.
 -``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the second. Reports
+-leave in measurement order, and in cell order within a measurement.
 +pass or skip in the measurement's last symbol. A report is three words.
 +``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the third. Reports
- leave in the order their searches end, which is the cell order within a
--measurement.
-+measurement. The base revision (ID revision 0x01) sends words 0 and 1 alone,
-+with ``rpt_tlast`` on word 1.
++leave in measurement order, and in cell order within a measurement. The base
++revision (ID revision 0x01) sends words 0 and 1 alone, with ``rpt_tlast`` on
++word 1.
  
  Word 0:
  
-@@ -289,14 +290,67 @@
+@@ -292,16 +294,67 @@
       - ``noise_floor``
       - Noise floor that the threshold was applied to
  
@@ -180,7 +180,9 @@
  
  The report stream may be held off for any time. Reports then wait in a FIFO of
 -4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
--counts it. The lanes never stall for the report stream.
+-counts it. A report keeps its FIFO slot until the rising edge after the one that
+-loads its word 1 into the port register, and the slot takes a new report from
+-the next rising edge on. The lanes never stall for the report stream.
 +4 reports. A report keeps its FIFO slot until the rising edge after the one
 +that loads its word 2 into the port register, from which ``rpt_tdata`` shows
 +word 2. The slot takes a new report from the next rising edge on. A report that
@@ -193,7 +195,7 @@
  
  APB
  ---
-@@ -323,7 +377,8 @@
+@@ -328,7 +381,8 @@
     * - 0x000
       - ID
       - RO
@@ -203,3 +205,15 @@
     * - 0x004
       - CTRL
       - RW
+@@ -469,9 +523,9 @@
+ measurement has been requested and, if that measurement had a pass of the cell,
+ has read the sums.
+ 
+-A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
++A cell's report reaches the FIFO at most 6,300 cycles after its last pass ends
+ or its last skip starts: 182 cycles for the writes of that pass, then the
+-searches of at most twelve cells with a completed pass, 361 cycles each, and of
++searches of at most twelve cells with a completed pass, 491 cycles each, and of
+ at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
+ ``LANES``) = 25,248 for a symbol whose twelve passes run back to back.
+ 

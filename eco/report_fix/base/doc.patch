@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -272,7 +272,7 @@
+@@ -275,7 +275,7 @@
       -
     * - 25
       - ``no_path``
@@ -9,7 +9,7 @@
     * - 24
       - ``saturated``
       - A power or a noncoherent sum of this cell saturated
-@@ -291,8 +291,9 @@
+@@ -294,8 +294,9 @@
  
  With ``no_path`` set, ``delay``, ``hypothesis``, ``peak_power`` and ``index``
  are 0. If no pass completed, ``noise_floor`` is 0 too. With ``overrun`` set,
@@ -21,7 +21,7 @@
  
  The report stream may be held off for any time. Reports then wait in a FIFO of
  4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
-@@ -323,7 +324,8 @@
+@@ -328,7 +329,8 @@
     * - 0x000
       - ID
       - RO
@@ -44,7 +44,7 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -720,6 +724,17 @@
+@@ -753,6 +757,17 @@
  layers below V1, the clock tree, ports, pins, outline and the grid's upper
  layers, and the same setup and hold targets as the all-layer revisions.
  

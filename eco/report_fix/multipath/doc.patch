@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -273,7 +273,7 @@
+@@ -277,7 +277,7 @@
       -
     * - 25
       - ``no_path``
@@ -9,7 +9,7 @@
     * - 24
       - ``saturated``
       - A power or a noncoherent sum of this cell saturated
-@@ -334,9 +334,9 @@
+@@ -338,9 +338,9 @@
  are 0, ``width`` and ``width_edge`` are 0 and ``no_second`` is set. With ``no_second`` set,
  ``second_edge``, ``second_index``, ``second_delay``, ``second_hypothesis`` and
  ``second_power`` are 0. If no pass completed, ``noise_floor`` is 0 too. With
@@ -22,7 +22,7 @@
  
  Every field of word 2 has a fixed width, so its layout is the same for every
  ``LANES`` from 48 to 80, and the lane fields are 7 bits wide in words 1 and 2.
-@@ -377,8 +377,9 @@
+@@ -381,8 +381,9 @@
     * - 0x000
       - ID
       - RO
@@ -47,7 +47,7 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -787,6 +791,17 @@
+@@ -820,6 +824,17 @@
  layers below V1, the clock tree, ports, pins, outline and the grid's upper
  layers, and the same setup and hold targets as the all-layer revisions.
  

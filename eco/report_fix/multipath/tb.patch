@@ -4,14 +4,14 @@
      "data": ["tests/cases"],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload", "+test=core_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
-+    "plusargs": ["+test=workload", "+test=core_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+-    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
++    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
    },
    "spec": "doc/spec.rst",
    "model": "model/handari_model.py",
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -743,6 +743,113 @@
+@@ -763,6 +763,113 @@
      return case
  
  
@@ -125,10 +125,10 @@
  # Window edges, skipped cell, no path and saturation
  def edges(seed=808):
      case = Case("edges", seed)
-@@ -1662,7 +1769,7 @@
+@@ -1682,7 +1789,7 @@
  
- TESTS = [workload, core_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1, random_2,
-          random_3, search_overlap, second_path, width, word2_fields, report_fifo, report_reset,
+ TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
+          random_2, random_3, search_overlap, second_path, width, word2_fields, report_fifo, report_reset,
 -         report_stalls]
 +         report_stalls, overrun_report, revision]
  
@@ -157,7 +157,17 @@
  
  The receiver's modes, set by the script, hold ``rpt_tready`` low, high, high in
  a given share of cycles drawn at random, low after a given word of the next
-@@ -118,7 +118,7 @@
+@@ -93,7 +93,8 @@
+        a read of ID and a write to WINDOW 3. A read must complete with its
+        data and ``apb_pslverr`` low, or with ``apb_pslverr`` high and 0. A
+        write must read back 0 after either outcome, and both outcomes must
+-       occur in the run. ``report_reset`` then resets the core with word 2 of a report waiting on the
++       occur in the run
++       ``report_reset`` resets the core with word 2 of a report waiting on the
+        port and two more reports in the FIFO, then with word 0 offered and not
+        taken. The words already taken are dropped, nothing of the cut reports
+        arrives after the reset, REPORTS_LOST reads 0, and a later measurement
+@@ -139,7 +140,7 @@
         from the start lose eight, and the four kept arrive whole and in order.
         ``report_stalls`` takes 24 reports with ``rpt_tready`` high in one cycle
         of ten, then low in runs of up to 40 cycles
@@ -166,7 +176,7 @@
       - Late windows that delay early ones past the ring, so that cells 1, 10
         and 11 overrun (overrun flag and OVERRUNS), then symbols whose strobes
         arrive while two earlier symbols wait, which must not be processed
-@@ -128,7 +128,13 @@
+@@ -149,7 +150,13 @@
         sample, so PASS_CYCLES must read exactly 3,936 x 136 + 2,104 = 537,400,
         which sets bit 19. Cell 11 is skipped only when its samples arrive, so
         the symbol ends well after its last pass and the figure must last until
@@ -181,7 +191,7 @@
     * - ``+test=edges,second_path,width,word2_fields``
       - Peaks at lane 0 and lane ``LANES`` - 1 (edge flag), a cell whose passes are all
         skipped, a cell with no peak above its threshold (no_path with a floor),
-@@ -139,15 +145,17 @@
+@@ -160,15 +167,17 @@
         hypothesis 2 with a power above 2^20, one that saturates under
         hypothesis 1 after an earliest peak three lanes wide, a run that reaches
         lane 0, a skipped cell and one with no path

@@ -202,8 +202,6 @@ module handari_corr
   logic [4:0]  pass_pshift;
   logic        pass_first;
   logic        search_taken;
-  logic        search_finished;
-  logic [3:0]  search_finished_cell;
 
   pass_sequencer u_sequencer (
     .clk                (core_clk),
@@ -235,8 +233,6 @@ module handari_corr
     .replica_cell       (replica_cell),
     .report_lost        (report_lost),
     .search_taken       (search_taken),
-    .search_finished    (search_finished),
-    .search_finished_cell (search_finished_cell),
     .search_request     (search_request),
     .search_cell        (search_cell),
     .search_measurement (search_measurement),
@@ -385,9 +381,7 @@ module handari_corr
     .rpt_tuser          (rpt_tuser),
     .rpt_tready         (rpt_tready),
     .report_lost        (report_lost),
-    .search_taken       (search_taken),
-    .search_finished    (search_finished),
-    .search_finished_cell (search_finished_cell)
+    .search_taken       (search_taken)
   );
 
   // Scan chains are stitched in the layout

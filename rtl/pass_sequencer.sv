@@ -38,8 +38,6 @@ module pass_sequencer
 
   input  logic        report_lost,
   input  logic        search_taken,
-  input  logic        search_finished,
-  input  logic [3:0]  search_finished_cell,
   output logic        search_request,
   output logic [3:0]  search_cell,
   output logic [7:0]  search_measurement,
@@ -501,12 +499,9 @@ module pass_sequencer
   logic             turn_owed;
   logic             turn_enable;
   logic             turn_loaded;
-  logic             turn_unread;
-  logic [CELLS-1:0] sums_unread;
 
   assign turn_enable = 1'(16'(active_enable[head_config]) >> cell_pointer);
   assign turn_loaded = 1'(16'(slot_loaded) >> cell_pointer);
-  assign turn_unread = 1'(16'(sums_unread) >> cell_pointer);
   assign turn_owed = 1'(16'(cell_owed) >> cell_pointer);
 
   always_comb begin
@@ -558,7 +553,7 @@ module pass_sequencer
 
   // Schedule passes in cell order
   // A cell's first pass or skip in a measurement waits until an earlier measurement's search of the cell has been
-  // issued and has read the sums, because the cell's bookkeeping and sums are kept once.
+  // issued, because the cell's bookkeeping is kept once.
   logic                       checking;
   logic                       pass_running;
   logic [PASS_COUNT_BITS-1:0] pass_countdown;
@@ -580,7 +575,7 @@ module pass_sequencer
   assign cell_in_turn = head_valid & (cell_pointer < 4'(CELLS));
   assign slot_ready = ~pass_running | (pass_countdown <= PASS_COUNT_BITS'(1));
   assign slot_usable = turn_loaded & (4'(slot_tags >> {cell_pointer, 2'b00}) == head_tag);
-  assign turn_blocked = ~turn_live & (turn_owed | turn_unread);
+  assign turn_blocked = ~turn_live & turn_owed;
   assign pass_launch = checking & slot_usable;
   assign pass_skip = checking & ~slot_usable;
   assign head_release = head_valid & ~checking & (cell_pointer == 4'(CELLS));
@@ -613,21 +608,6 @@ module pass_sequencer
         head_begun <= 1'b0;
       end else if (checking) begin
         head_begun <= 1'b1;
-      end
-    end
-  end
-
-  // Mark the cells whose sums wait for their search
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sums_unread <= '0;
-    end else begin
-      for (int c = 0; c < CELLS; c++) begin
-        if (pass_launch & (cell_pointer == 4'(c))) begin
-          sums_unread[c] <= 1'b1;
-        end else if (search_finished & (search_finished_cell == 4'(c))) begin
-          sums_unread[c] <= 1'b0;
-        end
       end
     end
   end

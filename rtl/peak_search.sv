@@ -31,9 +31,7 @@ module peak_search
   output logic                        rpt_tuser,
   input  logic                        rpt_tready,
   output logic                        report_lost,
-  output logic                        search_taken,
-  output logic                        search_finished,
-  output logic [3:0]                  search_finished_cell
+  output logic                        search_taken
 );
 
   localparam int QUEUE_DEPTH = 4;
@@ -79,11 +77,30 @@ module peak_search
   end
 
   // Track the cells of the passes whose noncoherent writes are not done
-  // Passes start at least 2,104 cycles apart and finish their writes in order well within two pass lengths, so two
-  // entries hold every pass in flight.
-  logic [1:0]       flight_valid;
-  logic [3:0]       flight_cell [2];
-  logic [CELLS-1:0] writes_pending;
+  // Passes start at least 2,104 cycles apart and finish their writes in order about 2,290 cycles after they start,
+  // so two entries hold every pass in flight.
+  logic [1:0] flight_valid;
+  logic [3:0] flight_cell [2];
+  logic [1:0] flight_valid_next;
+  logic [3:0] flight_cell_next [2];
+
+  always_comb begin
+    flight_valid_next = flight_valid;
+    flight_cell_next = flight_cell;
+    if (pass_done) begin
+      flight_valid_next = {1'b0, flight_valid[1]};
+      flight_cell_next[0] = flight_cell[1];
+    end
+    if (pass_launched) begin
+      if (~flight_valid_next[0]) begin
+        flight_valid_next[0] = 1'b1;
+        flight_cell_next[0] = pass_launched_cell;
+      end else begin
+        flight_valid_next[1] = 1'b1;
+        flight_cell_next[1] = pass_launched_cell;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -91,31 +108,14 @@ module peak_search
       flight_cell[0] <= '0;
       flight_cell[1] <= '0;
     end else begin
-      if (pass_done) begin
-        flight_valid[0] <= flight_valid[1];
-        flight_cell[0] <= flight_cell[1];
-        flight_valid[1] <= 1'b0;
-      end
-      if (pass_launched) begin
-        if (pass_done ? ~flight_valid[1] : ~flight_valid[0]) begin
-          flight_valid[0] <= 1'b1;
-          flight_cell[0] <= pass_launched_cell;
-        end else begin
-          flight_valid[1] <= 1'b1;
-          flight_cell[1] <= pass_launched_cell;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < CELLS; c++) begin
-      writes_pending[c] = (flight_valid[0] & (flight_cell[0] == 4'(c))) | (flight_valid[1] & (flight_cell[1] == 4'(c)));
+      flight_valid <= flight_valid_next;
+      flight_cell <= flight_cell_next;
     end
   end
 
   // Queue the requests
-  // A request with data waits until no pass of its cell has writes to do.
+  // A request with data waits for the writes of the passes of its cell that were in flight when it arrived. A later
+  // pass of the cell first writes 2,121 cycles after it starts, long after the four queued searches have ended.
   request_t                       queue [QUEUE_DEPTH];
   logic [$clog2(QUEUE_DEPTH)-1:0] queue_head;
   logic [$clog2(QUEUE_DEPTH)-1:0] queue_tail;
@@ -127,12 +127,13 @@ module peak_search
   logic                           head_ready;
   logic                           head_waits;
   request_t                       head;
+  logic [1:0]                     queue_wait [QUEUE_DEPTH];
 
   assign queue_full = (queue_count == ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH));
   assign queue_push = request_in_valid && !queue_full;
   assign queue_lost = request_in_valid && queue_full;
   assign head = queue[queue_head];
-  assign head_waits = head.has_data && writes_pending[head.cell_index];
+  assign head_waits = head.has_data && (queue_wait[queue_head] != 2'b00);
   assign head_ready = (queue_count != '0) && !head_waits;
 
   always_ff @(posedge clk) begin
@@ -142,10 +143,18 @@ module peak_search
       queue_count <= '0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= '0;
+        queue_wait[i] <= '0;
       end
     end else begin
+      if (pass_done) begin
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          queue_wait[i] <= {1'b0, queue_wait[i][1]};
+        end
+      end
       if (queue_push) begin
         queue[queue_tail] <= request_in;
+        queue_wait[queue_tail] <= {flight_valid_next[1] & (flight_cell_next[1] == request_in.cell_index),
+                                   flight_valid_next[0] & (flight_cell_next[0] == request_in.cell_index)};
         queue_tail        <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
@@ -499,10 +508,8 @@ module peak_search
                       ((state == FLOOR_DIVIDE) && !divide_busy && !divide_start);
   assign report_push = (state == REPORT);
 
-  // Tell the sequencer when a request leaves the queue and when a search has read the sums
+  // Tell the sequencer when a request leaves the queue
   assign search_taken = queue_pop;
-  assign search_finished = report_push && job.has_data;
-  assign search_finished_cell = job.cell_index;
 
   // Start the divider for the floor and for the offset
   logic divide_floor;

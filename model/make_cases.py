@@ -1244,6 +1244,85 @@ def search_backlog(seed=1616):
     return case
 
 
+# Strobes close enough that symbols are dropped and a fifth measurement in flight is lost
+def flight_limit(seed=1818):
+    case = Case("flight_limit", seed)
+    rng = case.rng
+    lead = 32
+    spacing = 600
+    count = 8
+    bases = [lead + spacing * k for k in range(count)]
+    active = hm.ActiveSet([1200, 0] + [0] * 10, [0, int(rng.integers(10, 90))] + [0] * 10, None,
+                          [1, 1] + [0] * 10, nsym=0, pshift=12)
+    dropped = [2, 3]
+    lost = [4, 5]
+
+    # Measurements 0 and 1 wait for cell 0's skip 3,302 samples after their strobes
+    schedule = Schedule(1)
+    schedule.symbol("measurement 0", bases[0], active.windows, [], skips=[0, 1])
+    schedule.symbol("measurement 1", bases[1], active.windows, [], skips=[0, 1])
+    schedule.symbol("measurement 6", bases[6], active.windows, [1], skips=[0])
+    schedule.symbol("measurement 7", bases[7], active.windows, [], skips=[0, 1])
+    first = {s[0]: s[2] for s in schedule.symbols}
+    for k in dropped:
+        assert schedule.arrival(bases[k]) < first["measurement 0"] - 1000
+    for k in lost:
+        assert schedule.arrival(bases[k]) < first["measurement 0"] - 250
+    assert schedule.arrival(bases[6]) > first["measurement 0"] + 250
+    assert schedule.arrival(bases[6]) < first["measurement 1"] - 250
+    assert schedule.arrival(bases[7]) > first["measurement 1"] + 250
+    check_waiting(schedule, bases[1], margin_cycles=250)
+    check_waiting(schedule, bases[6], margin_cycles=250)
+    check_waiting(schedule, bases[7], margin_cycles=250)
+    length = schedule.newest(schedule.free) + 1000
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [6], [1])
+    epoch.add_paths(bases[6], 0, replicas[(6, 1)], random_paths(rng, 2), active.steps[1])
+    epoch.render()
+    skips = [["skip"] * hm.CELLS]
+    for k in range(count):
+        if k in lost:
+            continue
+        outcomes = [["skip", "run"] + ["skip"] * 10] if k == 6 else skips
+        expect_measurement(case, epoch, k, active, [bases[k]], outcomes, pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    prologue(case, 40, "flight_limit: dropped symbols and a measurement started with four in flight")
+    case.configure(active)
+    case.cmd("wait_pkt", case.packet(replicas[(6, 1)], 1, 6))
+    case.rd(LOADED, 0x2)
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k, base in enumerate(bases):
+        case.cmd("wait_smp", base + 100)
+        last = k == count - 1
+        case.rd(STATUS, (k << 8) | (0x1 if last else 0x3), 0xFF03)
+        if k == 4:
+            case.say("measurements 2 and 3 dropped, 4 started with four in flight")
+            case.rd(SKIPPED, 6)
+            case.rd(REPORTS_LOST, 2)
+        if k == count - 2:
+            case.wr(CTRL, 0)
+            case.rd(CTRL, 0x1, 0x3)
+        case.cmd("chk_smp_below", base + spacing - 100)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 * count - 1)
+    case.rd(REPORTS_LOST, 2 * len(lost))
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    for addr in (REPLICA_LATE, OVERRUNS):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1630,7 +1709,7 @@ def random_3():
 
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-         measurement_sets_nominal, search_after_skip, search_backlog]
+         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog]
 
 
 def main():

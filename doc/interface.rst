@@ -465,9 +465,9 @@ last pass in the measurement has ended or its last skip has started, in
 measurement order and, within a measurement, in cell order. Up to four requests
 wait in the search's queue, and a search of a cell with a completed pass waits
 for the noncoherent writes of that cell's last pass. A cell's first pass or skip
-in a measurement waits until the search of the same cell in an earlier
-measurement has been requested and, if that measurement had a pass of the cell,
-has read the sums.
+in a measurement also waits until the search of the same cell in an earlier
+measurement has been requested. That search has read the sums before the new
+pass first writes them, 2,121 cycles after the pass starts.
 
 A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
 or its last skip starts: 182 cycles for the writes of that pass, then the
@@ -503,7 +503,8 @@ domain goes on running.
        numbers restart at 0
    * - APB access while the bridge sees the core in reset
      - Completes with ``apb_pslverr`` high, reads 0 and writes nothing
-   * - APB access in flight when the core reset starts
+   * - APB access in flight when the core reset starts, or started before the
+       bridge sees the core in reset
      - If the core domain answered the access before the core logic reset,
        the access completes normally with its read data and ``apb_pslverr``
        low, possibly while the core domain is still in reset. A write was then
@@ -542,7 +543,7 @@ Outcomes where requests meet
    * - Strobe while two earlier symbols wait
      - The symbol is not processed. Its enabled cells count skipped passes
    * - Cell's first pass or skip in a measurement while the cell's search in
-       an earlier measurement is not requested or has not read the sums
+       an earlier measurement is not yet requested
      - The pass or skip waits, and later cells wait behind it
    * - CTRL.START written while a measurement is queued
      - No further effect

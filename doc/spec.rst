@@ -198,14 +198,22 @@ registers only into the set that no record uses, and only after a write. Each
 cell's pass count and its skipped, overrun and last-pass flags are kept once,
 with the record they belong to. They are owed to the search from the cell's
 first pass or skip in a measurement until that search is requested, and a later
-measurement's first pass or skip of the cell waits for it. The same pass also
-waits until that search has read the cell's noncoherent sums, because the pass
-would overwrite them. Searches are requested in measurement and cell order as
-long as the peak search's four-entry queue has room, and a request with data
-waits in the queue until no pass of its cell has writes to do. The peak search
-tracks those passes from the sequencer's launch to the store's last write; two
-entries suffice, because passes start at least 2,104 cycles apart and finish
-their writes about 2,290 cycles after their launch.
+measurement's first pass or skip of the cell waits for it. Searches are
+requested in measurement and cell order as long as the peak search's four-entry
+queue has room. A request with data waits in the queue for the writes of the
+passes of its cell that were in flight when it arrived, so a later pass of the
+cell never holds it. The peak search tracks the passes in flight from the
+sequencer's launch to the store's last write; two entries suffice, because
+passes start at least 2,104 cycles apart and finish their writes about 2,290
+cycles after their launch.
+
+A requested search has read the cell's sums before a later pass of the cell
+touches them. That pass reads or writes the sums first 2,121 cycles after it
+starts. By then the four searches in the queue have ended: they wait at most
+182 cycles for the writes of the passes started before them, take at most 249
+cycles each and lose at most 2 x ``LANES`` cycles to the one pass whose writes
+fall among them, 1,290 cycles in all (1,810 in the multipath revision, with
+379 cycles a search).
 
 Memories
 ~~~~~~~~

@@ -80,9 +80,9 @@
     * - ``pass_sequencer``
       - Cell registers, the two active sets, four measurement records, the
         symbol queue, each cell's bookkeeping, pass and search scheduling,
-@@ -207,6 +258,22 @@
- entries suffice, because passes start at least 2,104 cycles apart and finish
- their writes about 2,290 cycles after their launch.
+@@ -215,6 +266,22 @@
+ fall among them, 1,290 cycles in all (1,810 in the multipath revision, with
+ 379 cycles a search).
  
 +The search reads the cell's ``LANES`` noncoherent words four times: for the
 +total, for the low set, for the earliest peak, and for the second path and the
@@ -206,8 +206,8 @@
       - CTRL
       - RW
 @@ -469,9 +523,9 @@
- measurement has been requested and, if that measurement had a pass of the cell,
- has read the sums.
+ measurement has been requested. That search has read the sums before the new
+ pass first writes them, 2,121 cycles after the pass starts.
  
 -A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
 +A cell's report reaches the FIFO at most 6,300 cycles after its last pass ends

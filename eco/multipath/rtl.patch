@@ -1,6 +1,6 @@
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
-@@ -44,6 +44,7 @@
+@@ -42,6 +42,7 @@
    localparam int DIVISOR_BITS = POWER_BITS + 3;
    localparam int DELAY_BITS = 17;
    localparam int SCALED_BITS = POWER_BITS + 8;
@@ -8,7 +8,7 @@
    localparam logic [LANE_INDEX_BITS-1:0] LAST_LANE = LANE_INDEX_BITS'(LANES - 1);
  
    typedef struct packed {
-@@ -164,6 +165,9 @@
+@@ -173,6 +174,9 @@
      LEVEL,
      PEAK,
      PEAK_LAST,
@@ -18,7 +18,7 @@
      INTERP_DIFFERENCE,
      INTERP_SUM,
      INTERP_DIVIDE,
-@@ -175,8 +179,12 @@
+@@ -184,8 +188,12 @@
    request_t job;
  
    // Issue the reads of one pass over the cell's words
@@ -31,7 +31,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -185,6 +193,11 @@
+@@ -194,6 +202,11 @@
      end else if (pass_start) begin
        issue_active <= 1'b1;
        read_lane    <= '0;
@@ -43,7 +43,7 @@
      end else if (issue_active && read_grant) begin
        issue_active <= (read_lane != LAST_LANE);
        read_lane    <= read_lane + 1'b1;
-@@ -231,7 +244,6 @@
+@@ -240,7 +253,6 @@
    logic [TOTAL_BITS-1:0]       total;
    logic [TOTAL_BITS-1:0]       low_sum;
    logic [LANE_INDEX_BITS:0]    low_count;
@@ -51,7 +51,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -297,52 +309,148 @@
+@@ -306,52 +318,148 @@
    logic [POWER_BITS-1:0]      peak_value;
    logic [POWER_BITS-1:0]      peak_previous;
    logic [POWER_BITS-1:0]      peak_next;
@@ -219,7 +219,7 @@
        end
      end
    end
-@@ -367,6 +475,16 @@
+@@ -376,6 +484,16 @@
        peak_value         <= '0;
        peak_previous      <= '0;
        peak_next          <= '0;
@@ -236,7 +236,7 @@
        rise               <= '0;
        fall               <= '0;
        spread             <= '0;
-@@ -376,11 +494,18 @@
+@@ -385,11 +503,18 @@
        case (state)
          IDLE: begin
            if (head_ready) begin
@@ -260,7 +260,7 @@
            end
          end
  
-@@ -456,16 +581,94 @@
+@@ -465,16 +590,94 @@
              peak_value      <= window_current;
              peak_previous   <= window_previous;
              peak_next       <= '0;
@@ -359,7 +359,7 @@
            state <= INTERP_SUM;
          end
  
-@@ -478,7 +681,13 @@
+@@ -487,7 +690,13 @@
  
          INTERP_DIVIDE: begin
            if (!divide_busy && !divide_start) begin
@@ -374,7 +374,7 @@
            end
          end
  
-@@ -496,7 +705,12 @@
+@@ -505,7 +714,12 @@
    assign queue_pop = (state == IDLE) && head_ready;
    assign pass_start = (queue_pop && head.has_data) ||
                        ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
@@ -387,8 +387,8 @@
 +                       (items != (LANE_INDEX_BITS+1)'(LANES));
    assign report_push = (state == REPORT);
  
-   // Tell the sequencer when a request leaves the queue and when a search has read the sums
-@@ -524,23 +738,22 @@
+   // Tell the sequencer when a request leaves the queue
+@@ -531,23 +745,22 @@
    assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
  
    // Keep the reports in a FIFO, one slot per report
@@ -416,7 +416,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -553,7 +766,7 @@
+@@ -560,7 +773,7 @@
      end else begin
        report_lost <= (report_push && !fifo_push) || queue_lost;
        if (fifo_push) begin
@@ -425,7 +425,7 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -562,38 +775,133 @@
+@@ -569,38 +782,133 @@
      end
    end
  
@@ -582,7 +582,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -608,9 +916,9 @@
+@@ -615,9 +923,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;
@@ -597,7 +597,7 @@
  
 --- a/rtl/pass_sequencer.sv
 +++ b/rtl/pass_sequencer.sv
-@@ -1139,7 +1139,7 @@
+@@ -1119,7 +1119,7 @@
    // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
    logic [7:0] revision;
  

@@ -1,6 +1,6 @@
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
-@@ -430,7 +430,7 @@
+@@ -439,7 +439,7 @@
          PEAK: begin
            if (word_valid) begin
              if (candidate_check && candidate_peak && !found) begin
@@ -9,7 +9,7 @@
                peak_lane       <= candidate_lane;
                peak_hypothesis <= window_hypothesis;
                peak_value      <= window_current;
-@@ -450,7 +450,7 @@
+@@ -459,7 +459,7 @@
          PEAK_LAST: begin
            items <= '0;
            if (candidate_peak && !found) begin
@@ -20,7 +20,7 @@
              peak_value      <= window_current;
 --- a/rtl/pass_sequencer.sv
 +++ b/rtl/pass_sequencer.sv
-@@ -1139,7 +1139,7 @@
+@@ -1119,7 +1119,7 @@
    // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
    logic [7:0] revision;
  

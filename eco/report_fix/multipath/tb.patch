@@ -4,8 +4,8 @@
      "data": ["tests/cases"],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
-+    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap", "+test=config", "+test=reports,report_fifo,report_stalls", "+test=overrun,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+-    "plusargs": ["+test=workload,symbol_queue_nominal", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
++    "plusargs": ["+test=workload,symbol_queue_nominal", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
    },
    "spec": "doc/spec.rst",
    "model": "model/handari_model.py",
@@ -125,12 +125,12 @@
  # Window edges, skipped cell, no path and saturation
  def edges(seed=808):
      case = Case("edges", seed)
-@@ -1682,7 +1789,7 @@
- 
+@@ -2137,7 +2244,7 @@
  TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
-          random_2, random_3, search_overlap, second_path, width, word2_fields, report_fifo, report_reset,
--         report_stalls]
-+         report_stalls, overrun_report, revision]
+          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
+          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, second_path, width, word2_fields,
+-         report_fifo, report_reset, report_stalls]
++         report_fifo, report_reset, report_stalls, overrun_report, revision]
  
  
  def main():
@@ -157,7 +157,7 @@
  
  The receiver's modes, set by the script, hold ``rpt_tready`` low, high, high in
  a given share of cycles drawn at random, low after a given word of the next
-@@ -93,7 +93,8 @@
+@@ -99,7 +99,8 @@
         a read of ID and a write to WINDOW 3. A read must complete with its
         data and ``apb_pslverr`` low, or with ``apb_pslverr`` high and 0. A
         write must read back 0 after either outcome, and both outcomes must
@@ -167,21 +167,22 @@
         port and two more reports in the FIFO, then with word 0 offered and not
         taken. The words already taken are dropped, nothing of the cut reports
         arrives after the reset, REPORTS_LOST reads 0, and a later measurement
-@@ -139,7 +140,7 @@
+@@ -175,7 +176,7 @@
         from the start lose eight, and the four kept arrive whole and in order.
         ``report_stalls`` takes 24 reports with ``rpt_tready`` high in one cycle
         of ten, then low in runs of up to 40 cycles
--   * - ``+test=overrun``
-+   * - ``+test=overrun,overrun_report``
+-   * - ``+test=overrun,symbol_queue``
++   * - ``+test=overrun,symbol_queue,overrun_report``
       - Late windows that delay early ones past the ring, so that cells 1, 10
         and 11 overrun (overrun flag and OVERRUNS), then symbols whose strobes
         arrive while two earlier symbols wait, which must not be processed
-@@ -149,7 +150,13 @@
-        sample, so PASS_CYCLES must read exactly 3,936 x 136 + 2,104 = 537,400,
-        which sets bit 19. Cell 11 is skipped only when its samples arrive, so
-        the symbol ends well after its last pass and the figure must last until
--       then
-+       then. ``overrun_report`` gives cell 7 maxima above the level at lanes 10
+@@ -190,7 +191,14 @@
+        cycle. Symbol 2's strobe arrives while cell 0's pass of symbol 0 runs,
+        cell 1's skip of symbol 0 waits for its samples and symbol 1 waits. Symbol
+        2 must be processed, so SKIPPED reads 0 just after its strobe and cell
+-       0's report counts the passes of symbols 0 and 2
++       0's report counts the passes of symbols 0 and 2.
++       ``overrun_report`` gives cell 7 maxima above the level at lanes 10
 +       and 30 in the first symbol of a measurement of two, then holds its pass
 +       of the second symbol back past the ring behind cell 3's, at one sample a
 +       cycle. Its report must have ``no_path`` and ``no_second`` set, and every
@@ -191,7 +192,7 @@
     * - ``+test=edges,second_path,width,word2_fields``
       - Peaks at lane 0 and lane ``LANES`` - 1 (edge flag), a cell whose passes are all
         skipped, a cell with no peak above its threshold (no_path with a floor),
-@@ -160,15 +167,17 @@
+@@ -201,15 +209,17 @@
         hypothesis 2 with a power above 2^20, one that saturates under
         hypothesis 1 after an earliest peak three lanes wide, a run that reaches
         lane 0, a skipped cell and one with no path

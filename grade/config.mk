@@ -5,6 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 export GRADE_DIR := $(PROJECT_DIR)/grade
 export SDC_FILE = $(GRADE_DIR)/flow.sdc
+export MACRO_PLACEMENT_TCL = $(GRADE_DIR)/macro_place.tcl
 
 # Repair aims 5 ps past the setup target. Trial layouts at the base's margin of 0 ended 8 to 20 ps over it at the
 # final report with more cell area, and at 5 the repair took LVT for more of its moves and sized up less.

@@ -1323,6 +1323,81 @@ def flight_limit(seed=1818):
     return case
 
 
+# Single-cell measurements back to back, each pass starting 96 cycles after the previous one ends
+def pass_spacing(seed=1919):
+    case = Case("pass_spacing", seed)
+    rng = case.rng
+    count = 12
+    spacing = 2200
+    lead = 32
+    cell = 7
+    bases = [lead + spacing * k for k in range(count)]
+    windows = [0] * hm.CELLS
+    windows[cell] = 150
+    steps = [0] * hm.CELLS
+    steps[cell] = int(rng.integers(12, 80))
+    thresholds = [0x40] * hm.CELLS
+    thresholds[cell] = int(rng.integers(0x30, 0x60))
+    enables = [0] * hm.CELLS
+    enables[cell] = 1
+    active = hm.ActiveSet(windows, steps, thresholds, enables, nsym=0, pshift=12)
+    length = bases[-1] + windows[cell] + PASS_TRIGGER + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(count), [cell])
+    paths = random_paths(rng, 2)
+    for k, base in enumerate(bases):
+        epoch.add_paths(base, windows[cell], replicas[(k, cell)], paths, steps[cell])
+    epoch.render()
+
+    # Each pass starts on its last sample, so the next symbol's replica must load in the gap after it
+    gap = spacing - PASS_CYCLES_ONE
+    assert gap == 96 and hm.REPLICA_WORDS + 8 < gap
+    schedule = Schedule(1, latency=7)
+    for k, base in enumerate(bases):
+        ready = schedule.arrival(base + windows[cell] + PASS_TRIGGER) + schedule.latency
+        assert ready >= schedule.free + gap - 10
+        schedule.free = ready + PASS_CYCLES_ONE
+        schedule.symbols.append((f"symbol {k}", base, ready, schedule.free))
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    for k, base in enumerate(bases):
+        expect_measurement(case, epoch, k, active, [base], all_run(1), pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    prologue(case, 60, "pass_spacing: 12 single-cell measurements 2,200 samples apart with CONTINUOUS")
+    case.configure(active)
+    case.cmd("wait_pkt", case.packet(replicas[(0, cell)], cell, 0))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k, base in enumerate(bases):
+        case.cmd("wait_smp", base + 40)
+        last = k == count - 1
+        case.rd(STATUS, (k << 8) | (0x1 if last else 0x3), 0xFF03)
+        if k == count - 2:
+            case.wr(CTRL, 0)
+            case.rd(CTRL, 0x1, 0x3)
+        case.cmd("chk_smp_below", base + windows[cell] + PASS_TRIGGER)
+
+        # Queue the next symbol's replica while this pass runs
+        if not last:
+            case.cmd("wait_smp", base + windows[cell] + PASS_TRIGGER + 1000)
+            case.packet(replicas[(k + 1, cell)], cell, k + 1)
+    case.cmd("wait_rpt", count)
+    case.cmd("wait_stream")
+    case.cmd("pass_cycles", PASS_CYCLES_ONE)
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    case.rd(SYMBOLS, count)
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1709,7 +1784,7 @@ def random_3():
 
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog]
+         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing]
 
 
 def main():

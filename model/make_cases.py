@@ -1398,6 +1398,103 @@ def pass_spacing(seed=1919):
     return case
 
 
+# A write while both active sets are in use, which takes effect only once the older set is free
+def deferred_write(seed=2020):
+    case = Case("deferred_write", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+    spacing = 1500
+    bases = [lead + spacing * k for k in range(5)]
+    bases.append(bases[4] + 2400)
+    steps = [int(rng.integers(12, 80)), int(rng.integers(12, 80))] + [0] * 10
+    enables = [1, 1] + [0] * 10
+
+    # Cell 0 changes its window and threshold; cell 1 at window 1,500 runs after the next two starts
+    def cell_set(window, threshold):
+        return hm.ActiveSet([window, 1500] + [0] * 10, steps, [threshold, 0x50] + [0x40] * 10, enables, nsym=0,
+                            pshift=12)
+
+    set_p = cell_set(600, 0x60)
+    set_x1 = cell_set(560, 0xF0)
+    set_x2 = cell_set(480, 0x60)
+    set_x3 = cell_set(640, 0xF0)
+    used = [set_p, set_x1, set_x1, set_x2, set_x2, set_x3]
+    count = len(bases)
+    length = bases[-1] + 1500 + PASS_TRIGGER + PASS_CYCLES_ONE // period + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(count), [0, 1])
+
+    # Cell 0 has a weak early path and a strong late one, so the threshold decides which is found
+    lanes = []
+    for k, active in enumerate(used):
+        lanes.append((int(rng.integers(4, 9)) + 0.2, int(rng.integers(32, 45)) + 0.3))
+        epoch.add_paths(bases[k], active.windows[0], replicas[(k, 0)],
+                        [(lanes[k][0], 1.8, 0), (lanes[k][1], 5.0, 0)], steps[0])
+        epoch.add_paths(bases[k], active.windows[1], replicas[(k, 1)], random_paths(rng, 2), steps[1])
+    epoch.render()
+
+    # Measurement k is in flight at k + 2's start and done before k + 3's
+    schedule = Schedule(period)
+    for k, active in enumerate(used):
+        schedule.symbol(f"measurement {k}", bases[k], active.windows, [0, 1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    done = [entry[3] for entry in schedule.symbols]
+    for k in range(count - 3):
+        assert schedule.arrival(bases[k + 2]) + 1000 < done[k] < schedule.arrival(bases[k + 3]) - 1000
+    assert done[2] + 2000 < schedule.arrival(bases[5]) - 2000
+    for k, active in enumerate(used):
+        expect_measurement(case, epoch, k, active, [bases[k]], all_run(1), pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    # Threshold 6.0 finds the weak path and 15.0 the strong one
+    i_part, q_part = hm.split_sample(epoch.words)
+    for k, active in enumerate(used):
+        a, b = hm.replica_signs(replicas[(k, 0)])
+        power = hm.pass_power(i_part, q_part, bases[k] + active.windows[0], a, b, steps[0], 12)
+        for threshold, lane in ((0x60, lanes[k][0]), (0xF0, lanes[k][1])):
+            found = hm.search(power, threshold)
+            assert not found["no_path"] and abs(found["index"] - lane) < 1.5, (k, threshold, found["index"], lane)
+
+    prologue(case, 80, "deferred_write: a write while both active sets are in use")
+    case.configure(set_p)
+    for k in range(count):
+        load_tag(case, replicas, k, [0, 1])
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("window 560 and threshold 15.0 for measurement 1")
+    case.configure(set_x1)
+    case.cmd("chk_smp_below", bases[1] - 100)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.rd(STATUS, 0x0103, 0xFF03)
+    case.say("window 480 and threshold 6.0 while measurements 0 and 1 hold both sets")
+    case.configure(set_x2)
+    case.cmd("chk_smp_below", bases[2] - 100)
+    case.cmd("wait_smp", bases[4] + 100)
+    case.rd(STATUS, 0x0403, 0xFF03)
+    case.cmd("wait_smp", schedule.newest(done[2]) + 2000 // period)
+    case.say("window 640 and threshold 15.0 with the older set free")
+    case.configure(set_x3)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[5] - 100)
+    case.cmd("wait_rpt", 2 * count)
+    case.cmd("wait_stream")
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    case.rd(SYMBOLS, count)
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1784,7 +1881,8 @@ def random_3():
 
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing]
+         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
+         deferred_write]
 
 
 def main():

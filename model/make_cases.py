@@ -1495,6 +1495,82 @@ def deferred_write(seed=2020):
     return case
 
 
+# Twelve searches with data due at once, so that the next measurement's first passes wait for room in the queue
+def search_queue_full(seed=2121):
+    case = Case("search_queue_full", seed)
+    rng = case.rng
+    cells = list(range(hm.CELLS))
+    waiting = [8, 11]
+    lead = 32
+    bases = [lead, lead + SYMBOL_SAMPLES, lead + SYMBOL_SAMPLES + 4]
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x60)) for _ in cells]
+    set_a = hm.ActiveSet([0] * hm.CELLS, steps, thresholds, [1] * hm.CELLS, nsym=1, pshift=12)
+    set_b = hm.ActiveSet(set_a.windows, steps, thresholds, set_a.enables, nsym=0, pshift=12)
+    length = bases[2] + PASS_TRIGGER + int(6 * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [0], cells)
+    replicas.update(replica_set(case, [2], waiting))
+    for c in cells:
+        epoch.add_paths(bases[0], 0, replicas[(0, c)], random_paths(rng, 2), steps[c])
+    for c in waiting:
+        epoch.add_paths(bases[2], 0, replicas[(2, c)], random_paths(rng, 2), steps[c])
+    epoch.render()
+
+    # A's twelve skips come once its passes are over, and B's samples follow 4 samples later
+    schedule = Schedule(NOMINAL_PERIOD)
+    schedule.symbol("A symbol 0", bases[0], set_a.windows, cells)
+    schedule.symbol("A symbol 1", bases[1], set_a.windows, [], skips=cells)
+    schedule.symbol("B", bases[2], set_b.windows, waiting, skips=[c for c in cells if c not in waiting])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    assert schedule.symbols[0][3] + 1000 < schedule.symbols[1][2]
+
+    # A's searches of cells 0 to 4 are taken at once, and that of cell 8 once four have ended, 361 cycles each
+    skips_a = schedule.symbols[1][2]
+    read_at = bases[2] + PASS_TRIGGER + 100
+    assert skips_a + 4 * 361 + 300 < schedule.arrival(read_at) < schedule.symbols[2][2] + PASS_CYCLES_ONE - 300
+    outcomes_a = [["run"] * hm.CELLS, ["skip"] * hm.CELLS]
+    outcomes_b = [["run" if c in waiting else "skip" for c in cells]]
+    expect_measurement(case, epoch, 0, set_a, bases[:2], outcomes_a, pass_replicas(replicas, [0, 1]), "A")
+    expect_measurement(case, epoch, 1, set_b, bases[2:], outcomes_b, pass_replicas(replicas, [2]), "B")
+
+    prologue(case, 140, "search_queue_full: twelve searches with data due at once, then the next measurement's "
+                        "passes of cells 8 and 11")
+    case.configure(set_a)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.rd(LOADED, 0xFFF)
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("measurement B: one symbol, replicas for cells 8 and 11 only")
+    case.configure(set_b)
+    case.wr(CTRL, 1)
+    case.rd(STATUS, 0x0003, 0xFF03)
+
+    # Each of B's replicas waits for A's pass of its cell and is then kept through A's skip
+    load_tag(case, replicas, 2, waiting)
+    case.cmd("chk_smp_below", bases[1] - 200)
+
+    # B's pass of cell 8 waits for four of A's searches to end, and its later skips wait for that pass
+    case.cmd("wait_smp", read_at)
+    case.rd(SKIPPED, hm.CELLS + waiting[0])
+    case.cmd("wait_rpt", 2 * hm.CELLS)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 * hm.CELLS - len(waiting))
+    case.rd(STATUS, 0x0100, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1882,7 +1958,7 @@ def random_3():
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
-         deferred_write]
+         deferred_write, search_queue_full]
 
 
 def main():

@@ -8,9 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import handari_model as hm  # noqa: E402
-from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRUNS, PACE_NOMINAL,  # noqa: E402
-                        PASS_CYCLES_ONE, PASS_TRIGGER, REPLICA_ERRORS, REPLICA_LATE, REPORTS_LOST, SKIPPED,
-                        STATUS, SYMBOL_SAMPLES, SYMBOLS, PASS_CYCLES, Case, Epoch, Schedule, check_waiting,
+from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRUN_DISTANCE, OVERRUNS,  # noqa: E402
+                        PACE_NOMINAL, PASS_CYCLES_ONE, PASS_TRIGGER, REPLICA_ERRORS, REPLICA_LATE, REPORTS_LOST,
+                        SKIPPED, STATUS, SYMBOL_SAMPLES, SYMBOLS, PASS_CYCLES, Case, Epoch, Schedule, check_waiting,
                         enable_reg, random_paths, random_replica, step_reg, threshold_reg, window_reg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1571,6 +1571,105 @@ def search_queue_full(seed=2121):
     return case
 
 
+# A measurement lost with four in flight that claims three strobes while the oldest measurement's searches end
+def lost_claim(seed=2222):
+    case = Case("lost_claim", seed)
+    rng = case.rng
+    lead = 32
+    spacing = 1350
+    count = 8
+    bases = [lead + spacing * k for k in range(count)]
+    step = int(rng.integers(12, 80))
+    set_a = hm.ActiveSet([0, 4000] + [0] * 10, [step] + [0] * 11, None, [1, 1] + [0] * 10, nsym=0, pshift=12)
+    set_b = hm.ActiveSet([0] * 12, [step] + [0] * 11, None, [1] + [0] * 11, nsym=0, pshift=12)
+    lost = 4
+    lost_nsym = 2
+    claimed = list(range(lost, lost + lost_nsym + 1))
+    last = claimed[-1] + 1
+    last_number = lost + 1
+    dropped = 3
+
+    # Measurement 0's skip of cell 1 ends the oldest record between the lost claim's first and last strobes
+    schedule = Schedule(1, latency=7)
+    schedule.symbol("measurement 0", bases[0], set_a.windows, [], skips=[0, 1])
+    schedule.symbol("measurement 1", bases[1], set_b.windows, [], skips=[0])
+    schedule.symbol("measurement 2", bases[2], set_b.windows, [0], margin=500)
+    schedule.symbol(f"measurement {last_number}", bases[last], set_b.windows, [0])
+    first = {s[0]: s[2] for s in schedule.symbols}
+    ends = {s[0]: s[3] for s in schedule.symbols}
+    assert schedule.arrival(bases[2]) > first["measurement 0"] + 500
+    assert schedule.arrival(bases[dropped]) < ends["measurement 0"] - 500
+    assert schedule.arrival(bases[lost]) < ends["measurement 0"] - 500
+    assert ends["measurement 0"] < schedule.arrival(bases[claimed[1]]) - 500
+
+    # Measurement 2's pass waits for measurement 1's search, so it would overrun if that waited for the claim
+    launch = [entry[2] for entry in schedule.log if entry[0] == "measurement 2"][0]
+    assert launch < ends["measurement 0"] + 500
+    assert bases[claimed[-1]] > bases[2] + OVERRUN_DISTANCE + 500
+    length = bases[last] + PASS_TRIGGER + 300
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [2, last], [0])
+    for k in (2, last):
+        epoch.add_paths(bases[k], 0, replicas[(k, 0)], random_paths(rng, 2), step)
+    epoch.render()
+    skips = [["skip"] * hm.CELLS]
+    runs = [["run"] + ["skip"] * 11]
+    plan = [(0, set_a, skips), (1, set_b, skips), (2, set_b, runs), (dropped, set_b, skips)]
+    for k, active, outcomes in plan:
+        expect_measurement(case, epoch, k, active, [bases[k]], outcomes, pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+    expect_measurement(case, epoch, last_number, set_b, [bases[last]], runs, pass_replicas(replicas, [last]),
+                       f"measurement {last_number}")
+
+    prologue(case, 40, "lost_claim: a measurement lost with four in flight claims three strobes")
+    case.configure(set_a)
+    case.cmd("wait_pkt", case.packet(replicas[(2, 0)], 0, 2))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("cell 1 disabled from measurement 1")
+    case.configure(set_b)
+    case.cmd("chk_smp_below", bases[1] - 200)
+    case.cmd("wait_smp", bases[dropped] + 100)
+    case.rd(STATUS, (dropped << 8) | 0x3, 0xFF03)
+    case.say("measurement 4 claims three strobes")
+    case.wr(CONFIG, (12 << 8) | lost_nsym)
+    case.cmd("chk_smp_below", bases[lost] - 200)
+    case.cmd("wait_smp", bases[lost] + 100)
+    case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
+    case.rd(SKIPPED, 3)
+    case.rd(REPORTS_LOST, 1)
+    case.wr(CONFIG, 12 << 8)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("wait_smp", bases[claimed[-1]] + 100)
+    case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
+
+    # Queue the last measurement's replica once measurement 2's pass has started
+    case.packet(replicas[(last, 0)], 0, last)
+    case.cmd("chk_smp_below", bases[last] - 200)
+    case.cmd("wait_smp", bases[last] + 100)
+    case.rd(STATUS, (last_number << 8) | 0x1, 0xFF03)
+    case.rd(CTRL, 0x0, 0x3)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 + 1 + 1 + len(claimed))
+    case.rd(REPORTS_LOST, 1)
+    case.rd(OVERRUNS, 0)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, last_number << 8, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1958,7 +2057,7 @@ def random_3():
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
-         deferred_write, search_queue_full]
+         deferred_write, search_queue_full, lost_claim]
 
 
 def main():

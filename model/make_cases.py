@@ -1670,6 +1670,94 @@ def lost_claim(seed=2222):
     return case
 
 
+# A measurement without an enabled cell that claims three strobes, then starts on the next four samples
+def empty_claim(seed=2323):
+    case = Case("empty_claim", seed)
+    rng = case.rng
+    lead = 32
+    cell = 5
+    step = int(rng.integers(12, 80))
+    enables = [0] * hm.CELLS
+    enables[cell] = 1
+    steps = [0] * hm.CELLS
+    steps[cell] = step
+    set_on = hm.ActiveSet(None, steps, None, enables, nsym=0, pshift=12)
+    set_off = hm.ActiveSet(None, steps, None, None, nsym=2, pshift=12)
+
+    # Strobes of measurements 0 and 1, the empty measurement 2, measurements 3 to 6 and the last one
+    empty = [lead + 3000, lead + 5000, lead + 5001]
+    quick = [empty[-1] + k for k in range(1, 5)]
+    bases = [lead, lead + 1500] + empty + quick + [quick[-1] + 3000]
+    numbers = [0, 1, 2, 2, 2, 3, 4, 5, 6, 7]
+    dropped = [3, 4, 5]
+    lost = 6
+    last = 7
+
+    # Each of measurement 2's last two symbols takes about 13 cycles to leave the queue
+    assert quick[-1] - empty[1] <= 5
+
+    # Measurements 0 and 1 skip their cell, and measurement 2's first symbol leaves the queue, long before its last
+    schedule = Schedule(1, latency=7)
+    schedule.symbol("measurement 0", bases[0], set_on.windows, [], skips=[cell])
+    schedule.symbol("measurement 1", bases[1], set_on.windows, [], skips=[cell])
+    schedule.symbol("measurement 7", bases[-1], set_on.windows, [cell])
+    assert schedule.symbols[1][2] + 1000 < schedule.arrival(empty[1])
+    assert schedule.arrival(empty[0]) > schedule.symbols[0][2] + 500
+    length = bases[-1] + PASS_TRIGGER + 300
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    tag = len(bases) - 1
+    replicas = replica_set(case, [tag], [cell])
+    epoch.add_paths(bases[-1], 0, replicas[(tag, cell)], random_paths(rng, 2), step)
+    epoch.render()
+    skips = [["skip"] * hm.CELLS]
+    for index in (0, 1, 5, 6, 7):
+        expect_measurement(case, epoch, numbers[index], set_on, [bases[index]], skips, [[None] * hm.CELLS],
+                           f"measurement {numbers[index]}")
+    expect_measurement(case, epoch, last, set_on, [bases[-1]], [["run"] * hm.CELLS],
+                       pass_replicas(replicas, [tag]), f"measurement {last}")
+
+    prologue(case, 40, "empty_claim: a measurement without an enabled cell claims three strobes")
+    case.configure(set_on)
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.say("measurement 2: no cell enabled, three symbols")
+    case.configure(set_off)
+    case.cmd("chk_smp_below", empty[0] - 200)
+    case.cmd("wait_smp", empty[0] + 100)
+    case.rd(STATUS, 0x0203, 0xFF03)
+    case.configure(set_on)
+    case.cmd("chk_smp_below", empty[1] - 200)
+
+    # Measurement 2's last two symbols still wait when measurement 6 starts, so four are in flight
+    case.cmd("wait_smp", quick[-1] + 100)
+    case.rd(STATUS, (lost << 8) | 0x2, 0xFF03)
+    case.rd(SKIPPED, 2 + len(dropped) + 1)
+    case.rd(REPORTS_LOST, 1)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.packet(replicas[(tag, cell)], cell, tag)
+    case.cmd("chk_smp_below", bases[-1] - 200)
+    case.cmd("wait_smp", bases[-1] + 100)
+    case.rd(STATUS, (last << 8) | 0x1, 0xFF03)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 + len(dropped) + 1)
+    case.rd(REPORTS_LOST, 1)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, last << 8, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -2057,7 +2145,7 @@ def random_3():
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
-         deferred_write, search_queue_full, lost_claim]
+         deferred_write, search_queue_full, lost_claim, empty_claim]
 
 
 def main():

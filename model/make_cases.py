@@ -8,9 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import handari_model as hm  # noqa: E402
-from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRUNS, PACE_NOMINAL,  # noqa: E402
-                        PASS_CYCLES_ONE, PASS_TRIGGER, REPLICA_ERRORS, REPLICA_LATE, REPORTS_LOST, SKIPPED,
-                        STATUS, SYMBOL_SAMPLES, SYMBOLS, PASS_CYCLES, Case, Epoch, Schedule, check_waiting,
+from case_tools import (CONFIG, CONFIG_RESET, CTRL, ID, ID_VALUE, LOADED, OVERRUN_DISTANCE, OVERRUNS,  # noqa: E402
+                        PACE_NOMINAL, PASS_CYCLES_ONE, PASS_TRIGGER, REPLICA_ERRORS, REPLICA_LATE, REPORTS_LOST,
+                        SKIPPED, STATUS, SYMBOL_SAMPLES, SYMBOLS, PASS_CYCLES, Case, Epoch, Schedule, check_waiting,
                         enable_reg, random_paths, random_replica, step_reg, threshold_reg, window_reg)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1323,6 +1323,441 @@ def flight_limit(seed=1818):
     return case
 
 
+# Single-cell measurements back to back, each pass starting 96 cycles after the previous one ends
+def pass_spacing(seed=1919):
+    case = Case("pass_spacing", seed)
+    rng = case.rng
+    count = 12
+    spacing = 2200
+    lead = 32
+    cell = 7
+    bases = [lead + spacing * k for k in range(count)]
+    windows = [0] * hm.CELLS
+    windows[cell] = 150
+    steps = [0] * hm.CELLS
+    steps[cell] = int(rng.integers(12, 80))
+    thresholds = [0x40] * hm.CELLS
+    thresholds[cell] = int(rng.integers(0x30, 0x60))
+    enables = [0] * hm.CELLS
+    enables[cell] = 1
+    active = hm.ActiveSet(windows, steps, thresholds, enables, nsym=0, pshift=12)
+    length = bases[-1] + windows[cell] + PASS_TRIGGER + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(count), [cell])
+    paths = random_paths(rng, 2)
+    for k, base in enumerate(bases):
+        epoch.add_paths(base, windows[cell], replicas[(k, cell)], paths, steps[cell])
+    epoch.render()
+
+    # Each pass starts on its last sample, so the next symbol's replica must load in the gap after it
+    gap = spacing - PASS_CYCLES_ONE
+    assert gap == 96 and hm.REPLICA_WORDS + 8 < gap
+    schedule = Schedule(1, latency=7)
+    for k, base in enumerate(bases):
+        ready = schedule.arrival(base + windows[cell] + PASS_TRIGGER) + schedule.latency
+        assert ready >= schedule.free + gap - 10
+        schedule.free = ready + PASS_CYCLES_ONE
+        schedule.symbols.append((f"symbol {k}", base, ready, schedule.free))
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    for k, base in enumerate(bases):
+        expect_measurement(case, epoch, k, active, [base], all_run(1), pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    prologue(case, 60, "pass_spacing: 12 single-cell measurements 2,200 samples apart with CONTINUOUS")
+    case.configure(active)
+    case.cmd("wait_pkt", case.packet(replicas[(0, cell)], cell, 0))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k, base in enumerate(bases):
+        case.cmd("wait_smp", base + 40)
+        last = k == count - 1
+        case.rd(STATUS, (k << 8) | (0x1 if last else 0x3), 0xFF03)
+        if k == count - 2:
+            case.wr(CTRL, 0)
+            case.rd(CTRL, 0x1, 0x3)
+        case.cmd("chk_smp_below", base + windows[cell] + PASS_TRIGGER)
+
+        # Queue the next symbol's replica while this pass runs
+        if not last:
+            case.cmd("wait_smp", base + windows[cell] + PASS_TRIGGER + 1000)
+            case.packet(replicas[(k + 1, cell)], cell, k + 1)
+    case.cmd("wait_rpt", count)
+    case.cmd("wait_stream")
+    case.cmd("pass_cycles", PASS_CYCLES_ONE)
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    case.rd(SYMBOLS, count)
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# A write while both active sets are in use, which takes effect only once the older set is free
+def deferred_write(seed=2020):
+    case = Case("deferred_write", seed)
+    rng = case.rng
+    period = 4
+    lead = 32
+    spacing = 1500
+    bases = [lead + spacing * k for k in range(5)]
+    bases.append(bases[4] + 2400)
+    steps = [int(rng.integers(12, 80)), int(rng.integers(12, 80))] + [0] * 10
+    enables = [1, 1] + [0] * 10
+
+    # Cell 0 changes its window and threshold; cell 1 at window 1,500 runs after the next two starts
+    def cell_set(window, threshold):
+        return hm.ActiveSet([window, 1500] + [0] * 10, steps, [threshold, 0x50] + [0x40] * 10, enables, nsym=0,
+                            pshift=12)
+
+    set_p = cell_set(600, 0x60)
+    set_x1 = cell_set(560, 0xF0)
+    set_x2 = cell_set(480, 0x60)
+    set_x3 = cell_set(640, 0xF0)
+    used = [set_p, set_x1, set_x1, set_x2, set_x2, set_x3]
+    count = len(bases)
+    length = bases[-1] + 1500 + PASS_TRIGGER + PASS_CYCLES_ONE // period + 200
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(count), [0, 1])
+
+    # Cell 0 has a weak early path and a strong late one, so the threshold decides which is found
+    lanes = []
+    for k, active in enumerate(used):
+        lanes.append((int(rng.integers(4, 9)) + 0.2, int(rng.integers(32, 45)) + 0.3))
+        epoch.add_paths(bases[k], active.windows[0], replicas[(k, 0)],
+                        [(lanes[k][0], 1.8, 0), (lanes[k][1], 5.0, 0)], steps[0])
+        epoch.add_paths(bases[k], active.windows[1], replicas[(k, 1)], random_paths(rng, 2), steps[1])
+    epoch.render()
+
+    # Measurement k is in flight at k + 2's start and done before k + 3's
+    schedule = Schedule(period)
+    for k, active in enumerate(used):
+        schedule.symbol(f"measurement {k}", bases[k], active.windows, [0, 1])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    done = [entry[3] for entry in schedule.symbols]
+    for k in range(count - 3):
+        assert schedule.arrival(bases[k + 2]) + 1000 < done[k] < schedule.arrival(bases[k + 3]) - 1000
+    assert done[2] + 2000 < schedule.arrival(bases[5]) - 2000
+    for k, active in enumerate(used):
+        expect_measurement(case, epoch, k, active, [bases[k]], all_run(1), pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    # Threshold 6.0 finds the weak path and 15.0 the strong one
+    i_part, q_part = hm.split_sample(epoch.words)
+    for k, active in enumerate(used):
+        a, b = hm.replica_signs(replicas[(k, 0)])
+        power = hm.pass_power(i_part, q_part, bases[k] + active.windows[0], a, b, steps[0], 12)
+        for threshold, lane in ((0x60, lanes[k][0]), (0xF0, lanes[k][1])):
+            found = hm.search(power, threshold)
+            assert not found["no_path"] and abs(found["index"] - lane) < 1.5, (k, threshold, found["index"], lane)
+
+    prologue(case, 80, "deferred_write: a write while both active sets are in use")
+    case.configure(set_p)
+    for k in range(count):
+        load_tag(case, replicas, k, [0, 1])
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, period)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("window 560 and threshold 15.0 for measurement 1")
+    case.configure(set_x1)
+    case.cmd("chk_smp_below", bases[1] - 100)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.rd(STATUS, 0x0103, 0xFF03)
+    case.say("window 480 and threshold 6.0 while measurements 0 and 1 hold both sets")
+    case.configure(set_x2)
+    case.cmd("chk_smp_below", bases[2] - 100)
+    case.cmd("wait_smp", bases[4] + 100)
+    case.rd(STATUS, 0x0403, 0xFF03)
+    case.cmd("wait_smp", schedule.newest(done[2]) + 2000 // period)
+    case.say("window 640 and threshold 15.0 with the older set free")
+    case.configure(set_x3)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[5] - 100)
+    case.cmd("wait_rpt", 2 * count)
+    case.cmd("wait_stream")
+    case.rd(STATUS, (count - 1) << 8, 0xFF03)
+    case.rd(SYMBOLS, count)
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# Twelve searches with data due at once, so that the next measurement's first passes wait for room in the queue
+def search_queue_full(seed=2121):
+    case = Case("search_queue_full", seed)
+    rng = case.rng
+    cells = list(range(hm.CELLS))
+    waiting = [8, 11]
+    lead = 32
+    bases = [lead, lead + SYMBOL_SAMPLES, lead + SYMBOL_SAMPLES + 4]
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    thresholds = [int(rng.integers(0x30, 0x60)) for _ in cells]
+    set_a = hm.ActiveSet([0] * hm.CELLS, steps, thresholds, [1] * hm.CELLS, nsym=1, pshift=12)
+    set_b = hm.ActiveSet(set_a.windows, steps, thresholds, set_a.enables, nsym=0, pshift=12)
+    length = bases[2] + PASS_TRIGGER + int(6 * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 300
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [0], cells)
+    replicas.update(replica_set(case, [2], waiting))
+    for c in cells:
+        epoch.add_paths(bases[0], 0, replicas[(0, c)], random_paths(rng, 2), steps[c])
+    for c in waiting:
+        epoch.add_paths(bases[2], 0, replicas[(2, c)], random_paths(rng, 2), steps[c])
+    epoch.render()
+
+    # A's twelve skips come once its passes are over, and B's samples follow 4 samples later
+    schedule = Schedule(NOMINAL_PERIOD)
+    schedule.symbol("A symbol 0", bases[0], set_a.windows, cells)
+    schedule.symbol("A symbol 1", bases[1], set_a.windows, [], skips=cells)
+    schedule.symbol("B", bases[2], set_b.windows, waiting, skips=[c for c in cells if c not in waiting])
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, margin_cycles=1000)
+    assert schedule.symbols[0][3] + 1000 < schedule.symbols[1][2]
+
+    # A's searches of cells 0 to 4 are taken at once, and that of cell 8 once four have ended, 361 cycles each
+    skips_a = schedule.symbols[1][2]
+    read_at = bases[2] + PASS_TRIGGER + 100
+    assert skips_a + 4 * 361 + 300 < schedule.arrival(read_at) < schedule.symbols[2][2] + PASS_CYCLES_ONE - 300
+    outcomes_a = [["run"] * hm.CELLS, ["skip"] * hm.CELLS]
+    outcomes_b = [["run" if c in waiting else "skip" for c in cells]]
+    expect_measurement(case, epoch, 0, set_a, bases[:2], outcomes_a, pass_replicas(replicas, [0, 1]), "A")
+    expect_measurement(case, epoch, 1, set_b, bases[2:], outcomes_b, pass_replicas(replicas, [2]), "B")
+
+    prologue(case, 140, "search_queue_full: twelve searches with data due at once, then the next measurement's "
+                        "passes of cells 8 and 11")
+    case.configure(set_a)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.rd(LOADED, 0xFFF)
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 1, 0)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("measurement B: one symbol, replicas for cells 8 and 11 only")
+    case.configure(set_b)
+    case.wr(CTRL, 1)
+    case.rd(STATUS, 0x0003, 0xFF03)
+
+    # Each of B's replicas waits for A's pass of its cell and is then kept through A's skip
+    load_tag(case, replicas, 2, waiting)
+    case.cmd("chk_smp_below", bases[1] - 200)
+
+    # B's pass of cell 8 waits for four of A's searches to end, and its later skips wait for that pass
+    case.cmd("wait_smp", read_at)
+    case.rd(SKIPPED, hm.CELLS + waiting[0])
+    case.cmd("wait_rpt", 2 * hm.CELLS)
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 * hm.CELLS - len(waiting))
+    case.rd(STATUS, 0x0100, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# A measurement lost with four in flight that claims three strobes while the oldest measurement's searches end
+def lost_claim(seed=2222):
+    case = Case("lost_claim", seed)
+    rng = case.rng
+    lead = 32
+    spacing = 1350
+    count = 8
+    bases = [lead + spacing * k for k in range(count)]
+    step = int(rng.integers(12, 80))
+    set_a = hm.ActiveSet([0, 4000] + [0] * 10, [step] + [0] * 11, None, [1, 1] + [0] * 10, nsym=0, pshift=12)
+    set_b = hm.ActiveSet([0] * 12, [step] + [0] * 11, None, [1] + [0] * 11, nsym=0, pshift=12)
+    lost = 4
+    lost_nsym = 2
+    claimed = list(range(lost, lost + lost_nsym + 1))
+    last = claimed[-1] + 1
+    last_number = lost + 1
+    dropped = 3
+
+    # Measurement 0's skip of cell 1 ends the oldest record between the lost claim's first and last strobes
+    schedule = Schedule(1, latency=7)
+    schedule.symbol("measurement 0", bases[0], set_a.windows, [], skips=[0, 1])
+    schedule.symbol("measurement 1", bases[1], set_b.windows, [], skips=[0])
+    schedule.symbol("measurement 2", bases[2], set_b.windows, [0], margin=500)
+    schedule.symbol(f"measurement {last_number}", bases[last], set_b.windows, [0])
+    first = {s[0]: s[2] for s in schedule.symbols}
+    ends = {s[0]: s[3] for s in schedule.symbols}
+    assert schedule.arrival(bases[2]) > first["measurement 0"] + 500
+    assert schedule.arrival(bases[dropped]) < ends["measurement 0"] - 500
+    assert schedule.arrival(bases[lost]) < ends["measurement 0"] - 500
+    assert ends["measurement 0"] < schedule.arrival(bases[claimed[1]]) - 500
+
+    # Measurement 2's pass waits for measurement 1's search, so it would overrun if that waited for the claim
+    launch = [entry[2] for entry in schedule.log if entry[0] == "measurement 2"][0]
+    assert launch < ends["measurement 0"] + 500
+    assert bases[claimed[-1]] > bases[2] + OVERRUN_DISTANCE + 500
+    length = bases[last] + PASS_TRIGGER + 300
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, [2, last], [0])
+    for k in (2, last):
+        epoch.add_paths(bases[k], 0, replicas[(k, 0)], random_paths(rng, 2), step)
+    epoch.render()
+    skips = [["skip"] * hm.CELLS]
+    runs = [["run"] + ["skip"] * 11]
+    plan = [(0, set_a, skips), (1, set_b, skips), (2, set_b, runs), (dropped, set_b, skips)]
+    for k, active, outcomes in plan:
+        expect_measurement(case, epoch, k, active, [bases[k]], outcomes, pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+    expect_measurement(case, epoch, last_number, set_b, [bases[last]], runs, pass_replicas(replicas, [last]),
+                       f"measurement {last_number}")
+
+    prologue(case, 40, "lost_claim: a measurement lost with four in flight claims three strobes")
+    case.configure(set_a)
+    case.cmd("wait_pkt", case.packet(replicas[(2, 0)], 0, 2))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[0] + 100)
+    case.say("cell 1 disabled from measurement 1")
+    case.configure(set_b)
+    case.cmd("chk_smp_below", bases[1] - 200)
+    case.cmd("wait_smp", bases[dropped] + 100)
+    case.rd(STATUS, (dropped << 8) | 0x3, 0xFF03)
+    case.say("measurement 4 claims three strobes")
+    case.wr(CONFIG, (12 << 8) | lost_nsym)
+    case.cmd("chk_smp_below", bases[lost] - 200)
+    case.cmd("wait_smp", bases[lost] + 100)
+    case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
+    case.rd(SKIPPED, 3)
+    case.rd(REPORTS_LOST, 1)
+    case.wr(CONFIG, 12 << 8)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("wait_smp", bases[claimed[-1]] + 100)
+    case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
+
+    # Queue the last measurement's replica once measurement 2's pass has started
+    case.packet(replicas[(last, 0)], 0, last)
+    case.cmd("chk_smp_below", bases[last] - 200)
+    case.cmd("wait_smp", bases[last] + 100)
+    case.rd(STATUS, (last_number << 8) | 0x1, 0xFF03)
+    case.rd(CTRL, 0x0, 0x3)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 + 1 + 1 + len(claimed))
+    case.rd(REPORTS_LOST, 1)
+    case.rd(OVERRUNS, 0)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, last_number << 8, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# A measurement without an enabled cell that claims three strobes, then starts on the next four samples
+def empty_claim(seed=2323):
+    case = Case("empty_claim", seed)
+    rng = case.rng
+    lead = 32
+    cell = 5
+    step = int(rng.integers(12, 80))
+    enables = [0] * hm.CELLS
+    enables[cell] = 1
+    steps = [0] * hm.CELLS
+    steps[cell] = step
+    set_on = hm.ActiveSet(None, steps, None, enables, nsym=0, pshift=12)
+    set_off = hm.ActiveSet(None, steps, None, None, nsym=2, pshift=12)
+
+    # Strobes of measurements 0 and 1, the empty measurement 2, measurements 3 to 6 and the last one
+    empty = [lead + 3000, lead + 5000, lead + 5001]
+    quick = [empty[-1] + k for k in range(1, 5)]
+    bases = [lead, lead + 1500] + empty + quick + [quick[-1] + 3000]
+    numbers = [0, 1, 2, 2, 2, 3, 4, 5, 6, 7]
+    dropped = [3, 4, 5]
+    lost = 6
+    last = 7
+
+    # Each of measurement 2's last two symbols takes about 13 cycles to leave the queue
+    assert quick[-1] - empty[1] <= 5
+
+    # Measurements 0 and 1 skip their cell, and measurement 2's first symbol leaves the queue, long before its last
+    schedule = Schedule(1, latency=7)
+    schedule.symbol("measurement 0", bases[0], set_on.windows, [], skips=[cell])
+    schedule.symbol("measurement 1", bases[1], set_on.windows, [], skips=[cell])
+    schedule.symbol("measurement 7", bases[-1], set_on.windows, [cell])
+    assert schedule.symbols[1][2] + 1000 < schedule.arrival(empty[1])
+    assert schedule.arrival(empty[0]) > schedule.symbols[0][2] + 500
+    length = bases[-1] + PASS_TRIGGER + 300
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    tag = len(bases) - 1
+    replicas = replica_set(case, [tag], [cell])
+    epoch.add_paths(bases[-1], 0, replicas[(tag, cell)], random_paths(rng, 2), step)
+    epoch.render()
+    skips = [["skip"] * hm.CELLS]
+    for index in (0, 1, 5, 6, 7):
+        expect_measurement(case, epoch, numbers[index], set_on, [bases[index]], skips, [[None] * hm.CELLS],
+                           f"measurement {numbers[index]}")
+    expect_measurement(case, epoch, last, set_on, [bases[-1]], [["run"] * hm.CELLS],
+                       pass_replicas(replicas, [tag]), f"measurement {last}")
+
+    prologue(case, 40, "empty_claim: a measurement without an enabled cell claims three strobes")
+    case.configure(set_on)
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.say("measurement 2: no cell enabled, three symbols")
+    case.configure(set_off)
+    case.cmd("chk_smp_below", empty[0] - 200)
+    case.cmd("wait_smp", empty[0] + 100)
+    case.rd(STATUS, 0x0203, 0xFF03)
+    case.configure(set_on)
+    case.cmd("chk_smp_below", empty[1] - 200)
+
+    # Measurement 2's last two symbols still wait when measurement 6 starts, so four are in flight
+    case.cmd("wait_smp", quick[-1] + 100)
+    case.rd(STATUS, (lost << 8) | 0x2, 0xFF03)
+    case.rd(SKIPPED, 2 + len(dropped) + 1)
+    case.rd(REPORTS_LOST, 1)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.packet(replicas[(tag, cell)], cell, tag)
+    case.cmd("chk_smp_below", bases[-1] - 200)
+    case.cmd("wait_smp", bases[-1] + 100)
+    case.rd(STATUS, (last << 8) | 0x1, 0xFF03)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(SKIPPED, 2 + len(dropped) + 1)
+    case.rd(REPORTS_LOST, 1)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(LOADED, 0)
+    case.rd(STATUS, last << 8, 0xFF03)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, OVERRUNS):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
 # Registers, counters and an APB write across a short core reset
 def registers(seed=909):
     case = Case("registers", seed)
@@ -1709,7 +2144,8 @@ def random_3():
 
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog]
+         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
+         deferred_write, search_queue_full, lost_claim, empty_claim]
 
 
 def main():

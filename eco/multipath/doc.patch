@@ -205,15 +205,19 @@
     * - 0x004
       - CTRL
       - RW
-@@ -469,9 +523,9 @@
+@@ -469,10 +523,12 @@
  measurement has been requested. That search has read the sums before the new
  pass first writes them, 2,121 cycles after the pass starts.
  
 -A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
-+A cell's report reaches the FIFO at most 6,300 cycles after its last pass ends
++A cell's report reaches the FIFO at most 6,400 cycles after its last pass ends
  or its last skip starts: 182 cycles for the writes of that pass, then the
 -searches of at most twelve cells with a completed pass, 361 cycles each, and of
-+searches of at most twelve cells with a completed pass, 491 cycles each, and of
- at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
+-at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
++searches of at most twelve cells with a completed pass, 492 cycles each, and of
++at most 47 cells without one, 5 cycles each. A search starts no sooner than two
++cycles after the previous report, so that reports reach the FIFO no faster than
++the port sends their three words. PASS_CYCLES is 12 x (2,048 +
  ``LANES``) = 25,248 for a symbol whose twelve passes run back to back.
  
+ Resets

@@ -8,7 +8,24 @@
    localparam logic [LANE_INDEX_BITS-1:0] LAST_LANE = LANE_INDEX_BITS'(LANES - 1);
  
    typedef struct packed {
-@@ -173,6 +174,9 @@
+@@ -126,6 +127,7 @@
+   logic                           queue_lost;
+   logic                           head_ready;
+   logic                           head_waits;
++  logic                           report_gap;
+   request_t                       head;
+   logic [1:0]                     queue_wait [QUEUE_DEPTH];
+ 
+@@ -134,7 +136,7 @@
+   assign queue_lost = request_in_valid && queue_full;
+   assign head = queue[queue_head];
+   assign head_waits = head.has_data && (queue_wait[queue_head] != 2'b00);
+-  assign head_ready = (queue_count != '0) && !head_waits;
++  assign head_ready = (queue_count != '0) && !head_waits && !report_gap;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -173,6 +175,9 @@
      LEVEL,
      PEAK,
      PEAK_LAST,
@@ -18,7 +35,7 @@
      INTERP_DIFFERENCE,
      INTERP_SUM,
      INTERP_DIVIDE,
-@@ -184,8 +188,12 @@
+@@ -184,8 +189,12 @@
    request_t job;
  
    // Issue the reads of one pass over the cell's words
@@ -31,7 +48,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -194,6 +202,11 @@
+@@ -194,6 +203,11 @@
      end else if (pass_start) begin
        issue_active <= 1'b1;
        read_lane    <= '0;
@@ -43,7 +60,7 @@
      end else if (issue_active && read_grant) begin
        issue_active <= (read_lane != LAST_LANE);
        read_lane    <= read_lane + 1'b1;
-@@ -240,7 +253,6 @@
+@@ -240,7 +254,6 @@
    logic [TOTAL_BITS-1:0]       total;
    logic [TOTAL_BITS-1:0]       low_sum;
    logic [LANE_INDEX_BITS:0]    low_count;
@@ -51,7 +68,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -306,52 +318,148 @@
+@@ -306,52 +319,148 @@
    logic [POWER_BITS-1:0]      peak_value;
    logic [POWER_BITS-1:0]      peak_previous;
    logic [POWER_BITS-1:0]      peak_next;
@@ -219,7 +236,7 @@
        end
      end
    end
-@@ -376,6 +484,16 @@
+@@ -376,6 +485,16 @@
        peak_value         <= '0;
        peak_previous      <= '0;
        peak_next          <= '0;
@@ -236,7 +253,7 @@
        rise               <= '0;
        fall               <= '0;
        spread             <= '0;
-@@ -385,11 +503,18 @@
+@@ -385,11 +504,18 @@
        case (state)
          IDLE: begin
            if (head_ready) begin
@@ -260,7 +277,7 @@
            end
          end
  
-@@ -465,16 +590,94 @@
+@@ -465,16 +591,94 @@
              peak_value      <= window_current;
              peak_previous   <= window_previous;
              peak_next       <= '0;
@@ -328,7 +345,8 @@
 +            second_value      <= window_current;
 +            second_offset     <= '0;
 +            state             <= SECOND_CHECK;
-+          end else begin
+           end else begin
+-            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
 +            state <= REPORT;
 +          end
 +        end
@@ -344,8 +362,7 @@
 +            state <= REPORT;
 +          end else if (items == (LANE_INDEX_BITS+1)'(LANES)) begin
 +            state <= SECOND_LAST;
-           end else begin
--            state <= (found && !edge_peak) ? INTERP_DIFFERENCE : REPORT;
++          end else begin
 +            state <= SECOND;
            end
          end
@@ -359,7 +376,7 @@
            state <= INTERP_SUM;
          end
  
-@@ -487,7 +690,13 @@
+@@ -487,7 +691,13 @@
  
          INTERP_DIVIDE: begin
            if (!divide_busy && !divide_start) begin
@@ -374,7 +391,21 @@
            end
          end
  
-@@ -505,7 +714,12 @@
+@@ -502,10 +712,26 @@
+     end
+   end
+ 
++  // Space the reports by the port's three words
++  // A search without data takes two cycles and the port needs three for its report, so a burst of such searches
++  // would fill the FIFO and lose reports while the stream is always ready.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      report_gap <= 1'b0;
++    end else begin
++      report_gap <= report_push;
++    end
++  end
++
    assign queue_pop = (state == IDLE) && head_ready;
    assign pass_start = (queue_pop && head.has_data) ||
                        ((state == TOTAL) && word_valid && (items == (LANE_INDEX_BITS+1)'(LANES - 1))) ||
@@ -388,7 +419,7 @@
    assign report_push = (state == REPORT);
  
    // Tell the sequencer when a request leaves the queue
-@@ -531,23 +745,22 @@
+@@ -531,23 +757,22 @@
    assign divide_divisor_in = divide_floor ? DIVISOR_BITS'(low_count) : DIVISOR_BITS'({spread, 1'b0});
  
    // Keep the reports in a FIFO, one slot per report
@@ -416,7 +447,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -560,7 +773,7 @@
+@@ -560,7 +785,7 @@
      end else begin
        report_lost <= (report_push && !fifo_push) || queue_lost;
        if (fifo_push) begin
@@ -425,7 +456,7 @@
          fifo_tail                      <= fifo_tail + 1'b1;
        end
        if (fifo_release) begin
-@@ -569,38 +782,133 @@
+@@ -569,38 +794,133 @@
      end
    end
  
@@ -582,7 +613,7 @@
        port_taken <= port_advance && word_ready;
      end
    end
-@@ -615,9 +923,9 @@
+@@ -615,9 +935,9 @@
        rpt_tuser  <= 1'b0;
      end else if (port_advance) begin
        rpt_tvalid <= word_ready;

@@ -1,6 +1,6 @@
 --- a/rtl/peak_search.sv
 +++ b/rtl/peak_search.sv
-@@ -564,7 +564,7 @@
+@@ -565,7 +565,7 @@
          PEAK: begin
            if (word_valid) begin
              if (candidate_check && candidate_peak && !found) begin
@@ -9,7 +9,7 @@
                peak_lane       <= candidate_lane;
                peak_hypothesis <= window_hypothesis;
                peak_value      <= window_current;
-@@ -584,7 +584,7 @@
+@@ -585,7 +585,7 @@
          PEAK_LAST: begin
            items <= '0;
            if (candidate_peak && !found) begin

@@ -4,8 +4,8 @@
      "data": ["tests/cases"],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload,symbol_queue_nominal", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
-+    "plusargs": ["+test=workload,symbol_queue_nominal", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+-    "plusargs": ["+test=workload,symbol_queue_nominal,pass_spacing", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
++    "plusargs": ["+test=workload,symbol_queue_nominal,pass_spacing", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
    },
    "spec": "doc/spec.rst",
    "model": "model/handari_model.py",
@@ -125,12 +125,12 @@
  # Window edges, skipped cell, no path and saturation
  def edges(seed=808):
      case = Case("edges", seed)
-@@ -2137,7 +2244,7 @@
- TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
+@@ -2573,7 +2680,7 @@
           random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, second_path, width, word2_fields,
--         report_fifo, report_reset, report_stalls]
-+         report_fifo, report_reset, report_stalls, overrun_report, revision]
+          measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing, deferred_write,
+          search_queue_full, lost_claim, empty_claim, second_path, width, word2_fields, report_fifo, report_reset,
+-         report_stalls]
++         report_stalls, overrun_report, revision]
  
  
  def main():
@@ -157,7 +157,7 @@
  
  The receiver's modes, set by the script, hold ``rpt_tready`` low, high, high in
  a given share of cycles drawn at random, low after a given word of the next
-@@ -99,7 +99,8 @@
+@@ -106,7 +106,8 @@
         a read of ID and a write to WINDOW 3. A read must complete with its
         data and ``apb_pslverr`` low, or with ``apb_pslverr`` high and 0. A
         write must read back 0 after either outcome, and both outcomes must
@@ -167,7 +167,7 @@
         port and two more reports in the FIFO, then with word 0 offered and not
         taken. The words already taken are dropped, nothing of the cut reports
         arrives after the reset, REPORTS_LOST reads 0, and a later measurement
-@@ -175,7 +176,7 @@
+@@ -215,7 +216,7 @@
         from the start lose eight, and the four kept arrive whole and in order.
         ``report_stalls`` takes 24 reports with ``rpt_tready`` high in one cycle
         of ten, then low in runs of up to 40 cycles
@@ -176,7 +176,7 @@
       - Late windows that delay early ones past the ring, so that cells 1, 10
         and 11 overrun (overrun flag and OVERRUNS), then symbols whose strobes
         arrive while two earlier symbols wait, which must not be processed
-@@ -190,7 +191,14 @@
+@@ -230,7 +231,14 @@
         cycle. Symbol 2's strobe arrives while cell 0's pass of symbol 0 runs,
         cell 1's skip of symbol 0 waits for its samples and symbol 1 waits. Symbol
         2 must be processed, so SKIPPED reads 0 just after its strobe and cell
@@ -192,7 +192,7 @@
     * - ``+test=edges,second_path,width,word2_fields``
       - Peaks at lane 0 and lane ``LANES`` - 1 (edge flag), a cell whose passes are all
         skipped, a cell with no peak above its threshold (no_path with a floor),
-@@ -201,15 +209,17 @@
+@@ -241,15 +249,17 @@
         hypothesis 2 with a power above 2^20, one that saturates under
         hypothesis 1 after an earliest peak three lanes wide, a run that reaches
         lane 0, a skipped cell and one with no path

@@ -443,3 +443,47 @@ number 604, against 851 on the base, with the RVT delay cells freed for hold
 repair (``make grade-hold-buffers``). The clock gates' enables, the cloned
 gates' among them, keep +140.8 ps of setup and +104.4 ps of hold on the speed
 grade's final layout (flow parasitics, run 19).
+
+Release 1.4
+-----------
+
+Release 1.4 changes the pass sequencer, the peak search's request queue and the
+APB bridge of every configuration (specification, sections Scheduling and
+Clocks and resets). The changed plan was reviewed against the specification
+and the interface alone, with concrete cases worked through it and two of them
+simulated on a scratch copy. The review found no fault in the symbol queue, the
+four measurement records, the shared active sets, the search order, the
+182-cycle drain, the 4,800-cycle report bound or the APB reset outcomes, and no
+case at the nominal rate where twelve passes no longer run back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - One cell, one symbol a measurement, CONTINUOUS, one sample a cycle,
+       strobes 2,200 samples apart: a first pass that waits until the earlier
+       search of its cell has ended starts 434 cycles after the previous pass
+       and falls 338 cycles behind each strobe, so measurements 6 to 8
+       overrun and measurement 9 is dropped
+     - Minor
+     - A first pass waits only until the earlier search of its cell is
+       requested. Four queued searches end within 1,290 cycles of the pass
+       start (1,810 in the multipath revision), and the pass first touches the
+       cell's sums 2,121 cycles after it starts
+     - ``test=pass_spacing``, which fails on the plan as reviewed
+   * - V2
+     - An APB access that starts right after a core reset of three edges,
+       before the bridge's synchronizer sees the core in reset, was covered
+       by neither Resets row, though it has the same two outcomes
+     - Minor
+     - The Resets row covers an access in flight when the core reset starts
+       or started before the bridge sees the core in reset
+     - No run: ``test=access_reset`` cuts accesses with resets from four
+       edges before to five edges after the acknowledge, not before the
+       request is seen

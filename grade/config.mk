@@ -8,9 +8,9 @@ export SDC_FILE = $(GRADE_DIR)/flow.sdc
 export MACRO_PLACEMENT_TCL = $(GRADE_DIR)/macro_place.tcl
 
 # Global placement draw 3 of the four compared in run 22
-# With the report port held at its pins, draws 1 and 2 left two and three tracks of global-routing overflow at
-# the north edge under the APB pins, where the sequencer's select wires run, and draws 3 and 4 none; draw 3 has the
-# best setup slack after global routing.
+# With the report port held at its pins, draw 1 left two tracks of global-routing overflow under the APB pins,
+# where the sequencer's select wires run, draw 2 three tracks over the north replica macro, and draws 3 and 4 none;
+# draw 3 has the best setup slack after global routing.
 export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 
 # Repair aims 5 ps past the setup target. Trial layouts at the base's margin of 0 ended 8 to 20 ps over it at the

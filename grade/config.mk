@@ -5,13 +5,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 export GRADE_DIR := $(PROJECT_DIR)/grade
 export SDC_FILE = $(GRADE_DIR)/flow.sdc
-export MACRO_PLACEMENT_TCL = $(GRADE_DIR)/macro_place.tcl
-
-# Global placement draw 3 of the four compared in run 22
-# With the report port held at its pins, draw 1 left two tracks of global-routing overflow under the APB pins,
-# where the sequencer's select wires run, draw 2 three tracks over the north replica macro, and draws 3 and 4 none;
-# draw 3 has the best setup slack after global routing.
-export GLOBAL_PLACEMENT_ARGS = -random_seed 3
+# Global placement draw 2 of the four compared in run 22
+# The first draw left three tracks of global-routing overflow where the report wires cross the noncoherent pairs in
+# their lowest rows, on M6 alone, and over a register file. Draws 2 to 4 route without overflow; draw 2 keeps the
+# most setup slack and the fewest hold buffers. A region that held the report port's registers at their pins
+# routed the pairs clean but moved the overflow under the APB pins and cost 0.6 points of utilization and 350
+# hold buffers more, so it was dropped.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 
 # Repair aims 5 ps past the setup target. Trial layouts at the base's margin of 0 ended 8 to 20 ps over it at the
 # final report with more cell area, and at 5 the repair took LVT for more of its moves and sized up less.

@@ -5,6 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
 
 export GRADE_DIR := $(PROJECT_DIR)/grade
 export SDC_FILE = $(GRADE_DIR)/flow.sdc
+
 # Global placement draw 2 of the four compared in run 22
 # The first draw left three tracks of global-routing overflow where the report wires cross the noncoherent pairs in
 # their lowest rows, on M6 alone, and over a register file. Draws 2 to 4 route without overflow; draw 2 keeps the

@@ -750,7 +750,7 @@ lower four give the revision (0x01 base, 0x02 multipath).
 
 Release 1.1's figures are from its release run (run 13). Every other figure
 is reported beside release 1.1's. The first metal fix is built on each
-revision's release 1.2 database. It changes the report of a cell
+revision's all-layer database of the current release. It changes the report of a cell
 whose ``overrun`` flag is set, which then reports no path, and sets the
 revision field to 0x11 on the base and 0x12 on the multipath revision. Its
 function is a patch set for each revision in ``eco/report_fix/``, whose

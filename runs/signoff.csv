@@ -1,18 +1,18 @@
 name,figure,value
 handari_corr,bench_symbol_cycles,25248
-handari_corr,cell_area_um2,8509.19
+handari_corr,cell_area_um2,8452.86
 handari_corr,core_area_um2,24984.4
 handari_corr,die_area_um2,26374.5
 handari_corr,excepted_endpoints,268
 handari_corr,exceptions,18
-handari_corr,hold_slack_ns,0.010719
+handari_corr,hold_slack_ns,0.011147
 handari_corr,max_delays_ns,17.6667
 handari_corr,period_ns,0.888889
-handari_corr,power_mw,47.7434
-handari_corr,setup_slack_ns,0.027899
-handari_corr,synth_cells,46587
-handari_corr,timed_endpoints,48864
-handari_corr,wire_length_um,303367
+handari_corr,power_mw,46.5019
+handari_corr,setup_slack_ns,0.035936
+handari_corr,synth_cells,46597
+handari_corr,timed_endpoints,48838
+handari_corr,wire_length_um,307986
 handari_corr_fix,bench_symbol_cycles,25248
 handari_corr_fix,cell_area_um2,8509.19
 handari_corr_fix,core_area_um2,24984.4

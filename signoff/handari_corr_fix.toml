@@ -13,8 +13,8 @@ synth = "$flow/synth/handari_corr.v"
 def = "$flow/results/asap7/handari_corr/base/6_final.def"
 gds = "$flow/results/asap7/handari_corr/base/6_final.gds"
 
-# Metal fix 1 rewires spare cells and tie cells of the release 1.2 database, so every cell keeps its place and the
-# layers below V1 stay as they are. M8, M9, V7 and V8 carry only the power grid and must not change either.
+# Metal fix 1 rewires spare cells and tie cells of the base's all-layer database, so every cell keeps its place
+# and the layers below V1 stay as they are. M8, M9, V7 and V8 carry only the power grid and must not change either.
 [frozen]
 start = "$base/results/asap7/handari_corr/base/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]

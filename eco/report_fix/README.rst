@@ -1,8 +1,8 @@
 Metal fix 1
 ===========
 
-Metal fix 1 of release 1.2 changes two things in both revisions, in the metal
-layers of each revision's release 1.2 layout alone. A cell whose report has
+Metal fix 1 changes two things in both revisions, in the metal layers of each
+revision's all-layer layout of the current release alone. A cell whose report has
 ``overrun`` set reports no path, and the revision byte of ID reads 0x11 on the
 base and 0x12 on the multipath revision. The upper four bits of that byte count
 metal fixes.
@@ -69,7 +69,7 @@ TEST=overrun_report``. The fixes' layouts go to ``build/report_fix/flow`` and
 
 The sign-off configurations ``signoff/handari_corr_fix.toml`` and
 ``signoff/handari_corr_multipath_fix.toml`` run from the copies. Their frozen
-table starts from the revision's release 1.2 final layout and keeps the cells
+table starts from the revision's final all-layer layout and keeps the cells
 and the layers below V1, the clock tree, ports, pins, pin order and outline,
 and M8, M9, V7 and V8, which carry only the power grid. ``make fix-lock`` and
 ``make multipath-fix-lock`` compare the lock from the checkout's root, since the
@@ -78,7 +78,7 @@ copies have none beside them.
 Metal-only layout
 -----------------
 
-Each fix is laid out on its revision's release 1.2 database, and no cell is
+Each fix is laid out on its revision's all-layer database, and no cell is
 added, removed, moved or resized. ``make fix-eco`` builds the base's release
 layout if needed, synthesizes the fix copy's RTL into the fix's own work
 folder, and derives the patch with ``scripts/eco_patch.py``. That script

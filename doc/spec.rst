@@ -827,6 +827,49 @@ voltage costs no area, while sizing and buffering do. Every other figure is
 reported beside the base's. A target that three different attempts miss is
 listed with its best figure and cause, and the rest goes on.
 
+Release 1.4 changes the core RTL that all five configurations share: the
+symbol queue, the measurement records and shared active sets, the search
+request queue and the APB bridge's acknowledge (sections Scheduling and Clocks
+and resets). Function, registers, ports, pins, outline, macro placement, power
+grid, constraints and scan and clock-tree scripts stay as they were. The base,
+the multipath revision and the speed grade are new all-layer databases, and
+metal fix 1 is made again on each revision's new database. The speed grade
+takes global placement draw 2, because its first draw overflowed in global
+routing (run 22). ID keeps its values, 0x01, 0x02, 0x11, 0x12 and 0x11. The
+targets are release 1.2's and 1.3's, for each configuration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, multipath revision and their fixes
+     - Speed grade
+   * - Sign-off
+     - SIGNOFF PASS under the release bars
+     - SIGNOFF PASS under the release bars
+   * - Worst setup slack, every mode and corner
+     - +15 ps at least
+     - +10 ps at least, at 1.25 GHz
+   * - Worst hold slack, every mode and corner
+     - +9.0 ps at least
+     - +9.0 ps at least
+   * - Hold buffers
+     - 1,000 at most
+     - 1,000 at most
+   * - Utilization, project definition, spares included
+     - 52% at most for the base, 56% for the multipath revision
+     - 52% at most
+   * - SLVT share of standard cells
+     - 35% at most
+     - 35% at most
+   * - Static drop per rail
+     - 3% at most
+     - 3% at most
+   * - ``symbol_cycles``
+     - exactly 25,248
+     - exactly 25,248
+
 Speed grade
 -----------
 

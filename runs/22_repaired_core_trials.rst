@@ -60,7 +60,48 @@ The multipath revision's peak search then gained a one-cycle gap between a
 report and the next search, because a burst of searches without data, two
 cycles each, filled the FIFO faster than the port sends three words a report
 and lost a report with the stream always ready (case ``search_queue_full``).
-Its layout was built again with that change.
+Its layout, built again with that change, had 1,033 hold buffers, over the
+release's 1,000: the lane array's delay line and shift chain took 164 and
+other paths 203, against 56 and 136 in release 1.2, while the rest of its
+figures held. Hold repair follows the clock tree and placement closely, so
+four global placement draws of the same settings were compared:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure, flow
+     - Draw 1
+     - Draw 2
+     - Draw 3
+     - Draw 4
+   * - Worst setup slack
+     - +41.6 ps
+     - +28.3 ps
+     - +20.1 ps
+     - +30.9 ps
+   * - Worst hold slack
+     - +9.9 ps
+     - +11.1 ps
+     - +11.7 ps
+     - +11.5 ps
+   * - Hold buffers
+     - 1,033
+     - 951
+     - 892
+     - 742
+   * - Utilization
+     - 53.37%
+     - 52.62%
+     - 52.49%
+     - 53.00%
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The multipath revision takes draw 4 (``eco/multipath/config.mk``).
 
 Speed grade
 -----------

@@ -1,5 +1,5 @@
-DRC coverage of releases 1.1, 1.2 and 1.3
-=========================================
+DRC coverage of releases 1.1 to 1.4
+==================================
 
 Sign-off's DRC splits the die of 177.606 x 148.5 um into 18 columns and 15
 rows of windows, each 9.867 x 9.9 um, and runs the deck on 54 of the 270
@@ -623,3 +623,12 @@ seven lie mostly outside them: 0,0 and 0,1 at the south-west corner (3% and
 and 10,14 and 11,14 at the top edge (2% and 7%). Of the 178 windows that lie
 mostly outside the macros, 171 (96.1%) were checked, against 174 on release
 1.2's base.
+
+Release 1.4
+-----------
+
+Release 1.4's five layouts are new all-layer databases, so the draws above do
+not stand for them. Each was judged only by its sign-off runs, which draw the
+54 windows of seed 0 (runs 22 and 23), with no judged marker. That is 20% of
+the die, far short of the 75% that the draws above aimed at, and no further
+draws have been made.

@@ -4,8 +4,8 @@
      "data": ["tests/cases"],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload,symbol_queue_nominal,pass_spacing", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
-+    "plusargs": ["+test=workload,symbol_queue_nominal,pass_spacing", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,report_fifo,report_stalls", "+test=overrun,symbol_queue,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+-    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
++    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
    },
    "spec": "doc/spec.rst",
    "model": "model/handari_model.py",
@@ -157,7 +157,7 @@
  
  The receiver's modes, set by the script, hold ``rpt_tready`` low, high, high in
  a given share of cycles drawn at random, low after a given word of the next
-@@ -106,7 +106,8 @@
+@@ -94,7 +94,8 @@
         a read of ID and a write to WINDOW 3. A read must complete with its
         data and ``apb_pslverr`` low, or with ``apb_pslverr`` high and 0. A
         write must read back 0 after either outcome, and both outcomes must
@@ -167,21 +167,21 @@
         port and two more reports in the FIFO, then with word 0 offered and not
         taken. The words already taken are dropped, nothing of the cut reports
         arrives after the reset, REPORTS_LOST reads 0, and a later measurement
-@@ -215,7 +216,7 @@
+@@ -210,7 +211,7 @@
         from the start lose eight, and the four kept arrive whole and in order.
         ``report_stalls`` takes 24 reports with ``rpt_tready`` high in one cycle
         of ten, then low in runs of up to 40 cycles
--   * - ``+test=overrun,symbol_queue``
-+   * - ``+test=overrun,symbol_queue,overrun_report``
+-   * - ``+test=overrun,symbol_queue,symbol_queue_nominal``
++   * - ``+test=overrun,symbol_queue,symbol_queue_nominal,overrun_report``
       - Late windows that delay early ones past the ring, so that cells 1, 10
         and 11 overrun (overrun flag and OVERRUNS), then symbols whose strobes
         arrive while two earlier symbols wait, which must not be processed
-@@ -230,7 +231,14 @@
-        cycle. Symbol 2's strobe arrives while cell 0's pass of symbol 0 runs,
-        cell 1's skip of symbol 0 waits for its samples and symbol 1 waits. Symbol
-        2 must be processed, so SKIPPED reads 0 just after its strobe and cell
--       0's report counts the passes of symbols 0 and 2
-+       0's report counts the passes of symbols 0 and 2.
+@@ -231,7 +232,14 @@
+        while the symbol two before still has passes to start and the previous one
+        waits, so every symbol must be processed. Each report must count four passes
+        with skipped clear, SKIPPED must read 0 and PASS_CYCLES 25,248 after each
+-       symbol
++       symbol.
 +       ``overrun_report`` gives cell 7 maxima above the level at lanes 10
 +       and 30 in the first symbol of a measurement of two, then holds its pass
 +       of the second symbol back past the ring behind cell 3's, at one sample a
@@ -192,7 +192,7 @@
     * - ``+test=edges,second_path,width,word2_fields``
       - Peaks at lane 0 and lane ``LANES`` - 1 (edge flag), a cell whose passes are all
         skipped, a cell with no peak above its threshold (no_path with a floor),
-@@ -241,15 +249,17 @@
+@@ -242,15 +250,17 @@
         hypothesis 2 with a power above 2^20, one that saturates under
         hypothesis 1 after an earliest peak three lanes wide, a run that reaches
         lane 0, a skipped cell and one with no path

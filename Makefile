@@ -15,7 +15,7 @@ include tools/eco.mk
 include grade/grade.mk
 
 .PHONY: help check bench bench-quick bench-rtl-checks cases sim early floorplan-check handoff signoff signoff-run multipath-lock \
-	signoff-base-chain signoff-multipath-chain \
+	signoff-base-chain signoff-multipath-chain signoff-grade-chain \
 	multipath-check grade-check clean
 
 help:
@@ -108,9 +108,10 @@ signoff-run:
 
 # Both revisions, both metal fixes and the speed grade to GDS, the whole sign-off run on each, then the project's own
 # checks on each, with the final layouts held to the frozen floorplan table and each fix's GDS to its revision's below
-# V1. The base's chain (base, its fix, the speed grade) and the multipath revision's chain (revision, its fix) share
-# no build folder, so they run side by side; the second chain's output follows the first's. The speed grade comes
-# last in its chain, since its sign-off holds it to the base fix's final layout.
+# V1. Three chains run side by side, since they share no build folder: the base and its fix, the multipath revision
+# and its fix, and the speed grade. The multipath revision's sign-off holds it to the base's final layout, and the
+# speed grade's to the base fix's, so each waits for that layout, and the base's fix is made right after the base.
+# The other chains' output follows the first's.
 # Every step runs even after a failure, so that one call shows every miss; the call fails if any step failed.
 # A fix's copy has no placed design or scan chain report of its own, so its checks read its revision's.
 FIX_CHECKS_VARS = CLOCK_REPORT_PLACED=$(abspath $(FLOW_RESULTS))/3_place.def \
@@ -119,34 +120,37 @@ MULTIPATH_FIX_CHECKS_VARS = CLOCK_REPORT_PLACED=$(MULTIPATH_RESULTS)/3_place.def
 	SCAN_SHIFT_CHAINS=$(MULTIPATH_REPORTS)/scan_chains.rpt
 
 signoff:
-	@$(MAKE) --no-print-directory signoff-multipath-chain > build/multipath_chain.log 2>&1 & chain=$$!; \
+	@rm -f build/base_layout.done build/fix_layout.done; \
+	$(MAKE) --no-print-directory signoff-multipath-chain > build/multipath_chain.log 2>&1 & multipath=$$!; \
+	$(MAKE) --no-print-directory signoff-grade-chain > build/grade_chain.log 2>&1 & grade=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base-chain || status=1; \
-	wait $$chain || status=1; \
+	wait $$multipath || status=1; \
+	wait $$grade || status=1; \
 	echo "signoff: the multipath revision's chain, from build/multipath_chain.log"; \
 	cat build/multipath_chain.log; \
+	echo "signoff: the speed grade's chain, from build/grade_chain.log"; \
+	cat build/grade_chain.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step failed, see above"; fi; exit $$status
 
 signoff-base-chain:
 	@status=0; \
 	$(MAKE) flow-handoff || status=1; \
+	touch build/base_layout.done; \
+	$(MAKE) fix-handoff || status=1; \
+	touch build/fix_layout.done; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k checks checks-fault floorplan-check flow-floorplan-compare-final flow-check-spares-final || status=1; \
-	$(MAKE) fix-handoff || status=1; \
 	$(MAKE) fix-lock || status=1; \
 	$(MAKE) fix-signoff-run || status=1; \
 	$(MAKE) -k fix-checks fix-checks-fault $(FIX_CHECKS_VARS) || status=1; \
 	$(MAKE) -k fix-gds-compare fix-gds-compare-fault fix-eco-fault || status=1; \
-	$(MAKE) grade-flow-handoff || status=1; \
-	$(MAKE) grade-lock || status=1; \
-	$(MAKE) grade-signoff-run || status=1; \
-	$(MAKE) -k grade-checks grade-checks-fault grade-floorplan-check grade-flow-floorplan-compare-final \
-		grade-flow-check-spares-final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step of the base's chain failed"; fi; exit $$status
 
 signoff-multipath-chain:
 	@status=0; \
 	$(MAKE) multipath-flow-handoff || status=1; \
+	while [ ! -e build/base_layout.done ]; do sleep 30; done; \
 	$(MAKE) multipath-lock || status=1; \
 	$(MAKE) multipath-signoff-run || status=1; \
 	$(MAKE) -k multipath-checks multipath-checks-fault multipath-floorplan-check \
@@ -158,6 +162,16 @@ signoff-multipath-chain:
 	$(MAKE) -k multipath-fix-gds-compare multipath-fix-gds-compare-fault multipath-fix-eco-fault || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one step of the multipath revision's chain failed"; fi; \
 	exit $$status
+
+signoff-grade-chain:
+	@status=0; \
+	$(MAKE) grade-flow-handoff || status=1; \
+	while [ ! -e build/fix_layout.done ]; do sleep 30; done; \
+	$(MAKE) grade-lock || status=1; \
+	$(MAKE) grade-signoff-run || status=1; \
+	$(MAKE) -k grade-checks grade-checks-fault grade-floorplan-check grade-flow-floorplan-compare-final \
+		grade-flow-check-spares-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: at least one step of the speed grade's chain failed"; fi; exit $$status
 
 clean:
 	rm -rf build/sim build/signoff build/flow

@@ -835,7 +835,8 @@ grid, constraints and scan and clock-tree scripts stay as they were. The base,
 the multipath revision and the speed grade are new all-layer databases, and
 metal fix 1 is made again on each revision's new database. The speed grade
 takes global placement draw 2, because its first draw overflowed in global
-routing (run 22). ID keeps its values, 0x01, 0x02, 0x11, 0x12 and 0x11. The
+routing, and the multipath revision draw 4, because its first draw needed
+1,033 hold buffers (run 22). ID keeps its values, 0x01, 0x02, 0x11, 0x12 and 0x11. The
 targets are release 1.2's and 1.3's, for each configuration:
 
 .. list-table::

@@ -42,19 +42,19 @@ handari_corr_multipath,synth_cells,47725
 handari_corr_multipath,timed_endpoints,49722
 handari_corr_multipath,wire_length_um,317528
 handari_corr_multipath_fix,bench_symbol_cycles,25248
-handari_corr_multipath_fix,cell_area_um2,8655.49
+handari_corr_multipath_fix,cell_area_um2,8745.57
 handari_corr_multipath_fix,core_area_um2,24984.4
 handari_corr_multipath_fix,die_area_um2,26374.5
 handari_corr_multipath_fix,excepted_endpoints,268
 handari_corr_multipath_fix,exceptions,18
-handari_corr_multipath_fix,hold_slack_ns,0.011563
+handari_corr_multipath_fix,hold_slack_ns,0.011459
 handari_corr_multipath_fix,max_delays_ns,17.6667
 handari_corr_multipath_fix,period_ns,0.888889
-handari_corr_multipath_fix,power_mw,47.9976
-handari_corr_multipath_fix,setup_slack_ns,0.03619
-handari_corr_multipath_fix,synth_cells,47559
-handari_corr_multipath_fix,timed_endpoints,49740
-handari_corr_multipath_fix,wire_length_um,310479
+handari_corr_multipath_fix,power_mw,48.2815
+handari_corr_multipath_fix,setup_slack_ns,0.034359
+handari_corr_multipath_fix,synth_cells,47688
+handari_corr_multipath_fix,timed_endpoints,49722
+handari_corr_multipath_fix,wire_length_um,317587
 handari_corr_1250,bench_symbol_cycles,25248
 handari_corr_1250,cell_area_um2,8563.48
 handari_corr_1250,core_area_um2,24984.4

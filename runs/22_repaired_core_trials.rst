@@ -188,3 +188,53 @@ placement draw 2 and no region (``grade/config.mk``). Its utilization leaves
 the first draw of the same settings overflowed. Draw-to-draw spread of this
 size (setup 13 to 21 ps, hold buffers 763 to 985) is what a later change to
 the speed grade's netlist or settings must expect.
+
+Trial sign-off
+--------------
+
+Each chosen layout was judged by a whole sign-off run in the folder that built
+it, at 3 to 5 threads, four at a time, to take its figures into
+``runs/signoff.csv`` before the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Configuration
+     - Setup, hold
+     - Power
+     - Verdict
+   * - Base
+     - +35.9, +11.1 ps
+     - 46.5 mW
+     - FAIL on record alone (the recorded figures were release 1.3's)
+   * - Base fix 1
+     - +35.9, +11.1 ps
+     - 47.3 mW
+     - PASS
+   * - Multipath
+     - +34.4, +11.5 ps
+     - 48.3 mW
+     - FAIL on record, and frozen, since the base's layout was not built in
+       that folder
+   * - Multipath fix 1
+     - +34.4, +11.5 ps
+     - 48.3 mW
+     - FAIL on record alone
+   * - Speed grade
+     - +25.4, +8.9 ps
+     - 50.4 mW
+     - FAIL on record; frozen, since the base fix's layout was not built in
+       that folder; power and ir, see below
+
+The bench's first run then chained two new cases after the workload, and the
+speed grade's configuration names ``test=workload`` as its power workload, so
+its power and drop checks could not run. The workload runs alone again, the
+new cases follow ``symbol_queue`` and ``reports``, and the power of every
+configuration but the base was measured again on the workload alone (``--only
+power,ir``); those figures are the ones above. The base's run already had the
+workload alone.
+
+The speed grade's sign-off hold slack, +8.9 ps, is 0.1 ps short of the
+release's +9.0 ps, although the flow's own report gave +9.8 ps. There was no
+time left for another layout of it before the release run.

@@ -236,6 +236,19 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.59% / 52.46% / 51.71%
+   * - 22
+     - Release 1.4 trials: the repaired core laid out in all five
+       configurations, the speed grade's tries A to F4 and the multipath
+       revision's four draws, and a trial sign-off of each chosen layout
+     - Routed, all five; trial sign-off passed every check but the record
+       (figures not yet recorded), the speed grade's power and frozen (run
+       alone) and the multipath revision's frozen (run alone)
+     - +35.9 / +34.4 / +25.4 (sign-off)
+     - 0
+     - +11.1 / +11.5 / +8.9 (sign-off)
+     - 0 on the chosen layouts
+     - 0
+     - 51.25% / 53.00% / 51.91%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -249,7 +262,8 @@ run ``16_release_1_2.rst`` and the release run that passed all four in one
 call, ``17_release_1_2_run.rst``, and release 1.3's speed grade trial
 ``18_speed_grade_trial.rst`` and layouts ``19_speed_grade_layouts.rst``, and
 the release runs of release 1.3, ``20_release_1_3_run.rst`` and
-``21_release_1_3_run.rst``.
+``21_release_1_3_run.rst``, and release 1.4's trials ``22_repaired_core_trials.rst``
+and release run ``23_release_1_4_run.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions and both
 metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.

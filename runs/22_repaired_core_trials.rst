@@ -236,5 +236,5 @@ power,ir``); those figures are the ones above. The base's run already had the
 workload alone.
 
 The speed grade's sign-off hold slack, +8.9 ps, is 0.1 ps short of the
-release's +9.0 ps, although the flow's own report gave +9.8 ps. There was no
-time left for another layout of it before the release run.
+release's +9.0 ps, although the flow's own report gave +9.8 ps. No further
+layout of the speed grade was tried, so the miss stands in the release.

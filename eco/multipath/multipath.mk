@@ -17,10 +17,11 @@ MULTIPATH_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_SRC) THREADS=$(THRE
 .PHONY: multipath-source multipath-floorplan-compare multipath-floorplan-compare-fault
 
 # Copy the checkout, apply the patches and write the revision's testbench cases
-# The copy is renewed on every call. The flow's stages rerun by content, so an unchanged copy reruns nothing.
+# The copy is renewed on every call, compared by content: a patched file of the checkout's size and second would
+# otherwise be kept and patched twice. The flow's stages rerun by content, so an unchanged copy reruns nothing.
 multipath-source:
 	@mkdir -p $(MULTIPATH_SRC)
-	rsync -a --delete --exclude=/build --exclude=/.git ./ $(MULTIPATH_SRC)/
+	rsync -a --checksum --delete --exclude=/build --exclude=/.git ./ $(MULTIPATH_SRC)/
 	@for patch in $(MULTIPATH_PATCHES); do \
 		if [ ! -f $$patch ]; then echo "multipath: $$patch is missing"; exit 1; fi; \
 		echo "multipath: applying $$patch"; patch -s -p1 -d $(MULTIPATH_SRC) < $$patch || exit 1; done

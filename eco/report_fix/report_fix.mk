@@ -31,10 +31,11 @@ MULTIPATH_FIX_MAKE = $(MAKE) --no-print-directory -C $(MULTIPATH_FIX_SRC) THREAD
 .PHONY: fix-source fix-lock multipath-fix-source multipath-fix-lock
 
 # Copy the checkout into FOLDER, apply PATCHES in order and write the copy's testbench cases
-# The copy is renewed on every call. The flow's stages rerun by content, so an unchanged copy reruns nothing.
+# The copy is renewed on every call, compared by content: a patched file of the checkout's size and second would
+# otherwise be kept and patched twice. The flow's stages rerun by content, so an unchanged copy reruns nothing.
 define fix_copy
 	@mkdir -p $(1)/src
-	rsync -a --delete --exclude=/build --exclude=/.git ./ $(1)/src/
+	rsync -a --checksum --delete --exclude=/build --exclude=/.git ./ $(1)/src/
 	@for patch in $(2); do \
 		if [ ! -f $$patch ]; then echo "$(3): $$patch is missing"; exit 1; fi; \
 		echo "$(3): applying $$patch"; patch -s -p1 -d $(1)/src < $$patch || exit 1; done

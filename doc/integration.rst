@@ -2,26 +2,24 @@ Handari-CORR integration guide
 ==============================
 
 Handari-CORR is a hardened block, ``handari_corr``, of 177.606 x 148.5 um in
-ASAP7. It holds 13 SRAM macros and 51,814 standard cells, runs its core at
+ASAP7. It holds 13 SRAM macros and 51,542 standard cells, runs its core at
 1.125 GHz and its APB slave at 200 MHz, and has full scan in 16 chains. This
 guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.3, built from commit d2fec37 by run 21, one
-``make signoff`` that built both revisions, the first metal fix of each and
-the 1.25 GHz speed grade of the base, and gave SIGNOFF PASS on all five.
-Release 1.3 keeps release 1.2's four configurations byte for byte, so their
-figures below are from run 16, the first release run of release 1.2, whose
-layouts runs 17, 20 and 21 built again with the same figures. The speed
-grade's are from runs 19, 20 and 21 (section Speed grade). The cell count above is the
+This guide is for release 1.4. Run 23 built both revisions and the first
+metal fix of each from commit 1e3ac91 with one ``make signoff``, and the
+1.25 GHz speed grade of the base from commit 98cf283, which differs only in
+how the patched copies are made. All five gave SIGNOFF PASS under the release
+bars. The figures below are from run 23, and the cell count above is the
 base's.
 
-Release 1.2 has the same outline, pins, supply pins and views as releases 1.0
-and 1.1, so a top built on their views takes 1.2's views in their place. What
-changed inside is the spare cells, the revision tie cells, and with them the
-placement, clock tree, hold buffers and timing figures below. Take all of a
-revision's views from the same release, or from the same metal fix.
+Release 1.4 has the same outline, pins, supply pins and views as releases 1.0
+to 1.3, so a top built on their views takes 1.4's views in their place. What
+changed inside is the core's RTL, and with it the placement, clock tree, hold
+buffers, scan chains and timing figures below. Take all of a revision's views
+from the same release, or from the same metal fix.
 
 Outline and pins
 ----------------
@@ -169,27 +167,25 @@ stopped, and completes once it runs.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Figure, run 16
+   * - Figure, run 23
      - Base
      - Multipath
    * - ``core_clk`` mean arrival at the registers, slow and fast corner
-     - 286.1 ps and 157.5 ps
-     - 238.3 ps and 141.6 ps
+     - 286.1 ps and 156.6 ps
+     - 290.6 ps and 159.5 ps
    * - ``apb_pclk`` mean arrival at the registers, slow and fast corner
-     - 107.0 ps and 57.2 ps
-     - 60.9 ps and 35.1 ps
+     - 80.2 ps and 42.0 ps
+     - 76.4 ps and 40.2 ps
    * - ``core_clk`` skew, sign-off
-     - 28.7 ps, port registers within 6.2 ps of the mean
-     - 15.0 ps, port registers within 4.5 ps of the mean
+     - 28.6 ps, port registers within 8.5 ps of the mean
+     - 24.1 ps, port registers within 7.4 ps of the mean
    * - ``apb_pclk`` skew, clock report check
-     - 5.1 ps
-     - 0.9 ps
+     - 1.4 ps
+     - 1.1 ps
 
 The arrivals are from the block's clock pin to its registers, measured on the
-routed layouts of run 16 when their hand-off views were written. They differ
-from release 1.1's (base 282.6 ps, multipath 291.6 ps at the slow corner),
-because the tree was built anew around the spare groups; a metal fix keeps its
-revision's tree and arrivals. Balance your tree so that the registers that exchange data with the block are
+routed layouts of run 23 when their hand-off views were written. A metal fix
+keeps its revision's tree and arrivals. Balance your tree so that the registers that exchange data with the block are
 clocked at the mean arrival of the revision you place. The port budgets below
 count from that arrival.
 
@@ -277,7 +273,7 @@ There are 16 chains, and chain ``N`` runs from ``scan_in[N]`` to
 ``apb_pclk``. No chain mixes clocks. ASAP7's scan flop has only an inverted
 output, so an inverting chain delivers at ``scan_out`` the complement of what
 entered at ``scan_in``. The revisions differ in their lengths and inversions.
-The figures are from the stitching reports of run 16, and the project's scan
+The figures are from the stitching reports of run 23, and the project's scan
 shift check shifted every chain of both routed netlists end to end and matched
 them.
 
@@ -299,16 +295,16 @@ them.
      - yes
    * - 1
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 2
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 3
      - ``core_clk``
      - 772
@@ -317,70 +313,70 @@ them.
      - yes
    * - 4
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 5
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 6
      - ``core_clk``
-     - 773
-     - yes
+     - 772
+     - no
      - 787
      - yes
    * - 7
      - ``core_clk``
      - 772
      - no
-     - 788
-     - no
+     - 787
+     - yes
    * - 8
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 9
      - ``core_clk``
-     - 773
-     - yes
+     - 772
+     - no
      - 787
      - yes
    * - 10
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 11
      - ``core_clk``
      - 772
      - no
-     - 788
-     - no
+     - 787
+     - yes
    * - 12
      - ``core_clk``
-     - 773
-     - yes
+     - 772
+     - no
      - 787
      - yes
    * - 13
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 14
      - ``core_clk``
-     - 773
-     - yes
-     - 788
+     - 772
      - no
+     - 787
+     - yes
    * - 15
      - ``apb_pclk``
      - 72
@@ -388,13 +384,13 @@ them.
      - 72
      - no
 
-The base's chains hold 11,663 flops and the multipath revision's 11,887. The
+The base's chains hold 11,652 flops and the multipath revision's 11,877. The
 four flops of the two reset synchronizers are in no chain. The chains follow
 the clock tree, so their order differs from release 1.0's, and the patterns
 must be generated from the netlist of the release you place. The spare flops
-of release 1.2 are on no chain.
+are on no chain.
 
-Release 1.2's chains contain lockup latches, 24 in the base and 14 in the
+The chains contain lockup latches, 33 in the base and 25 in the
 multipath revision, all on ``core_clk`` chains. Each is a ``DLLx1`` on a link
 between two leaves of the clock tree, transparent while the launching flop's
 clock is low, so that the capturing flop takes the data half a cycle later.
@@ -455,18 +451,19 @@ each output that sees more load.
 The reset ports have no hold check, since their synchronizers release on the
 clock. Inside the block, setup was closed with 27 ps of clock uncertainty and
 5% of on-chip variation on cells and nets, 10% on the macros, and hold with
-8 ps. Run 21 left +27.9 ps of setup slack and +10.7 ps of hold slack on the
-base, and +36.2 ps and +11.6 ps on the multipath revision, worst over both
+8 ps. Run 23 left +35.9 ps of setup slack and +11.1 ps of hold slack on the
+base, and +34.4 ps and +11.5 ps on the multipath revision, worst over both
 modes and corners. That hold margin is small, so time the block flat in the
 top, with its netlist and the parasitics of each corner, before you rely on
 the timing models for hold.
 
 Sign-off launches an input at the early clock arrival of a register inside the
 block, and the hand-off constraints launch it at the mean arrival, so the
-constraints leave more hold on the input paths than sign-off found. Run 21
-read its hand-off views back but did not record the port paths' slack from
-that read-back, so the size of that difference on these views is not given.
-Keep the difference in hand when you close hold at the block's inputs.
+constraints leave more hold on the input paths than sign-off found. Run 23
+read its hand-off views back with the netlist and the fast corner's
+parasitics: the port paths kept 14.7 ps of hold on the base and 14.9 ps on
+the multipath revision, against +11.1 ps and +11.5 ps over the whole block in
+sign-off. Keep the difference in hand when you close hold at the block's inputs.
 
 Hand-off views
 --------------
@@ -517,20 +514,20 @@ Power and clock gating
      - Base
      - Multipath
    * - Power on the workload, typical corner
-     - 47.7 mW, 30.0 mW of it in the macros (run 16)
-     - 48.0 mW, 30.1 mW of it in the macros (run 16)
+     - 47.3 mW (run 23)
+     - 48.3 mW (run 23)
    * - Static IR drop, VDD
-     - 0.41%, 2.90 mV (run 16)
-     - 0.27%, 1.89 mV (run 16)
+     - 0.25% (run 23)
+     - 0.22% (run 23)
    * - Static IR drop, VSS
-     - 0.36%, 2.52 mV (run 16)
-     - 0.26%, 1.81 mV (run 16)
+     - 0.42% (run 23)
+     - 0.35% (run 23)
    * - Flops behind a clock gate
-     - 57.9%, 6,754 of 11,667 (run 16 netlist)
-     - 56.8%, 6,754 of 11,891 (run 16 netlist)
+     - 57.8%, 6,738 of 11,656 (run 23 netlist)
+     - 56.7%, 6,738 of 11,881 (run 23 netlist)
    * - SLVT share of the standard cells
-     - 0%, 10,880 LVT and 40,934 RVT (run 16 layout)
-     - 0%, 8,671 LVT and 44,442 RVT (run 16 layout)
+     - 0%, 9,003 LVT and 42,539 RVT (run 23 layout)
+     - 0%, 13,108 LVT and 40,283 RVT (run 23 layout)
 
 The power comes from the bench's workload run on the final netlist, with the
 extracted parasitics, at the typical corner and 0.7 V. The macros have only a
@@ -540,9 +537,9 @@ assumption. The drop limit is 3% per rail. It was computed with ideal supplies
 at all 64 pin shapes of each net, so the drop of your grid and bumps comes on
 top.
 
-The 6,754 gated flops are all on ``core_clk``, behind the 20 clock gates of the
-RTL, which is 58.3% of that domain in the base (6,754 of 11,593) and 57.2% in
-the multipath revision (6,754 of 11,817). The block has 24 clock gates, the 20
+The 6,738 gated flops are all on ``core_clk``, behind the 20 clock gates of the
+RTL, which is 58.2% of that domain in the base (6,738 of 11,582) and 57.1% in
+the multipath revision (6,738 of 11,807). The block has 24 clock gates, the 20
 of the RTL and 4 clones. Each SRAM group's gate is cloned one level up the
 clock tree, and the clone clocks that group's macros alone. The 74 flops on
 ``apb_pclk`` are not gated, and the clock pins of all 13 macros are.
@@ -577,14 +574,14 @@ with the second path and the width of the earliest peak.
      - ``build/handoff/multipath``, with metal fix 1
        ``build/handoff/multipath_fix``
    * - Sign-off
-     - SIGNOFF PASS, run 17, and with metal fix 1
-     - SIGNOFF PASS, run 17, and with metal fix 1
+     - SIGNOFF PASS, run 23, and with metal fix 1
+     - SIGNOFF PASS, run 23, and with metal fix 1
    * - Utilization of the core
-     - 51.59%, run 16
-     - 52.46%, run 16
+     - 51.25%, run 23
+     - 53.00%, run 23
    * - Setup and hold slack
-     - +27.9 ps and +10.7 ps, run 16, the same with metal fix 1
-     - +36.2 ps and +11.6 ps, run 16, the same with metal fix 1
+     - +35.9 ps and +11.1 ps, run 23, the same with metal fix 1
+     - +34.4 ps and +11.5 ps, run 23, the same with metal fix 1
 
 Software tells the revisions apart by the lower four bits of the revision
 byte of the ID register.
@@ -594,8 +591,8 @@ Your report receiver must take ``rpt_tuser`` as the first word and
 Speed grade
 -----------
 
-Release 1.3 adds a 1.25 GHz speed grade of the base, ``handari_corr_1250``
-in sign-off, a new all-layer database that replaces the base in place. Its
+The 1.25 GHz speed grade of the base, ``handari_corr_1250`` in sign-off, is
+a new all-layer database that replaces the base in place. Its
 outline, pins and pin order, supply pins, macro placement and power grid are
 the base's; sign-off holds its ports, pin shapes and order, outline and the
 M8, M9, V7 and V8 shapes to the base fix's final layout, and the project's
@@ -612,8 +609,8 @@ What differs from the base:
    :widths: 34 33 33
 
    * - Item
-     - Base, release 1.2
-     - Speed grade, release 1.3
+     - Base, release 1.4
+     - Speed grade, release 1.4
    * - ``core_clk``
      - 1.125 GHz (888.9 ps)
      - 1.25 GHz (800 ps); ``apb_pclk`` 200 MHz and ``shift`` 100 MHz as the
@@ -631,38 +628,38 @@ What differs from the base:
      - ``build/handoff/grade``, the same file names, timing models and
        constraints written at 800 ps
    * - ``core_clk`` mean arrival at the registers, slow and fast
-     - 286.1 and 157.5 ps (run 16)
-     - 242.6 and 144.6 ps (run 19 layout)
+     - 286.1 and 156.6 ps
+     - 223.3 and 133.1 ps
    * - ``apb_pclk`` mean arrival, slow and fast
-     - 107.0 and 57.2 ps
-     - 109.7 and 66.7 ps
+     - 80.2 and 42.0 ps
+     - 105.3 and 58.2 ps
    * - Setup and hold slack, sign-off
-     - +27.9 and +10.7 ps
-     - +26.8 and +12.8 ps (runs 19, 20 and 21)
+     - +35.9 ps and +11.1 ps
+     - +25.4 ps and +8.9 ps
    * - Power on the workload, typical corner
-     - 47.7 mW at 1.125 GHz
-     - 50.1 mW at 1.25 GHz
+     - 47.3 mW at 1.125 GHz
+     - 50.4 mW at 1.25 GHz
    * - Leakage at the typical corner, macros included
-     - 1.694 mW
-     - 1.696 mW
+     - 1.692 mW
+     - 1.698 mW
    * - Static IR drop, worse rail
-     - 0.41%
-     - 0.40%
+     - 0.42%
+     - 0.31%
    * - LVT share of the standard cells, of their area; SLVT
-     - 21.0%, 16.6%; none
-     - 23.8%, 17.3%; none
+     - 17.5%, 13.5%; none
+     - 27.2%, 20.2%; none
    * - Hold buffers
-     - 851
-     - 604, 266 of them RVT delay cells (HB1xp67 to HB4xp67)
+     - 845
+     - 763
    * - Lockup latches on scan links
-     - 24
-     - 13
+     - 33
+     - 15
    * - ID register (0x000)
      - 0x4843_3801; 0x4843_3811 with metal fix 1
      - 0x4843_3811
 
 Take all of the speed grade's views from ``build/handoff/grade``, and balance
-your tree to its mean arrival, which is 43.5 ps earlier than the base's at the
+your tree to its mean arrival, which is 62.8 ps earlier than the base's at the
 slow corner: a top built for the base must move its registers that exchange
 data with the block. The speed grade's scan chains, lockup latches and
 stitching come from the same scripts as the base's but from its own placement,
@@ -673,14 +670,14 @@ describes for the base.
 Spare cells and metal fixes
 ---------------------------
 
-Release 1.2 carries groups of spare cells so that a late change can be made in
+The block carries groups of spare cells so that a late change can be made in
 the metal layers alone. Each group holds two INVx1, two NAND2x1, two NOR2x1,
 one AOI22x1, one OAI22x1, one XOR2x1, one BUFx4 and one SDFHx1, all RVT, with
 its own tie-high and tie-low cell. NAND2 and OAI22 inputs are tied high and
 every other input low, and the flop's clock is held low. The groups lie on a
 16 um diamond lattice over every row outside the macros, so that no standard
-cell is more than 20 um from a complete group (the farthest is 17.95 um on
-both revisions). The base has 71 groups and the multipath revision 75, named
+cell is more than 20 um from a complete group (the farthest is 18.06 um on
+the base and 17.60 um on the multipath revision). The base has 74 groups and the multipath revision 72, named
 ``spare_NNN_kind``. The spare flops are on no scan chain, and their cells are
 held FIRM, so that your top's repair must not move or resize them. The gates
 and tie cells are dont_touch in the block's database.
@@ -692,8 +689,8 @@ bits the number of metal fixes made. A block with metal fix 1 reads 0x11 or
 0x12, and software should take the lower four bits to tell the revisions
 apart.
 
-Metal fix 1 of both revisions is built on each revision's release 1.2
-database. It changes the report of a cell whose pass overran (it then reports
+Metal fix 1 of both revisions is built on each revision's all-layer
+database of the release. It changes the report of a cell whose pass overran (it then reports
 no path), and the revision byte. It uses two spare cells beside the peak
 search's ``found`` register, moves revision bit 4 from its tie-low to its
 tie-high cell, and adds, removes, moves or resizes no cell. Its GDS differs

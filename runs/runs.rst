@@ -249,6 +249,18 @@ give the paths, the diagnosis and the fix.
      - 0 on the chosen layouts
      - 0
      - 51.25% / 53.00% / 51.91%
+   * - 23
+     - Release 1.4: both revisions and both fixes from a clean checkout of
+       1e3ac91 with one ``make signoff`` and the release bars, the speed grade
+       from 98cf283 on its own after its copy failed in that call
+     - SIGNOFF PASS on all five; own checks and fault cases passed; final
+       DEFs equal run 22's
+     - +35.9 / +34.4 / +25.4
+     - 0
+     - +11.1 / +11.5 / +8.9
+     - 0
+     - 0
+     - 51.25% / 53.00% / 51.91%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,

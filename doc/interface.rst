@@ -219,10 +219,11 @@ cycle, with ``rep_tready`` low for one cycle. No beat is lost.
 Reports
 -------
 
-Each enabled cell gives exactly one report for each measurement, after its last
-pass or skip in the measurement's last symbol. A base report is two words.
-``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the second. Reports
-leave in measurement order, and in cell order within a measurement.
+Each enabled cell gives exactly one report for each measurement that is
+processed, after its last pass or skip in the measurement's last symbol. A base
+report is two words. ``rpt_tuser`` is high on the first word and ``rpt_tlast``
+on the second. Reports leave in measurement order, and in cell order within a
+measurement.
 
 Word 0:
 
@@ -382,7 +383,8 @@ Addresses are byte offsets. Fields not named read 0 and ignore writes.
    * - 0x030
      - REPORTS_LOST
      - WC
-     - 15:0 reports dropped at a full FIFO
+     - 15:0 reports dropped at a full FIFO, and reports of a measurement that
+       is not processed
    * - 0x100 + 16c
      - WINDOW[c]
      - RW
@@ -470,7 +472,8 @@ measurement has been requested. That search has read the sums before the new
 pass first writes them, 2,121 cycles after the pass starts.
 
 A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
-or its last skip starts: 182 cycles for the writes of that pass, then the
+or its last skip starts, or after the last search request of the measurement
+before, if that is later: 182 cycles for the writes of that pass, then the
 searches of at most twelve cells with a completed pass, 361 cycles each, and of
 at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
 ``LANES``) = 25,248 for a symbol whose twelve passes run back to back.

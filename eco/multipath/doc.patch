@@ -105,22 +105,23 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -220,9 +220,11 @@
+@@ -220,10 +220,11 @@
  -------
  
- Each enabled cell gives exactly one report for each measurement, after its last
--pass or skip in the measurement's last symbol. A base report is two words.
--``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the second. Reports
--leave in measurement order, and in cell order within a measurement.
-+pass or skip in the measurement's last symbol. A report is three words.
-+``rpt_tuser`` is high on the first word and ``rpt_tlast`` on the third. Reports
-+leave in measurement order, and in cell order within a measurement. The base
-+revision (ID revision 0x01) sends words 0 and 1 alone, with ``rpt_tlast`` on
-+word 1.
+ Each enabled cell gives exactly one report for each measurement that is
+-processed, after its last pass or skip in the measurement's last symbol. A base
+-report is two words. ``rpt_tuser`` is high on the first word and ``rpt_tlast``
+-on the second. Reports leave in measurement order, and in cell order within a
+-measurement.
++processed, after its last pass or skip in the measurement's last symbol. A
++report is three words. ``rpt_tuser`` is high on the first word and ``rpt_tlast``
++on the third. Reports leave in measurement order, and in cell order within a
++measurement. The base revision (ID revision 0x01) sends words 0 and 1 alone,
++with ``rpt_tlast`` on word 1.
  
  Word 0:
  
-@@ -292,16 +294,67 @@
+@@ -293,16 +294,67 @@
       - ``noise_floor``
       - Noise floor that the threshold was applied to
  
@@ -195,7 +196,7 @@
  
  APB
  ---
-@@ -328,7 +381,8 @@
+@@ -329,7 +381,8 @@
     * - 0x000
       - ID
       - RO
@@ -205,19 +206,22 @@
     * - 0x004
       - CTRL
       - RW
-@@ -469,10 +523,12 @@
+@@ -471,12 +524,14 @@
  measurement has been requested. That search has read the sums before the new
  pass first writes them, 2,121 cycles after the pass starts.
  
 -A cell's report reaches the FIFO at most 4,800 cycles after its last pass ends
 +A cell's report reaches the FIFO at most 6,400 cycles after its last pass ends
- or its last skip starts: 182 cycles for the writes of that pass, then the
+ or its last skip starts, or after the last search request of the measurement
+ before, if that is later: 182 cycles for the writes of that pass, then the
 -searches of at most twelve cells with a completed pass, 361 cycles each, and of
 -at most 47 cells without one, 4 cycles each. PASS_CYCLES is 12 x (2,048 +
+-``LANES``) = 25,248 for a symbol whose twelve passes run back to back.
 +searches of at most twelve cells with a completed pass, 492 cycles each, and of
 +at most 47 cells without one, 5 cycles each. A search starts no sooner than two
 +cycles after the previous report, so that reports reach the FIFO no faster than
-+the port sends their three words. PASS_CYCLES is 12 x (2,048 +
- ``LANES``) = 25,248 for a symbol whose twelve passes run back to back.
++the port sends their three words. PASS_CYCLES is 12 x (2,048 + ``LANES``) =
++25,248 for a symbol whose twelve passes run back to back.
  
  Resets
+ ------

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -275,7 +275,7 @@
+@@ -276,7 +276,7 @@
       -
     * - 25
       - ``no_path``
@@ -9,7 +9,7 @@
     * - 24
       - ``saturated``
       - A power or a noncoherent sum of this cell saturated
-@@ -294,8 +294,9 @@
+@@ -295,8 +295,9 @@
  
  With ``no_path`` set, ``delay``, ``hypothesis``, ``peak_power`` and ``index``
  are 0. If no pass completed, ``noise_floor`` is 0 too. With ``overrun`` set,
@@ -21,7 +21,7 @@
  
  The report stream may be held off for any time. Reports then wait in a FIFO of
  4 reports. A report that finds the FIFO full is dropped whole and REPORTS_LOST
-@@ -328,7 +329,8 @@
+@@ -329,7 +330,8 @@
     * - 0x000
       - ID
       - RO

@@ -487,3 +487,44 @@ case at the nominal rate where twelve passes no longer run back to back.
      - No run: ``test=access_reset`` cuts accesses with resets from four
        edges before to five edges after the acknowledge, not before the
        request is seen
+
+Release 1.5
+-----------
+
+Release 1.5 changes the pass sequencer of every configuration (specification,
+section Scheduling). Release 1.4's symbol queue and shared active sets each
+broke a rule of the requirements or the interface for an input that the
+interface allows, with no flag in the reports. The release 1.4 review above
+had passed both. Each case below fails on release 1.4's RTL and passes on
+release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Twelve cells at window 3,660, NSYM 3, 61.44 Msps: symbols 0 and 1
+       still wait for their samples when symbol 2's strobe arrives, so
+       symbol 2 is dropped and every report has three symbols and skipped
+       set. Any window of about 2,282 or more for the first enabled cell
+       loses one symbol in three under CONTINUOUS
+     - Major
+     - A queue of four symbols: the one being processed and three waiting.
+       At the nominal rate a symbol waits at most 2.83 symbol periods, so at
+       most two earlier symbols wait at a strobe
+     - ``test=symbol_queue_wide``
+   * - W2
+     - A write made while two measurements in flight hold both active sets
+       takes effect only at a later start that finds a set free, so the
+       next measurement runs with the old windows, steps, thresholds,
+       enables and PSHIFT
+     - Major
+     - An active set for each of the four records, loaded at every start, so
+       a write always takes effect from the next measurement
+     - ``test=write_in_flight``; ``test=deferred_write`` now expects the
+       write to take effect from the next measurement

@@ -420,14 +420,11 @@ Measurements are numbered from 0 in the order they start after the core reset.
 
 A measurement is in flight from its start until the search of its last enabled
 cell has been requested, and up to four measurements can be in flight. Each
-uses its own copy of the cell registers and CONFIG, taken from one of two active
-sets, and its passes, searches and reports use that copy alone. A starting
-measurement takes a fresh copy into the set that no measurement in flight uses
-if a cell register or CONFIG was written since the newest copy was taken, and
-shares the newest copy otherwise. A write therefore takes effect from the next
-measurement, or, while both sets are in use, from the first later start that
-finds the older set free. The last passes and searches of one measurement are
-never disturbed by the start of the next.
+takes its own copy of the cell registers and CONFIG as they stand at its start,
+and its passes, searches and reports use that copy alone. A write to a cell
+register or CONFIG therefore takes effect from the next measurement. The last
+passes and searches of one measurement are never disturbed by the start of the
+next.
 
 A measurement that starts while four are in flight is not processed. It still
 claims its NSYM + 1 strobes and its number, so the next measurement starts as
@@ -447,12 +444,15 @@ can start 5 cycles after a skip, and one cycle later for each cell not enabled
 in between.
 
 A symbol waits from its strobe until its first pass or skip starts. A symbol
-whose strobe arrives while two earlier symbols still wait is not processed: each
-enabled cell counts one skipped pass for it. The block thus holds the symbol
-being processed and two waiting symbols. A symbol of a measurement in which no
-cell is enabled is queued and waits like any other, so it can cause a later
-symbol to be dropped. It leaves the queue once the sequencer has stepped past
-all twelve cells, about 13 cycles after it becomes the symbol being processed.
+whose strobe arrives while three earlier symbols still wait is not processed:
+each enabled cell counts one skipped pass for it. The block thus holds the
+symbol being processed and three waiting symbols. At the nominal rate a symbol
+waits at most (4,095 + 2,102) / 2,192 = 2.83 symbol periods, so every symbol is
+processed for every enabled cell, whatever the windows. A symbol of a
+measurement in which no cell is enabled is queued and waits like any other, so
+it can cause a later symbol to be dropped. It leaves the queue once the
+sequencer has stepped past all twelve cells, about 13 cycles after it becomes
+the symbol being processed.
 
 A pass overruns when, as it starts, the newest sample accepted is
 ``base + WINDOW[c] + 4088`` or later, because its oldest samples can then be
@@ -538,12 +538,11 @@ Outcomes where requests meet
    * - Counter cleared by a write in the cycle it counts
      - The counter reads 0
    * - Cell register or CONFIG written during a measurement
-     - Takes effect from the next measurement, or, while both active sets are
-       in use, from the first later start that finds the older set free
+     - Takes effect from the next measurement
    * - Measurement start while four measurements are in flight
      - Not processed. Its strobes count skipped passes and REPORTS_LOST counts
        its reports
-   * - Strobe while two earlier symbols wait
+   * - Strobe while three earlier symbols wait
      - The symbol is not processed. Its enabled cells count skipped passes
    * - Cell's first pass or skip in a measurement while the cell's search in
        an earlier measurement is not yet requested

@@ -153,7 +153,7 @@ the east side. The pass sequencer and the APB bridge sit under the north edge.
      - Noise floor, earliest local maximum, interpolation by a sequential
        divider, report FIFO and report stream
    * - ``pass_sequencer``
-     - Cell registers, the two active sets, four measurement records, the
+     - Cell registers, four measurement records with an active set each, the
        symbol queue, each cell's bookkeeping, pass and search scheduling,
        status, counters and the pass-cycle counter
    * - ``apb_bridge``
@@ -184,21 +184,31 @@ a search of the cell starts after it.
 Scheduling
 ~~~~~~~~~~
 
-The sequencer keeps a queue of three symbols: the one whose passes have begun
-and two that wait. Each entry holds the symbol's base, tag, last-symbol flag and
-the record of its measurement. A record is taken at each measurement start and
-freed once the measurement's last search has been requested and none of its
-symbols is queued or still to be claimed. It holds the measurement number, the
-active set that the measurement uses and two flags for symbols dropped whole.
-Four records cover the symbols in the queue, the measurement claiming strobes
-and the searches that lag behind them.
+The sequencer keeps a queue of four symbols: the one whose passes have begun
+and three that wait. Each entry holds the symbol's base, tag, last-symbol flag
+and the record of its measurement. At the nominal rate a symbol waits at most
+(4,095 + 2,102) / 2,192 = 2.83 symbol periods for the samples of its first pass,
+and the previous symbol's passes end at most 2.46 periods after its strobe, so
+at most two earlier symbols wait at any strobe and the queue never drops one.
+A strobe that finds three symbols waiting, or the symbol in process and three
+waiting, is dropped, and its enabled cells count skipped passes.
 
-The two active sets hold 754 flops, so they are shared: a start copies the
-registers only into the set that no record uses, and only after a write. Each
-cell's pass count and its skipped, overrun and last-pass flags are kept once,
-with the record they belong to. They are owed to the search from the cell's
-first pass or skip in a measurement until that search is requested, and a later
-measurement's first pass or skip of the cell waits for it. Searches are
+A record is taken at each measurement start and freed once the measurement's
+last search has been requested and none of its symbols is queued or still to be
+claimed. It holds the measurement number, two flags for symbols dropped whole
+and an active set of 377 flops: each cell's window, step, threshold and enable,
+and PSHIFT. The set's clock gate opens in the cycle that the record is taken,
+so the set keeps the registers as they stood at the measurement's start, and
+every one of up to four measurements in flight runs with its own. A
+measurement that starts while all four records are taken is not processed. At
+the nominal rate a measurement of one symbol leaves flight at most about 3.5
+symbol periods after its start, before the fourth start after it, so no start
+finds the records taken.
+
+Each cell's pass count and its skipped, overrun and last-pass flags are kept
+once, with the record they belong to. They are owed to the search from the
+cell's first pass or skip in a measurement until that search is requested, and a
+later measurement's first pass or skip of the cell waits for it. Searches are
 requested in measurement and cell order as long as the peak search's four-entry
 queue has room. A request with data waits in the queue for the writes of the
 passes of its cell that were in flight when it arrived, so a later pass of the

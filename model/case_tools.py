@@ -46,6 +46,7 @@ PASS_CYCLES_ONE = hm.PASS_SAMPLES + hm.LANES
 SYMBOL_SAMPLES = 2192
 PASS_TRIGGER = hm.LANES + 2046
 OVERRUN_DISTANCE = 4088
+QUEUE_WAITING = 3
 
 
 class Case:
@@ -277,11 +278,13 @@ class Schedule:
         return first, end
 
 
-def check_waiting(schedule, strobe, margin_cycles=2000):
-    """Check that at most one earlier processed symbol is waiting at a strobe, far from the limit.
+def check_waiting(schedule, strobe, margin_cycles=2000, most=1):
+    """Check that at most `most` earlier processed symbols are waiting at a strobe.
 
-    A symbol waits from its strobe until its first pass or skip starts.
+    A symbol waits from its strobe until its first pass or skip starts, and a strobe that finds three waiting is
+    dropped. The default leaves one place spare, and the random draws rely on it.
     """
+    assert most < QUEUE_WAITING
     cycle = schedule.arrival(strobe)
     waiting = [s for s in schedule.symbols if s[1] < strobe and s[2] > cycle - margin_cycles]
-    assert len(waiting) <= 1, f"strobe {strobe}: symbols {[s[0] for s in waiting]} still wait"
+    assert len(waiting) <= most, f"strobe {strobe}: symbols {[s[0] for s in waiting]} still wait"

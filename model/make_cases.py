@@ -628,7 +628,7 @@ def reports(seed=606):
     return case
 
 
-# Ring overrun and symbols that arrive while two wait
+# Ring overrun and symbols that arrive while three wait
 def overrun(seed=707):
     case = Case("overrun", seed)
     rng = case.rng
@@ -638,10 +638,12 @@ def overrun(seed=707):
                         [1, 1, 1] + [0] * 7 + [1, 1], nsym=0, pshift=12)
     switch = 7600
     base_a = switch + 32
-    offsets = [0, 1500, 1600, 1700, 6000]
+    offsets = [0, 1500, 1600, 1700, 1800, 6000]
     bases1 = [base_a + o for o in offsets]
-    set1 = hm.ActiveSet([200] + [0] * 11, [55] + [0] * 11, None, [1] + [0] * 11, nsym=4, pshift=12)
-    slow_switch = bases1[4] + 200 + 2110 + 1056 + 300
+    set1 = hm.ActiveSet([200] + [0] * 11, [55] + [0] * 11, None, [1] + [0] * 11, nsym=5, pshift=12)
+    passes1 = (0, 2, 5)
+    dropped1 = (3, 4)
+    slow_switch = bases1[-1] + 200 + 2110 + 1056 + 300
 
     # One symbol whose passes lie 3,936 samples apart at one sample every 136 cycles
     # Cell 11 has no replica and a later window, so the symbol is released only after its last pass has ended.
@@ -658,12 +660,12 @@ def overrun(seed=707):
     replicas = {}
     replicas.update(replica_set(case, [0], cells0))
     symbol_a = len([s for s in epoch.strobes if s < switch])
-    symbols1 = [symbol_a + i for i in range(5)]
-    replicas.update(replica_set(case, symbols1, [0]))
+    symbols1 = [symbol_a + i for i in range(len(offsets))]
+    replicas.update(replica_set(case, [symbols1[i] for i in passes1], [0]))
     for c in cells0:
         epoch.add_paths(lead, set0.windows[c], replicas[(0, c)], random_paths(rng, 2), set0.steps[c])
     paths = random_paths(rng, 2)
-    for i in (0, 1, 4):
+    for i in passes1:
         epoch.add_paths(bases1[i], 200, replicas[(symbols1[i], 0)], paths, 55)
     symbol_s = len(epoch.strobes) - 1
     replicas.update(replica_set(case, [symbol_s], cells2))
@@ -676,13 +678,19 @@ def overrun(seed=707):
     for strobe in epoch.strobes:
         if strobe < switch:
             check_waiting(schedule, strobe)
+
+    # Symbol a+1 has no replica, so that a+2's replica loads once a+0's pass ends and is kept through a+1's skip
     schedule1 = Schedule(2, start_cycle=0, first_sample=switch)
-    for i in (0, 1):
-        schedule1.symbol(f"symbol a+{i}", bases1[i], set1.windows, [0])
-    for i in (2, 3):
+    schedule1.symbol("symbol a+0", bases1[0], set1.windows, [0])
+    schedule1.symbol("symbol a+1", bases1[1], set1.windows, [], skips=[0])
+    schedule1.symbol("symbol a+2", bases1[2], set1.windows, [0])
+    check_waiting(schedule1, bases1[2], most=2)
+    for i in dropped1:
         assert schedule1.arrival(bases1[i]) < schedule1.symbols[0][2] - 1000
-    schedule1.symbol("symbol a+4", bases1[4], set1.windows, [0])
-    check_waiting(schedule1, bases1[4])
+    schedule1.symbol("symbol a+5", bases1[5], set1.windows, [0])
+    check_waiting(schedule1, bases1[5])
+    late_packet = bases1[2] + 200 + PASS_TRIGGER + 100
+    assert schedule1.symbols[2][2] + 100 < schedule1.arrival(late_packet) < schedule1.symbols[2][3] - 500
 
     # Both passes wait for their last sample, so PASS_CYCLES spans the slow samples between the triggers
     schedule2 = Schedule(SLOW_PACE, start_cycle=0, first_sample=slow_from)
@@ -694,9 +702,9 @@ def overrun(seed=707):
     for c in (1, 10, 11):
         outcomes0[0][c] = "overrun"
     expect_measurement(case, epoch, 0, set0, [lead], outcomes0, pass_replicas(replicas, [0]), "overrun")
-    outcomes1 = all_run(5)
-    outcomes1[2][0] = "skip"
-    outcomes1[3][0] = "skip"
+    outcomes1 = all_run(len(offsets))
+    for i in (1,) + dropped1:
+        outcomes1[i][0] = "skip"
     expect_measurement(case, epoch, 1, set1, bases1, outcomes1, pass_replicas(replicas, symbols1), "skips")
     outcomes2 = all_run(1)
     outcomes2[0][11] = "skip"
@@ -716,18 +724,22 @@ def overrun(seed=707):
     case.rd(OVERRUNS, 0)
     case.rd(SKIPPED, 0)
     case.cmd("wait_stream")
-    case.say("two symbols waiting: the next two strobes are not processed")
+    case.say("three symbols waiting: the next two strobes are not processed")
     case.configure(set1)
     case.packet(replicas[(symbols1[0], 0)], 0, symbols1[0])
     case.wr(CTRL, 1)
-    case.packet(replicas[(symbols1[1], 0)], 0, symbols1[1])
-    case.packet(replicas[(symbols1[4], 0)], 0, symbols1[4])
+    case.packet(replicas[(symbols1[2], 0)], 0, symbols1[2])
     case.cmd("pace", 1, 2)
     case.cmd("stream", slow_switch - switch)
-    case.cmd("wait_smp", bases1[3] + 200)
-    case.rd(SYMBOLS, symbol_a + 4)
+    case.cmd("wait_smp", bases1[dropped1[-1]] + 200)
+    case.rd(SYMBOLS, symbol_a + dropped1[-1] + 1)
+    case.rd(SKIPPED, len(dropped1))
+
+    # Send the last replica only once a+2's pass runs, since it would otherwise replace a+2's in the slot
+    case.cmd("wait_smp", late_packet)
+    case.packet(replicas[(symbols1[5], 0)], 0, symbols1[5])
     case.cmd("wait_rpt", 6)
-    case.rd(SKIPPED, 2)
+    case.rd(SKIPPED, len(dropped1) + 1)
     case.rd(OVERRUNS, 0)
     case.cmd("wait_stream")
 
@@ -745,7 +757,7 @@ def overrun(seed=707):
     case.cmd("pass_cycles", slow_cycles)
     case.rd(SYMBOLS, symbol_s + 1)
     case.rd(STATUS, 0x0200, 0xFF03)
-    case.rd(SKIPPED, 3)
+    case.rd(SKIPPED, len(dropped1) + 2)
     case.rd(OVERRUNS, 0)
     case.cmd("wait_stream")
     case.cmd("end")
@@ -969,6 +981,73 @@ def symbol_queue_nominal(seed=1212):
     case.cmd("stream", length)
     for m in range(1, 4):
         load_tag(case, replicas, m, cells)
+    for m in range(4):
+        case.cmd("wait_smp", readings[m])
+        case.cmd("pass_cycles", 12 * PASS_CYCLES_ONE)
+        case.say(f"symbol {m} processed")
+    case.cmd("wait_rpt", 12)
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0000, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# The same with a window late enough that a strobe finds two earlier symbols waiting
+def symbol_queue_wide(seed=1717):
+    case = Case("symbol_queue_wide", seed)
+    rng = case.rng
+    bases = [SYMBOL_SAMPLES * m for m in range(4)]
+    cells = list(range(hm.CELLS))
+    windows = [3660] * hm.CELLS
+    steps = [int(rng.integers(12, 80)) for _ in cells]
+    active = hm.ActiveSet(windows, steps, None, [1] * hm.CELLS, nsym=3, pshift=12)
+    length = bases[3] + windows[11] + PASS_TRIGGER + int(hm.CELLS * PASS_CYCLES_ONE / NOMINAL_PERIOD) + 500
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(4), cells)
+    for c in cells:
+        paths = random_paths(rng, int(rng.integers(1, 4)))
+        for m in range(4):
+            epoch.add_paths(bases[m], windows[c], replicas[(m, c)], paths, steps[c])
+    epoch.render()
+
+    # Symbols 0 and 1 still wait at symbol 2's strobe, and symbols 1 and 2 at symbol 3's
+    schedule = Schedule(NOMINAL_PERIOD)
+    for m in range(4):
+        schedule.symbol(f"symbol {m}", bases[m], windows, cells)
+    for strobe in epoch.strobes:
+        check_waiting(schedule, strobe, most=2)
+    first = [entry[2] for entry in schedule.symbols]
+    assert first[0] > schedule.arrival(bases[2]) + 2000
+    assert schedule.arrival(bases[3]) > first[0] + 2000
+    assert first[1] > schedule.arrival(bases[3]) + 2000
+    readings = []
+    for m in range(4):
+        at = schedule.newest(schedule.symbols[m][3]) + 200
+        if m < 3:
+            assert schedule.arrival(at) < first[m + 1] - 2000
+        readings.append(at)
+    assert readings[-1] < length - 100
+    expect_measurement(case, epoch, 0, active, bases, all_run(4), pass_replicas(replicas, range(4)), "wide")
+
+    prologue(case, 320, "symbol_queue_wide: 12 cells at window 3660, 4 symbols, 61.44 Msps")
+    case.configure(active)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, cells))
+    case.wr(CTRL, 1)
+    case.cmd("rpt", 2, 70)
+    case.cmd("pace", *PACE_NOMINAL)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for m in range(1, 4):
+        load_tag(case, replicas, m, cells)
+    for m in (2, 3):
+        case.cmd("wait_smp", bases[m] + 100)
+        case.say(f"symbol {m} queued behind {m - 2} and {m - 1}")
+        case.rd(SYMBOLS, m + 1)
+        case.rd(SKIPPED, 0)
     for m in range(4):
         case.cmd("wait_smp", readings[m])
         case.cmd("pass_cycles", 12 * PASS_CYCLES_ONE)
@@ -1244,7 +1323,7 @@ def search_backlog(seed=1616):
     return case
 
 
-# Strobes close enough that symbols are dropped and a fifth measurement in flight is lost
+# Strobes close enough that a symbol is dropped and a fifth measurement in flight is lost
 def flight_limit(seed=1818):
     case = Case("flight_limit", seed)
     rng = case.rng
@@ -1254,13 +1333,13 @@ def flight_limit(seed=1818):
     bases = [lead + spacing * k for k in range(count)]
     active = hm.ActiveSet([1200, 0] + [0] * 10, [0, int(rng.integers(10, 90))] + [0] * 10, None,
                           [1, 1] + [0] * 10, nsym=0, pshift=12)
-    dropped = [2, 3]
+    dropped = [3]
     lost = [4, 5]
 
-    # Measurements 0 and 1 wait for cell 0's skip 3,302 samples after their strobes
+    # Measurements 0 to 2 wait for cell 0's skip 3,302 samples after their strobes, so measurement 3 finds three
     schedule = Schedule(1)
-    schedule.symbol("measurement 0", bases[0], active.windows, [], skips=[0, 1])
-    schedule.symbol("measurement 1", bases[1], active.windows, [], skips=[0, 1])
+    for k in range(3):
+        schedule.symbol(f"measurement {k}", bases[k], active.windows, [], skips=[0, 1])
     schedule.symbol("measurement 6", bases[6], active.windows, [1], skips=[0])
     schedule.symbol("measurement 7", bases[7], active.windows, [], skips=[0, 1])
     first = {s[0]: s[2] for s in schedule.symbols}
@@ -1270,10 +1349,9 @@ def flight_limit(seed=1818):
         assert schedule.arrival(bases[k]) < first["measurement 0"] - 250
     assert schedule.arrival(bases[6]) > first["measurement 0"] + 250
     assert schedule.arrival(bases[6]) < first["measurement 1"] - 250
-    assert schedule.arrival(bases[7]) > first["measurement 1"] + 250
     check_waiting(schedule, bases[1], margin_cycles=250)
-    check_waiting(schedule, bases[6], margin_cycles=250)
-    check_waiting(schedule, bases[7], margin_cycles=250)
+    for k in (2, 6, 7):
+        check_waiting(schedule, bases[k], margin_cycles=250, most=2)
     length = schedule.newest(schedule.free) + 1000
 
     epoch = Epoch(case, length)
@@ -1289,7 +1367,7 @@ def flight_limit(seed=1818):
         expect_measurement(case, epoch, k, active, [bases[k]], outcomes, pass_replicas(replicas, [k]),
                            f"measurement {k}")
 
-    prologue(case, 40, "flight_limit: dropped symbols and a measurement started with four in flight")
+    prologue(case, 40, "flight_limit: a dropped symbol and measurements started with four in flight")
     case.configure(active)
     case.cmd("wait_pkt", case.packet(replicas[(6, 1)], 1, 6))
     case.rd(LOADED, 0x2)
@@ -1303,8 +1381,8 @@ def flight_limit(seed=1818):
         last = k == count - 1
         case.rd(STATUS, (k << 8) | (0x1 if last else 0x3), 0xFF03)
         if k == 4:
-            case.say("measurements 2 and 3 dropped, 4 started with four in flight")
-            case.rd(SKIPPED, 6)
+            case.say("measurement 3 dropped behind three waiting, 4 started with four in flight")
+            case.rd(SKIPPED, 2 * len(dropped) + 2)
             case.rd(REPORTS_LOST, 2)
         if k == count - 2:
             case.wr(CTRL, 0)
@@ -1398,7 +1476,7 @@ def pass_spacing(seed=1919):
     return case
 
 
-# A write while both active sets are in use, which takes effect only once the older set is free
+# A write while two measurements are in flight, which takes effect from the next measurement
 def deferred_write(seed=2020):
     case = Case("deferred_write", seed)
     rng = case.rng
@@ -1419,7 +1497,7 @@ def deferred_write(seed=2020):
     set_x1 = cell_set(560, 0xF0)
     set_x2 = cell_set(480, 0x60)
     set_x3 = cell_set(640, 0xF0)
-    used = [set_p, set_x1, set_x1, set_x2, set_x2, set_x3]
+    used = [set_p, set_x1, set_x2, set_x2, set_x2, set_x3]
     count = len(bases)
     length = bases[-1] + 1500 + PASS_TRIGGER + PASS_CYCLES_ONE // period + 200
     epoch = Epoch(case, length)
@@ -1458,7 +1536,7 @@ def deferred_write(seed=2020):
             found = hm.search(power, threshold)
             assert not found["no_path"] and abs(found["index"] - lane) < 1.5, (k, threshold, found["index"], lane)
 
-    prologue(case, 80, "deferred_write: a write while both active sets are in use")
+    prologue(case, 80, "deferred_write: a write while two measurements are in flight")
     case.configure(set_p)
     for k in range(count):
         load_tag(case, replicas, k, [0, 1])
@@ -1473,13 +1551,13 @@ def deferred_write(seed=2020):
     case.cmd("chk_smp_below", bases[1] - 100)
     case.cmd("wait_smp", bases[1] + 100)
     case.rd(STATUS, 0x0103, 0xFF03)
-    case.say("window 480 and threshold 6.0 while measurements 0 and 1 hold both sets")
+    case.say("window 480 and threshold 6.0 for measurement 2, with measurements 0 and 1 in flight")
     case.configure(set_x2)
     case.cmd("chk_smp_below", bases[2] - 100)
     case.cmd("wait_smp", bases[4] + 100)
     case.rd(STATUS, 0x0403, 0xFF03)
     case.cmd("wait_smp", schedule.newest(done[2]) + 2000 // period)
-    case.say("window 640 and threshold 15.0 with the older set free")
+    case.say("window 640 and threshold 15.0 for measurement 5")
     case.configure(set_x3)
     case.wr(CTRL, 0)
     case.rd(CTRL, 0x1, 0x3)
@@ -1490,6 +1568,78 @@ def deferred_write(seed=2020):
     case.rd(SYMBOLS, count)
     case.rd(LOADED, 0)
     for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, OVERRUNS, REPORTS_LOST):
+        case.rd(addr, 0)
+    case.cmd("end")
+    return case
+
+
+# Writes made while two measurements are in flight, which take effect from the next start
+def write_in_flight(seed=2424):
+    case = Case("write_in_flight", seed)
+    rng = case.rng
+    lead = 32
+    bases = [lead, lead + 1000, lead + 6143]
+    enables = [1, 1] + [0] * 10
+    set_0 = hm.ActiveSet([0, 2200] + [0] * 10, None, [0x40, 0x30] + [0x40] * 10, enables, nsym=0, pshift=12)
+    set_1 = hm.ActiveSet(set_0.windows, None, [0x41, 0x30] + [0x40] * 10, enables, nsym=0, pshift=12)
+    set_2 = hm.ActiveSet([0, 100] + [0] * 10, None, [0x41, 0x50] + [0x40] * 10, enables, nsym=0, pshift=12)
+    used = [set_0, set_1, set_2]
+
+    # Measurement 2 starts during measurement 0's pass of cell 1, before measurement 1's first pass
+    # At one sample a cycle every pass after measurement 0's starts too late for its samples, so measurements 1
+    # and 2 overrun on both cells and only their window fields and flags can be checked.
+    schedule = Schedule(1, latency=7)
+    schedule.symbol("measurement 0", bases[0], set_0.windows, [0, 1])
+    schedule.symbol("measurement 1", bases[1], set_1.windows, [0, 1], overrun=(0, 1))
+    schedule.symbol("measurement 2", bases[2], set_2.windows, [0, 1], overrun=(0, 1))
+    start_0 = {entry[1]: entry[2] for entry in schedule.log if entry[0] == "measurement 0"}
+    strobe_2 = schedule.arrival(bases[2])
+    assert start_0[1] + 1000 < strobe_2 < start_0[1] + PASS_CYCLES_ONE - 200
+    assert schedule.symbols[1][2] > strobe_2 + 200
+    length = schedule.newest(schedule.free) + 300
+
+    epoch = Epoch(case, length)
+    epoch.strobes = list(bases)
+    replicas = replica_set(case, range(3), [0, 1])
+    for c in (0, 1):
+        epoch.add_paths(bases[0], set_0.windows[c], replicas[(0, c)], random_paths(rng, 2), 0)
+    epoch.render()
+    outcomes = [all_run(1)] + [[["overrun"] * hm.CELLS]] * 2
+    for k, active in enumerate(used):
+        expect_measurement(case, epoch, k, active, [bases[k]], outcomes[k], pass_replicas(replicas, [k]),
+                           f"measurement {k}")
+
+    prologue(case, 40, "write_in_flight: writes while two measurements are in flight")
+    case.configure(set_0)
+    case.cmd("wait_pkt", load_tag(case, replicas, 0, [0, 1]))
+    case.wr(CTRL, 3)
+    case.cmd("rpt", 2, 60)
+    case.cmd("pace", 1, 1)
+    case.cmd("smp_at", epoch.start)
+    case.cmd("stream", length)
+    for k in (1, 2):
+        load_tag(case, replicas, k, [0, 1])
+    case.cmd("wait_smp", bases[0] + 100)
+    case.rd(STATUS, 0x0003, 0xFF03)
+    case.say("threshold 0x41 of cell 0 for measurement 1")
+    case.configure(set_1)
+    case.cmd("chk_smp_below", bases[1] - 100)
+    case.cmd("wait_smp", bases[1] + 100)
+    case.rd(STATUS, 0x0103, 0xFF03)
+    case.say("window 100 and threshold 0x50 of cell 1 for measurement 2, with measurements 0 and 1 in flight")
+    case.configure(set_2)
+    case.wr(CTRL, 0)
+    case.rd(CTRL, 0x1, 0x3)
+    case.cmd("chk_smp_below", bases[2] - 100)
+    case.cmd("wait_smp", bases[2] + 100)
+    case.rd(STATUS, 0x0201, 0xFF03)
+    case.cmd("wait_rpt", len(case.expected))
+    case.cmd("wait_stream")
+    case.rd(STATUS, 0x0200, 0xFF03)
+    case.rd(SYMBOLS, len(epoch.strobes))
+    case.rd(OVERRUNS, 4)
+    case.rd(LOADED, 0)
+    for addr in (REPLICA_ERRORS, REPLICA_LATE, SKIPPED, REPORTS_LOST):
         case.rd(addr, 0)
     case.cmd("end")
     return case
@@ -1587,20 +1737,26 @@ def lost_claim(seed=2222):
     claimed = list(range(lost, lost + lost_nsym + 1))
     last = claimed[-1] + 1
     last_number = lost + 1
-    dropped = 3
+    third = 3
 
     # Measurement 0's skip of cell 1 ends the oldest record between the lost claim's first and last strobes
+    # Measurement 3 is the third symbol waiting behind measurement 0's skip, so it is still in flight at the claim.
     schedule = Schedule(1, latency=7)
     schedule.symbol("measurement 0", bases[0], set_a.windows, [], skips=[0, 1])
     schedule.symbol("measurement 1", bases[1], set_b.windows, [], skips=[0])
     schedule.symbol("measurement 2", bases[2], set_b.windows, [0], margin=500)
+    schedule.symbol("measurement 3", bases[third], set_b.windows, [], skips=[0])
     schedule.symbol(f"measurement {last_number}", bases[last], set_b.windows, [0])
     first = {s[0]: s[2] for s in schedule.symbols}
     ends = {s[0]: s[3] for s in schedule.symbols}
     assert schedule.arrival(bases[2]) > first["measurement 0"] + 500
-    assert schedule.arrival(bases[dropped]) < ends["measurement 0"] - 500
+    check_waiting(schedule, bases[third], margin_cycles=500, most=2)
+    assert schedule.arrival(bases[third]) < ends["measurement 0"] - 500
     assert schedule.arrival(bases[lost]) < ends["measurement 0"] - 500
     assert ends["measurement 0"] < schedule.arrival(bases[claimed[1]]) - 500
+    assert schedule.arrival(bases[lost]) + 500 < ends["measurement 3"]
+    packet_at = schedule.newest(ends["measurement 3"]) + 300
+    assert bases[claimed[-1]] + 100 < packet_at < bases[last] - 500
 
     # Measurement 2's pass waits for measurement 1's search, so it would overrun if that waited for the claim
     launch = [entry[2] for entry in schedule.log if entry[0] == "measurement 2"][0]
@@ -1616,7 +1772,7 @@ def lost_claim(seed=2222):
     epoch.render()
     skips = [["skip"] * hm.CELLS]
     runs = [["run"] + ["skip"] * 11]
-    plan = [(0, set_a, skips), (1, set_b, skips), (2, set_b, runs), (dropped, set_b, skips)]
+    plan = [(0, set_a, skips), (1, set_b, skips), (2, set_b, runs), (third, set_b, skips)]
     for k, active, outcomes in plan:
         expect_measurement(case, epoch, k, active, [bases[k]], outcomes, pass_replicas(replicas, [k]),
                            f"measurement {k}")
@@ -1635,14 +1791,14 @@ def lost_claim(seed=2222):
     case.say("cell 1 disabled from measurement 1")
     case.configure(set_b)
     case.cmd("chk_smp_below", bases[1] - 200)
-    case.cmd("wait_smp", bases[dropped] + 100)
-    case.rd(STATUS, (dropped << 8) | 0x3, 0xFF03)
+    case.cmd("wait_smp", bases[third] + 100)
+    case.rd(STATUS, (third << 8) | 0x3, 0xFF03)
     case.say("measurement 4 claims three strobes")
     case.wr(CONFIG, (12 << 8) | lost_nsym)
     case.cmd("chk_smp_below", bases[lost] - 200)
     case.cmd("wait_smp", bases[lost] + 100)
     case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
-    case.rd(SKIPPED, 3)
+    case.rd(SKIPPED, 2)
     case.rd(REPORTS_LOST, 1)
     case.wr(CONFIG, 12 << 8)
     case.wr(CTRL, 0)
@@ -1650,7 +1806,8 @@ def lost_claim(seed=2222):
     case.cmd("wait_smp", bases[claimed[-1]] + 100)
     case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
 
-    # Queue the last measurement's replica once measurement 2's pass has started
+    # Queue the last measurement's replica after measurement 3's skip, which follows measurement 2's pass at once
+    case.cmd("wait_smp", packet_at)
     case.packet(replicas[(last, 0)], 0, last)
     case.cmd("chk_smp_below", bases[last] - 200)
     case.cmd("wait_smp", bases[last] + 100)
@@ -1689,20 +1846,24 @@ def empty_claim(seed=2323):
     quick = [empty[-1] + k for k in range(1, 5)]
     bases = [lead, lead + 1500] + empty + quick + [quick[-1] + 3000]
     numbers = [0, 1, 2, 2, 2, 3, 4, 5, 6, 7]
-    dropped = [3, 4, 5]
+    third = 3
+    dropped = [4, 5]
     lost = 6
     last = 7
 
     # Each of measurement 2's last two symbols takes about 13 cycles to leave the queue
+    # Measurement 3 waits behind them as the third symbol, and measurements 4 and 5 find three waiting.
     assert quick[-1] - empty[1] <= 5
 
     # Measurements 0 and 1 skip their cell, and measurement 2's first symbol leaves the queue, long before its last
     schedule = Schedule(1, latency=7)
     schedule.symbol("measurement 0", bases[0], set_on.windows, [], skips=[cell])
     schedule.symbol("measurement 1", bases[1], set_on.windows, [], skips=[cell])
+    schedule.symbol(f"measurement {third}", quick[0], set_on.windows, [], skips=[cell])
     schedule.symbol("measurement 7", bases[-1], set_on.windows, [cell])
     assert schedule.symbols[1][2] + 1000 < schedule.arrival(empty[1])
     assert schedule.arrival(empty[0]) > schedule.symbols[0][2] + 500
+    assert schedule.symbols[2][2] + 500 < schedule.arrival(bases[-1])
     length = bases[-1] + PASS_TRIGGER + 300
 
     epoch = Epoch(case, length)
@@ -1736,7 +1897,7 @@ def empty_claim(seed=2323):
 
     # Measurement 2's last two symbols still wait when measurement 6 starts, so four are in flight
     case.cmd("wait_smp", quick[-1] + 100)
-    case.rd(STATUS, (lost << 8) | 0x2, 0xFF03)
+    case.rd(STATUS, (lost << 8) | 0x3, 0xFF03)
     case.rd(SKIPPED, 2 + len(dropped) + 1)
     case.rd(REPORTS_LOST, 1)
     case.wr(CTRL, 0)
@@ -1747,7 +1908,7 @@ def empty_claim(seed=2323):
     case.rd(STATUS, (last << 8) | 0x1, 0xFF03)
     case.cmd("wait_rpt", len(case.expected))
     case.cmd("wait_stream")
-    case.rd(SKIPPED, 2 + len(dropped) + 1)
+    case.rd(SKIPPED, 3 + len(dropped) + 1)
     case.rd(REPORTS_LOST, 1)
     case.rd(SYMBOLS, len(epoch.strobes))
     case.rd(LOADED, 0)
@@ -2143,9 +2304,9 @@ def random_3():
 
 
 TESTS = [workload, core_reset, access_reset, apb_reset, replica, config, reports, overrun, edges, registers, random_1,
-         random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
-         measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
-         deferred_write, search_queue_full, lost_claim, empty_claim]
+         random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, symbol_queue_wide,
+         measurement_sets, measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing,
+         deferred_write, write_in_flight, search_queue_full, lost_claim, empty_claim]
 
 
 def main():

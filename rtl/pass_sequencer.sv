@@ -241,90 +241,49 @@ module pass_sequencer
     end
   end
 
-  // Choose the active set of a starting measurement
-  // The registers are copied only into the set that no measurement in flight uses. While both sets are in use,
-  // the new measurement shares the newest set, and a write since its copy waits for a later start.
-  logic       config_write;
-  logic       config_written;
-  logic       config_newest;
-  logic       record_config [RECORDS];
-  logic [1:0] config_used;
-  logic       copy_take;
-  logic       start_config;
+  // Copy the registers into the set of the record that a starting measurement takes
+  logic             set_clock [RECORDS];
+  logic [11:0]      active_window [RECORDS][CELLS];
+  logic [9:0]       active_step [RECORDS][CELLS];
+  logic [7:0]       active_threshold [RECORDS][CELLS];
+  logic [CELLS-1:0] active_enable [RECORDS];
+  logic [4:0]       active_pshift [RECORDS];
+  logic             record_take;
 
-  assign config_write = cell_write | (write_request & (reg_address == ADDRESS_CONFIG));
+  assign record_take = measurement_start & ~start_lost;
 
-  always_comb begin
-    config_used = '0;
-    for (int j = 0; j < RECORDS; j++) begin
-      if (record_busy[j]) begin
-        config_used[record_config[j]] = 1'b1;
-      end
+  for (genvar r = 0; r < RECORDS; r++) begin : g_set
+    logic [11:0]      set_window [CELLS];
+    logic [9:0]       set_step [CELLS];
+    logic [7:0]       set_threshold [CELLS];
+    logic [CELLS-1:0] set_enable;
+    logic [4:0]       set_pshift;
+
+    clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (record_take & (record_tail == 2'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (set_clock[r])
+    );
+
+    // Load the set without a reset, because only a record that has been taken reads it
+    always_ff @(posedge set_clock[r]) begin
+      set_window <= cell_window;
+      set_step <= cell_step;
+      set_threshold <= cell_threshold;
+      set_enable <= cell_enable;
+      set_pshift <= config_pshift;
     end
-  end
 
-  assign copy_take = measurement_start & ~start_lost & config_written & ~config_used[~config_newest];
-  assign start_config = copy_take ? ~config_newest : config_newest;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      config_written <= 1'b1;
-      config_newest <= 1'b0;
-    end else begin
-      config_written <= config_write | (config_written & ~copy_take);
-      if (copy_take) begin
-        config_newest <= ~config_newest;
-      end
-    end
-  end
-
-  // Copy the active set
-  logic [1:0]       set_copy;
-  logic             set_clock;
-  logic [11:0]      active_window [2][CELLS];
-  logic [9:0]       active_step [2][CELLS];
-  logic [7:0]       active_threshold [2][CELLS];
-  logic [CELLS-1:0] active_enable [2];
-  logic [4:0]       active_pshift [2];
-
-  assign set_copy[0] = copy_take & config_newest;
-  assign set_copy[1] = copy_take & ~config_newest;
-
-  clock_gate u_set_gate (
-    .clk         (clk),
-    .enable      (rst | copy_take),
-    .test_enable (scan_en),
-    .gated_clk   (set_clock)
-  );
-
-  always_ff @(posedge set_clock) begin
-    if (rst) begin
-      for (int s = 0; s < 2; s++) begin
-        for (int c = 0; c < CELLS; c++) begin
-          active_window[s][c] <= '0;
-          active_step[s][c] <= '0;
-          active_threshold[s][c] <= '0;
-        end
-        active_enable[s] <= '0;
-        active_pshift[s] <= '0;
-      end
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (set_copy[s]) begin
-          for (int c = 0; c < CELLS; c++) begin
-            active_window[s][c] <= cell_window[c];
-            active_step[s][c] <= cell_step[c];
-            active_threshold[s][c] <= cell_threshold[c];
-          end
-          active_enable[s] <= cell_enable;
-          active_pshift[s] <= config_pshift;
-        end
-      end
-    end
+    assign active_window[r] = set_window;
+    assign active_step[r] = set_step;
+    assign active_threshold[r] = set_threshold;
+    assign active_enable[r] = set_enable;
+    assign active_pshift[r] = set_pshift;
   end
 
   // Queue of symbols to process
-  // The head symbol waits until its first pass or skip starts; two more symbols can wait behind it.
+  // The head symbol waits until its first pass or skip starts; three more symbols can wait behind it.
   logic        head_valid;
   logic [19:0] head_base;
   logic [3:0]  head_tag;
@@ -342,12 +301,17 @@ module pass_sequencer
   logic [3:0]  third_tag;
   logic [1:0]  third_record;
   logic        third_final;
+  logic        fourth_valid;
+  logic [19:0] fourth_base;
+  logic [3:0]  fourth_tag;
+  logic [1:0]  fourth_record;
+  logic        fourth_final;
   logic        head_release;
-  logic        queue_two_waiting;
+  logic        queue_full;
   logic        strobe_dropped;
   logic        strobe_queued;
-  logic        drop_marks_next;
   logic        drop_marks_third;
+  logic        drop_marks_fourth;
 
   logic        head_valid_new;
   logic [19:0] head_base_new;
@@ -364,14 +328,19 @@ module pass_sequencer
   logic [3:0]  third_tag_new;
   logic [1:0]  third_record_new;
   logic        third_final_new;
+  logic        fourth_valid_new;
+  logic [19:0] fourth_base_new;
+  logic [3:0]  fourth_tag_new;
+  logic [1:0]  fourth_record_new;
+  logic        fourth_final_new;
 
-  assign queue_two_waiting = next_valid & (third_valid | ~head_begun);
-  assign strobe_dropped = strobe_claimed & ~strobe_lost & queue_two_waiting;
-  assign strobe_queued = strobe_claimed & ~strobe_lost & ~queue_two_waiting;
+  assign queue_full = third_valid & (fourth_valid | ~head_begun);
+  assign strobe_dropped = strobe_claimed & ~strobe_lost & queue_full;
+  assign strobe_queued = strobe_claimed & ~strobe_lost & ~queue_full;
 
   // A dropped last symbol leaves its measurement's end to the youngest waiting symbol of the same measurement
-  assign drop_marks_third = strobe_dropped & strobe_final & third_valid & (third_record == strobe_record);
-  assign drop_marks_next = strobe_dropped & strobe_final & ~third_valid & (next_record == strobe_record);
+  assign drop_marks_fourth = strobe_dropped & strobe_final & fourth_valid & (fourth_record == strobe_record);
+  assign drop_marks_third = strobe_dropped & strobe_final & ~fourth_valid & (third_record == strobe_record);
 
   // Advance the queue
   always_comb begin
@@ -384,24 +353,34 @@ module pass_sequencer
     next_base_new = next_base;
     next_tag_new = next_tag;
     next_record_new = next_record;
-    next_final_new = next_final | drop_marks_next;
+    next_final_new = next_final;
     third_valid_new = third_valid;
     third_base_new = third_base;
     third_tag_new = third_tag;
     third_record_new = third_record;
     third_final_new = third_final | drop_marks_third;
+    fourth_valid_new = fourth_valid;
+    fourth_base_new = fourth_base;
+    fourth_tag_new = fourth_tag;
+    fourth_record_new = fourth_record;
+    fourth_final_new = fourth_final | drop_marks_fourth;
     if (head_release) begin
       head_valid_new = next_valid;
       head_base_new = next_base;
       head_tag_new = next_tag;
       head_record_new = next_record;
-      head_final_new = next_final | drop_marks_next;
+      head_final_new = next_final;
       next_valid_new = third_valid;
       next_base_new = third_base;
       next_tag_new = third_tag;
       next_record_new = third_record;
       next_final_new = third_final | drop_marks_third;
-      third_valid_new = 1'b0;
+      third_valid_new = fourth_valid;
+      third_base_new = fourth_base;
+      third_tag_new = fourth_tag;
+      third_record_new = fourth_record;
+      third_final_new = fourth_final | drop_marks_fourth;
+      fourth_valid_new = 1'b0;
     end
     if (strobe_queued & ~head_valid_new) begin
       head_valid_new = 1'b1;
@@ -415,12 +394,18 @@ module pass_sequencer
       next_tag_new = symbol_count[3:0];
       next_record_new = strobe_record;
       next_final_new = strobe_final;
-    end else if (strobe_queued) begin
+    end else if (strobe_queued & ~third_valid_new) begin
       third_valid_new = 1'b1;
       third_base_new = symbol_base;
       third_tag_new = symbol_count[3:0];
       third_record_new = strobe_record;
       third_final_new = strobe_final;
+    end else if (strobe_queued) begin
+      fourth_valid_new = 1'b1;
+      fourth_base_new = symbol_base;
+      fourth_tag_new = symbol_count[3:0];
+      fourth_record_new = strobe_record;
+      fourth_final_new = strobe_final;
     end
   end
 
@@ -442,6 +427,11 @@ module pass_sequencer
       third_tag <= '0;
       third_record <= '0;
       third_final <= 1'b0;
+      fourth_valid <= 1'b0;
+      fourth_base <= '0;
+      fourth_tag <= '0;
+      fourth_record <= '0;
+      fourth_final <= 1'b0;
     end else begin
       head_valid <= head_valid_new;
       head_base <= head_base_new;
@@ -459,6 +449,11 @@ module pass_sequencer
       third_tag <= third_tag_new;
       third_record <= third_record_new;
       third_final <= third_final_new;
+      fourth_valid <= fourth_valid_new;
+      fourth_base <= fourth_base_new;
+      fourth_tag <= fourth_tag_new;
+      fourth_record <= fourth_record_new;
+      fourth_final <= fourth_final_new;
     end
   end
 
@@ -473,9 +468,6 @@ module pass_sequencer
   logic [CELLS-1:0]   cell_owed;
   logic [RECORDS-1:0] record_dropped;
   logic [RECORDS-1:0] record_ended;
-  logic               head_config;
-
-  assign head_config = record_config[head_record];
 
   // Look up the window of the cell in turn
   logic [3:0]  cell_pointer;
@@ -500,7 +492,7 @@ module pass_sequencer
   logic             turn_enable;
   logic             turn_loaded;
 
-  assign turn_enable = 1'(16'(active_enable[head_config]) >> cell_pointer);
+  assign turn_enable = 1'(16'(active_enable[head_record]) >> cell_pointer);
   assign turn_loaded = 1'(16'(slot_loaded) >> cell_pointer);
   assign turn_owed = 1'(16'(cell_owed) >> cell_pointer);
 
@@ -510,8 +502,8 @@ module pass_sequencer
     turn_passes = '0;
     turn_live = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
-      turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_config][c];
-      turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_config][c];
+      turn_window |= {12{cell_pointer == 4'(c)}} & active_window[head_record][c];
+      turn_step |= {10{cell_pointer == 4'(c)}} & active_step[head_record][c];
       turn_passes |= {5{cell_pointer == 4'(c)}} & cell_passes[c];
       turn_live |= (cell_pointer == 4'(c)) & cell_owed[c] & (cell_record[c] == head_record);
     end
@@ -641,7 +633,7 @@ module pass_sequencer
         seq_cell <= cell_pointer;
         seq_final <= head_final;
         seq_step <= turn_step;
-        seq_pshift <= active_pshift[head_config];
+        seq_pshift <= active_pshift[head_record];
         seq_first <= (turn_passes == 5'd0);
       end else if (pass_running) begin
         pass_running <= ~pass_ending;
@@ -751,17 +743,12 @@ module pass_sequencer
   logic [3:0]       lost_count;
 
   always_comb begin
-    if (measurement_start & strobe_lost) begin
+    if (measurement_start) begin
       drop_enables = cell_enable;
     end else if (strobe_lost) begin
       drop_enables = lost_enables;
-    end else if (measurement_start) begin
-      drop_enables = active_enable[start_config];
-      if (copy_take) begin
-        drop_enables = cell_enable;
-      end
     end else begin
-      drop_enables = active_enable[record_config[strobe_record]];
+      drop_enables = active_enable[strobe_record];
     end
   end
 
@@ -788,20 +775,18 @@ module pass_sequencer
   // Take a record for each measurement and free it after its last search
   // A record stays busy until its measurement claims no more strobes and has no symbol queued, so that its set is
   // kept even when every search has been issued early.
-  logic             record_take;
   logic [1:0]       search_record;
   logic             search_set_done;
   logic [RECORDS-1:0] record_settled;
   logic [7:0]       record_measurement [RECORDS];
-
-  assign record_take = measurement_start & ~start_lost;
 
   always_comb begin
     for (int j = 0; j < RECORDS; j++) begin
       record_settled[j] = ~(claim_active & ~claim_lost & (claim_record == 2'(j))) &
                         ~(head_valid & (head_record == 2'(j))) &
                         ~(next_valid & (next_record == 2'(j))) &
-                        ~(third_valid & (third_record == 2'(j)));
+                        ~(third_valid & (third_record == 2'(j))) &
+                        ~(fourth_valid & (fourth_record == 2'(j)));
     end
   end
 
@@ -810,7 +795,6 @@ module pass_sequencer
       record_busy <= '0;
       record_tail <= '0;
       for (int j = 0; j < RECORDS; j++) begin
-        record_config[j] <= 1'b0;
         record_measurement[j] <= '0;
       end
     end else begin
@@ -820,7 +804,6 @@ module pass_sequencer
         end
         if (record_take & (record_tail == 2'(j))) begin
           record_busy[j] <= 1'b1;
-          record_config[j] <= start_config;
           record_measurement[j] <= measurement_next;
         end
       end
@@ -881,7 +864,6 @@ module pass_sequencer
   // A request waits only for room in the peak search's request queue.
   logic [2:0]  search_outstanding;
   logic [3:0]  search_pointer;
-  logic        search_config;
   logic        search_cell_ready;
   logic        search_issue;
   logic        search_advance;
@@ -897,8 +879,7 @@ module pass_sequencer
   logic        search_cell_final;
   logic        search_live;
 
-  assign search_config = record_config[search_record];
-  assign search_cell_enable = 1'(16'(active_enable[search_config]) >> search_pointer);
+  assign search_cell_enable = 1'(16'(active_enable[search_record]) >> search_pointer);
 
   always_comb begin
     search_cell_window = '0;
@@ -909,8 +890,8 @@ module pass_sequencer
     search_cell_overrun = 1'b0;
     search_cell_final = 1'b0;
     for (int c = 0; c < CELLS; c++) begin
-      search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_config][c];
-      search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_config][c];
+      search_cell_window |= {12{search_pointer == 4'(c)}} & active_window[search_record][c];
+      search_cell_threshold |= {8{search_pointer == 4'(c)}} & active_threshold[search_record][c];
       search_cell_passes |= {5{search_pointer == 4'(c)}} & cell_passes[c];
       search_live |= (search_pointer == 4'(c)) & cell_owed[c] & (cell_record[c] == search_record);
       search_cell_skipped |= (search_pointer == 4'(c)) & cell_skipped[c];
@@ -988,7 +969,7 @@ module pass_sequencer
         end
         if (strobe_dropped & (strobe_record == 2'(r))) begin
           record_dropped[r] <= 1'b1;
-          if (strobe_final & ~drop_marks_next & ~drop_marks_third) begin
+          if (strobe_final & ~drop_marks_third & ~drop_marks_fourth) begin
             record_ended[r] <= 1'b1;
           end
         end

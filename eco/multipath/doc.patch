@@ -78,9 +78,9 @@
 +       interpolation by a shared sequential divider, report FIFO and report
 +       stream
     * - ``pass_sequencer``
-      - Cell registers, the two active sets, four measurement records, the
+      - Cell registers, four measurement records with an active set each, the
         symbol queue, each cell's bookkeeping, pass and search scheduling,
-@@ -215,6 +266,22 @@
+@@ -225,6 +276,22 @@
  fall among them, 1,290 cycles in all (1,810 in the multipath revision, with
  379 cycles a search).
  

@@ -44,7 +44,7 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -761,6 +765,17 @@
+@@ -771,6 +775,17 @@
  layers below V1, the clock tree, ports, pins, outline and the grid's upper
  layers, and the same setup and hold targets as the all-layer revisions.
  

@@ -47,7 +47,7 @@
  Interpolation
  ~~~~~~~~~~~~~
  
-@@ -828,6 +832,17 @@
+@@ -838,6 +842,17 @@
  layers below V1, the clock tree, ports, pins, outline and the grid's upper
  layers, and the same setup and hold targets as the all-layer revisions.
  

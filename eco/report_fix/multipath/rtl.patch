@@ -20,7 +20,7 @@
              peak_value      <= window_current;
 --- a/rtl/pass_sequencer.sv
 +++ b/rtl/pass_sequencer.sv
-@@ -1119,7 +1119,7 @@
+@@ -1100,7 +1100,7 @@
    // Revision field of ID, from tie cells that a metal fix can reconnect; the upper four bits count metal fixes
    logic [7:0] revision;
  

@@ -4,14 +4,14 @@
      "data": ["tests/cases"],
      "seconds": 40,
      "timescale": "1ns/1ps",
--    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
-+    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+-    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,write_in_flight,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal,symbol_queue_wide", "+test=edges,second_path,width,word2_fields", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
++    "plusargs": ["+test=workload", "+test=core_reset,access_reset,report_reset", "+test=apb_reset", "+test=replica,search_overlap,search_after_skip,search_backlog,search_queue_full", "+test=config,measurement_sets,measurement_sets_nominal,flight_limit,deferred_write,write_in_flight,lost_claim,empty_claim", "+test=reports,pass_spacing,report_fifo,report_stalls", "+test=overrun,symbol_queue,symbol_queue_nominal,symbol_queue_wide,overrun_report", "+test=edges,second_path,width,word2_fields", "+test=registers,revision", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
    },
    "spec": "doc/spec.rst",
    "model": "model/handari_model.py",
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -763,6 +763,113 @@
+@@ -775,6 +775,113 @@
      return case
  
  
@@ -125,12 +125,12 @@
  # Window edges, skipped cell, no path and saturation
  def edges(seed=808):
      case = Case("edges", seed)
-@@ -2573,7 +2680,7 @@
-          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, measurement_sets,
+@@ -2734,7 +2841,7 @@
+          random_2, random_3, search_overlap, symbol_queue, symbol_queue_nominal, symbol_queue_wide, measurement_sets,
           measurement_sets_nominal, flight_limit, search_after_skip, search_backlog, pass_spacing, deferred_write,
-          search_queue_full, lost_claim, empty_claim, second_path, width, word2_fields, report_fifo, report_reset,
--         report_stalls]
-+         report_stalls, overrun_report, revision]
+          write_in_flight, search_queue_full, lost_claim, empty_claim, second_path, width, word2_fields, report_fifo,
+-         report_reset, report_stalls]
++         report_reset, report_stalls, overrun_report, revision]
  
  
  def main():
@@ -167,21 +167,21 @@
         port and two more reports in the FIFO, then with word 0 offered and not
         taken. The words already taken are dropped, nothing of the cut reports
         arrives after the reset, REPORTS_LOST reads 0, and a later measurement
-@@ -210,7 +211,7 @@
+@@ -225,7 +226,7 @@
         from the start lose eight, and the four kept arrive whole and in order.
         ``report_stalls`` takes 24 reports with ``rpt_tready`` high in one cycle
         of ten, then low in runs of up to 40 cycles
--   * - ``+test=overrun,symbol_queue,symbol_queue_nominal``
-+   * - ``+test=overrun,symbol_queue,symbol_queue_nominal,overrun_report``
+-   * - ``+test=overrun,symbol_queue,symbol_queue_nominal,symbol_queue_wide``
++   * - ``+test=overrun,symbol_queue,symbol_queue_nominal,symbol_queue_wide,overrun_report``
       - Late windows that delay early ones past the ring, so that cells 1, 10
-        and 11 overrun (overrun flag and OVERRUNS), then symbols whose strobes
-        arrive while two earlier symbols wait, which must not be processed
-@@ -231,7 +232,14 @@
-        while the symbol two before still has passes to start and the previous one
-        waits, so every symbol must be processed. Each report must count four passes
-        with skipped clear, SKIPPED must read 0 and PASS_CYCLES 25,248 after each
--       symbol
-+       symbol.
+        and 11 overrun (overrun flag and OVERRUNS), then two symbols whose
+        strobes arrive while three earlier symbols wait, which must not be
+@@ -254,7 +255,14 @@
+        3,660 + 2,102 after its base, so symbols 0 and 1 still wait at symbol
+        2's strobe, and symbols 1 and 2 at symbol 3's. Every symbol must be
+        processed, SKIPPED must read 0 just after the strobes of symbols 2 and
+-       3, and each report must count four passes with skipped clear
++       3, and each report must count four passes with skipped clear.
 +       ``overrun_report`` gives cell 7 maxima above the level at lanes 10
 +       and 30 in the first symbol of a measurement of two, then holds its pass
 +       of the second symbol back past the ring behind cell 3's, at one sample a
@@ -192,7 +192,7 @@
     * - ``+test=edges,second_path,width,word2_fields``
       - Peaks at lane 0 and lane ``LANES`` - 1 (edge flag), a cell whose passes are all
         skipped, a cell with no peak above its threshold (no_path with a floor),
-@@ -242,15 +250,17 @@
+@@ -265,15 +273,17 @@
         hypothesis 2 with a power above 2^20, one that saturates under
         hypothesis 1 after an earliest peak three lanes wide, a run that reaches
         lane 0, a skipped cell and one with no path

@@ -52,6 +52,10 @@ export MAX_ROUTING_LAYER = M7
 # Every signal pin is drawn from the frozen floorplan table and held there. The pin placer follows the cells, so
 # running it again would move the pins with any change of logic.
 export PLACE_DENSITY = 0.60
+# Global placement draw 2 of the four compared in run 24
+# With release 1.5's active sets the first draw routed with 1,080 hold buffers, over the release's 1,000; draws 2 to
+# 4 gave 819, 696 and 721 without overflow, and draw 2 the lowest utilization (52.33%) and the most setup slack.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export IO_PLACER_H = M6

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] stage_timing.tcl]
 source [file join [file dirname [file normalize [info script]]] scan_chains.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

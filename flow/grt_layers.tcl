@@ -35,3 +35,6 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $depth}] [$box yMin] [$pin xMin] [$box yMax]
   }
 }
+
+# Free the delay cells for the hold repair after global routing
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]

@@ -17,6 +17,9 @@ export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 # Repair aims 5 ps past the setup target. Trial layouts at the base's margin of 0 ended 8 to 20 ps over it at the
 # final report with more cell area, and at 5 the repair took LVT for more of its moves and sized up less.
 export SETUP_SLACK_MARGIN = 5
+# Hold repair keeps 14 ps, 2 ps more than the base: release 1.4's speed grade ended at +9.8 ps in the flow's final
+# report and +8.9 ps in sign-off, short of the +9.0 ps target.
+export HOLD_SLACK_MARGIN = 14
 
 # Clock tree: the delay cells freed for hold repair, the base's taps and repair, and the threshold-voltage shares
 export POST_CTS_TCL = $(GRADE_DIR)/cts_repair.tcl

@@ -9,7 +9,7 @@ GRADE_REPORTS = $(GRADE_WORK)/reports/asap7/handari_corr/base
 GRADE_PATCHES = $(FIX_PATCHES)
 GRADE_FLOW_VARS = FLOW_CONFIG=grade/config.mk FLOW_SYNTH_SDC=grade/flow.sdc FLOW_SDC_func=grade/func.sdc \
 	FLOW_SYNTH_EFFORT=high FLOW_SYNTH_HASH_EXTRA="effort high" \
-	FLOW_PLACE_EXTRA_INPUTS="grade/cts_repair.tcl grade/vt_report.tcl grade/hold_cells.tcl grade/grt_prepare.tcl \
+	FLOW_PLACE_EXTRA_INPUTS="grade/cts_repair.tcl grade/vt_report.tcl grade/grt_prepare.tcl \
 	grade/grt_report.tcl"
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) THREADS=$(THREADS) FLOW_THREADS=$(FLOW_THREADS) \
 	SIGNOFF_CONFIG=signoff/handari_corr_1250.toml SIGNOFF_OUT=$(abspath build/signoff/handari_corr_1250) \

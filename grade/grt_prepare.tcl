@@ -29,4 +29,3 @@ foreach {first second} [lsort -integer -index 0 $boxes] {
 }
 utl::info FLW 962 "M6 reserve freed over both noncoherent pairs."
 
-source [file join $::env(GRADE_DIR) hold_cells.tcl]

@@ -62,7 +62,8 @@ revision needs in the base's floorplan:
    * - ``grt_layers.tcl``
      - The base's global route layers, with the M6 reserve freed over the two
        abutted register files, which ended the revision's first global route
-       with one track of overflow (run 10)
+       with one track of overflow (run 10), and over both noncoherent pairs,
+       where release 1.5's draws met one to four tracks (run 24)
    * - ``multipath.mk``
      - Make targets that copy the checkout, apply the patches and run any
        target of the copy (``make multipath-X``), and the names of the

@@ -26,10 +26,12 @@ set y2 [expr {max([lindex $right 1], [lindex $right 3]) / double($dbu)}]
 set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer M6 -adjustment 0.0
 puts "M6 reserve freed over the register files from ($x1, $y1) to ($x2, $y2)"
 
-# Free the M6 reserve over the western noncoherent pair as well
-# With the spare groups placed, nets of the peak search cross the abutted pair on M6, and the revision's global
-# route ended with one track of overflow over it. The pair is taken as one box, because adjustments on the two
-# macros apart left the gcells over their shared edge short of tracks.
+# Free the M6 reserve over both noncoherent pairs as well
+# With the spare groups placed, nets of the peak search and the report data cross the abutted pairs on M6 in their
+# lowest rows. The revision's global routes ended with one track of overflow over the western pair (run 10) and, with
+# release 1.5's sets, over the eastern pair's west edge. Each pair is taken as one box, because adjustments on the
+# two macros apart left the gcells over their shared edge short of tracks, and the box reaches 1.2 um, two gcells,
+# past the pair's outer edges, since gcells that straddle an edge were left with two tracks.
 set boxes {}
 foreach inst [$block getInsts] {
   if {[string match *noncoherent* [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -40,7 +42,10 @@ foreach inst [$block getInsts] {
 if {[llength $boxes] != 4} {
   error "expected four noncoherent macros, found [llength $boxes]"
 }
-lassign [lsort -integer -index 0 $boxes] west east
-set_global_routing_region_adjustment [list [expr {[lindex $west 0] / double($dbu)}] [expr {[lindex $west 1] / double($dbu)}] \
-  [expr {[lindex $east 2] / double($dbu)}] [expr {[lindex $east 3] / double($dbu)}]] -layer M6 -adjustment 0.0
-puts "M6 reserve freed over the western noncoherent pair"
+set reach 1.2
+foreach {first second} [lsort -integer -index 0 $boxes] {
+  set_global_routing_region_adjustment [list [expr {[lindex $first 0] / double($dbu) - $reach}] \
+    [expr {[lindex $first 1] / double($dbu)}] [expr {[lindex $second 2] / double($dbu) + $reach}] \
+    [expr {[lindex $second 3] / double($dbu)}]] -layer M6 -adjustment 0.0
+}
+puts "M6 reserve freed over both noncoherent pairs"

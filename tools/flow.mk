@@ -22,9 +22,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 
 # Slow libraries for synthesis: LVT first for flops and clock buffers, then RVT, macros last. A build that reads other
-# threshold voltages names them in FLOW_SYNTH_VTS, and one that asks for another effort of synthesis (low, medium,
-# high or max) names it in FLOW_SYNTH_EFFORT; either adds it to FLOW_SYNTH_HASH_EXTRA, so that synthesis reruns
-FLOW_SYNTH_EFFORT ?=
+# threshold voltages names them in FLOW_SYNTH_VTS, and adds them to FLOW_SYNTH_HASH_EXTRA, so that synthesis reruns.
+# Synthesis runs at high effort for every configuration: with release 1.5's active sets it left the base 0.4 points
+# of utilization below medium effort (run 24).
+FLOW_SYNTH_EFFORT ?= high
+FLOW_SYNTH_HASH_EXTRA ?= effort $(FLOW_SYNTH_EFFORT)
 FLOW_LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
 	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 FLOW_SYNTH_VTS ?= LVT RVT
@@ -46,7 +48,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(sort flow/config.m
 FLOW_FROZEN_TABLE = flow/frozen_floorplan.txt
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.hash flow/scan_chains.tcl flow/scan_stitch.tcl flow/pins.tcl \
 	$(FLOW_FROZEN_TABLE) flow/spares.tcl flow/spares_hold.tcl flow/place_checks.tcl $(FLOW_PLACE_EXTRA_INPUTS)
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl flow/cts_prepare.tcl flow/cts_repair.tcl \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.hash flow/route.mk flow/stage_timing.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/hold_cells.tcl \
 	flow/scan_chains.tcl flow/scan_reorder.tcl
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.hash flow/grt_layers.tcl flow/grt_report.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.hash

@@ -15,7 +15,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) THREADS=$(THREADS) FLO
 	SIGNOFF_CONFIG=signoff/handari_corr_1250.toml SIGNOFF_OUT=$(abspath build/signoff/handari_corr_1250) \
 	FLOW_WORK=$(GRADE_WORK) FLOW_HANDOFF=$(abspath build/handoff/grade) $(GRADE_FLOW_VARS) \
 	CHECKS_WORK=$(abspath $(GRADE_DIR))/checks CHECKS_RESULTS=$(GRADE_RESULTS) CHECKS_REPORTS=$(GRADE_REPORTS) \
-	CLOCK_REPORT_SDC=grade/func.sdc SIM_PERIOD_NS=0.8
+	CLOCK_REPORT_SDC=grade/func.sdc SIM_PERIOD_NS=0.8 UTILIZATION_KEY=utilization_grade
 
 .PHONY: grade-source grade-lock grade-trial
 

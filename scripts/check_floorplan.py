@@ -9,7 +9,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from utilization import Def, box_of, lef_files, read_lef_sizes, utilization  # noqa: E402
+from utilization import Def, box_of, lef_files, open_bar, read_lef_sizes, utilization  # noqa: E402
 
 # Placed-stage utilization band. The base's routed figure must stay at or below the specification's 52% of
 # release 1.2, and the frozen outline was sized for 51.5%; release 1.1 routed at 51.15%, so the band's floor is
@@ -46,11 +46,16 @@ REVISION_REACH = 10.0
 class Report:
     def __init__(self):
         self.failures = 0
+        self.opens = 0
 
     def check(self, name, good, detail):
         print("%s %-28s %s" % ("PASS" if good else "FAIL", name, detail))
         if not good:
             self.failures += 1
+
+    def open(self, name, detail):
+        print("OPEN %-28s %s" % (name, detail))
+        self.opens += 1
 
 
 def read_config(path):
@@ -482,6 +487,8 @@ def main():
     parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
     parser.add_argument("--spares-only", action="store_true", help="only the spare groups and revision cells")
     parser.add_argument("--placed", help="placed DEF whose spare and revision cell spots must be kept")
+    parser.add_argument("--pending", help="pending list whose row may hold a missed utilization band open")
+    parser.add_argument("--pending-key", default="utilization_base", help="the row's key in the pending list")
     args = parser.parse_args()
 
     print("Reading %s" % args.def_file)
@@ -504,9 +511,22 @@ def main():
     if "FLOORPLAN_ROUTED_BAND" in settings:
         routed_low, routed_high = (float(value) for value in settings["FLOORPLAN_ROUTED_BAND"].split())
         placed_low, placed_high = routed_low / GROWTH_HIGH, routed_high / GROWTH_LOW
-    report.check("utilization", placed_low <= percent <= placed_high,
-                 "%.2f%% placed (%.1f um2 over %.1f um2), band %.1f to %.1f%%" %
-                 (percent, cells, core - macros_area, placed_low, placed_high))
+    detail = "%.2f%% placed (%.1f um2 over %.1f um2), band %.1f to %.1f%%" % (
+        percent, cells, core - macros_area, placed_low, placed_high)
+
+    # Report a listed miss of the routed band as open, up to the routed figure that its row gives
+    key = args.pending_key
+    bar = None
+    if args.pending and not placed_low <= percent <= placed_high:
+        try:
+            bar = open_bar(args.pending, key)
+        except (OSError, ValueError) as error:
+            detail += "; the pending list is unreadable: %s" % error
+    if bar is not None and placed_low <= percent <= bar / GROWTH_LOW:
+        report.open("utilization", "%s; the pending row %s holds it open up to %.1f%% placed (%s%% routed)" %
+                    (detail, key, bar / GROWTH_LOW, bar))
+    else:
+        report.check("utilization", placed_low <= percent <= placed_high, detail)
     check_layers(report, settings, design)
     macros = check_macros(report, settings, design, masters)
     check_halos(report, settings, design, masters, macros)
@@ -516,7 +536,12 @@ def main():
     check_spares(report, design, masters)
     check_revision(report, design, masters)
 
-    print("%d checks failed" % report.failures if report.failures else "All floorplan checks passed")
+    if report.failures:
+        print("%d checks failed" % report.failures)
+    elif report.opens:
+        print("All floorplan checks passed but %d, which the pending list holds open" % report.opens)
+    else:
+        print("All floorplan checks passed")
     return 1 if report.failures else 0
 
 

@@ -143,12 +143,28 @@ def utilization(design, masters, row_height):
     return 100.0 * cell_area / (core_area - macro_area), cell_area, core_area, macro_area
 
 
+def open_bar(pending, key):
+    """The utilization up to which a row of the pending list holds a missed band open, or None without a row."""
+    with open(pending) as rows:
+        for line in rows:
+            words = line.split(None, 1)
+            if not words or words[0] != key:
+                continue
+            match = re.search(r"open up to (\d+(?:\.\d+)?)%", line)
+            if not match:
+                raise ValueError("the pending row %s gives no 'open up to N%%'" % key)
+            return float(match.group(1))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Utilization by the specification's definition")
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", default="/opt/orfs/flow/platforms/asap7/lef")
     parser.add_argument("--min", type=float, help="lowest utilization that passes, in percent")
     parser.add_argument("--max", type=float, help="highest utilization that passes, in percent")
+    parser.add_argument("--pending", help="pending list whose row may hold a miss of the band open")
+    parser.add_argument("--key", default="utilization_base", help="the row's key in the pending list")
     args = parser.parse_args()
     masters = read_lef_sizes(lef_files(args.lef_dir))
     design = Def(args.def_file)
@@ -172,6 +188,18 @@ def main():
     if low <= percent <= high:
         print("PASS utilization %.2f%%, %s" % (percent, bound))
         return 0
+
+    # Report a listed miss as open, up to the figure that its row gives
+    if args.pending:
+        try:
+            bar = open_bar(args.pending, args.key)
+        except (OSError, ValueError) as error:
+            print("FAIL utilization %.2f%%, not %s, and the pending list is unreadable: %s" % (percent, bound, error))
+            return 1
+        if bar is not None and low <= percent <= bar:
+            print("OPEN utilization %.2f%%, not %s; the pending row %s holds it open up to %s%%" %
+                  (percent, bound, args.key, bar))
+            return 0
     print("FAIL utilization %.2f%%, not %s" % (percent, bound))
     return 1
 

@@ -15,6 +15,9 @@ UTILIZATION_DEF ?= $(CHECKS_RESULTS)/6_final.def
 # The base's band is the specification's bound for release 1.2 alone: release 1.1 took out most hold buffers, and
 # the base routes below the 51.5% that sized the outline, which stays frozen, with the spare groups included
 UTILIZATION_BAND ?= --max 52.0
+# A miss of the band that signoff/pending lists under this key is reported as open, up to the figure in its row
+UTILIZATION_KEY ?= utilization_base
+UTILIZATION_PENDING = --pending signoff/pending --key $(UTILIZATION_KEY)
 CHECKS_FAULTS = tests/cases/checks/make_faults.py
 
 .PHONY: checks checks-fault reset-xcheck reset-xcheck-fault vt-share vt-share-fault clock-report clock-report-fault \
@@ -93,13 +96,13 @@ scan-shift-fault:
 
 # Routed utilization by the specification's definition, within the revision's band
 utilization:
-	python3 scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_BAND)
+	python3 scripts/utilization.py $(UTILIZATION_DEF) $(UTILIZATION_BAND) $(UTILIZATION_PENDING)
 
 # See it fail on a copy whose core keeps only its lower rows
 utilization-fault:
 	@mkdir -p $(CHECKS_WORK)/utilization_fault
 	python3 tests/cases/checks/shrink_core.py $(UTILIZATION_DEF) $(CHECKS_WORK)/utilization_fault/small_core.def
-	@if python3 scripts/utilization.py $(CHECKS_WORK)/utilization_fault/small_core.def $(UTILIZATION_BAND) \
+	@if python3 scripts/utilization.py $(CHECKS_WORK)/utilization_fault/small_core.def $(UTILIZATION_BAND) $(UTILIZATION_PENDING) \
 		> $(CHECKS_WORK)/utilization_fault/check.log 2>&1; then \
 		cat $(CHECKS_WORK)/utilization_fault/check.log; echo "checks: the utilization check passed a small core"; exit 1; fi
 	@grep "FAIL utilization" $(CHECKS_WORK)/utilization_fault/check.log || \

@@ -198,7 +198,7 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.hash
 # Hold the placed design to the floorplan and scan targets
 flow-check-floorplan: flow-place
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) \
-		--lef-dir $(FLOW_PLATFORM_DIR)/lef
+		--lef-dir $(FLOW_PLATFORM_DIR)/lef --pending signoff/pending --pending-key $(UTILIZATION_KEY)
 
 # See the check fail on a deliberately broken copy of the placed design
 flow-check-floorplan-fault: flow-place

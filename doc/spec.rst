@@ -881,6 +881,31 @@ targets are release 1.2's and 1.3's, for each configuration:
      - exactly 25,248
      - exactly 25,248
 
+Release 1.5 changes the pass sequencer that all five configurations share: the
+symbol queue holds four symbols, and each of the four measurement records has
+its own active set (section Scheduling). Function, registers, ports, pins,
+outline, macro placement, power grid, constraints and scan and clock-tree
+scripts stay as they were. The base, the multipath revision and the speed grade
+are new all-layer databases, and metal fix 1 is made again on each revision's
+new database. ID keeps its values. The targets are release 1.4's.
+
+The two added sets hold 754 flops, and with the queue's fourth entry the block
+has 776 more registers than release 1.4, about 1.7 points of utilization in
+the frozen core once they are scan flops. The base and the speed grade,
+whose target is 52%, therefore miss it in release 1.5 (run 24 gives the
+trials). The layout settings change as follows, from the trials of run 24:
+
+- Synthesis runs at high effort in every configuration. It left the base 0.4
+  points below the default effort.
+- Hold repair may use the RVT delay cells HB1xp67 to HB4xp67 in every
+  configuration, as in the speed grade, because the sets' copy paths added
+  hundreds of hold buffers without them.
+- The base takes global placement draw 2. The multipath revision takes draw 2,
+  frees the M6 reserve over both noncoherent pairs and routes globally for up
+  to 100 rounds, as the speed grade does, because its draw 4 overflowed there.
+- The speed grade's hold repair keeps 14 ps, 2 ps more than the base, because
+  release 1.4 ended 0.1 ps short of its hold target.
+
 Speed grade
 -----------
 

@@ -261,6 +261,19 @@ give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 51.25% / 53.00% / 51.91%
+   * - 24
+     - Release 1.5 trials: the core with four active sets at two synthesis
+       efforts, with and without delay cells for hold repair, and four
+       placement draws of the base and the multipath revision, each to
+       global routing
+     - Global route, 17 trials; chosen: base draw 2, multipath draw 2, speed
+       grade at a 14 ps hold margin
+     - +22.6 / +19.7 / +13.6 (flow, chosen)
+     - 0
+     - +12.6 / +13.0 / +14.0 (flow, chosen)
+     - 0 on the chosen layouts, 1 to 8 on five others
+     - n/a
+     - 52.33% / 54.26% / 53.88%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -275,7 +288,8 @@ call, ``17_release_1_2_run.rst``, and release 1.3's speed grade trial
 ``18_speed_grade_trial.rst`` and layouts ``19_speed_grade_layouts.rst``, and
 the release runs of release 1.3, ``20_release_1_3_run.rst`` and
 ``21_release_1_3_run.rst``, and release 1.4's trials ``22_repaired_core_trials.rst``
-and release run ``23_release_1_4_run.rst``.
+and release run ``23_release_1_4_run.rst``, and release 1.5's trials
+``24_active_set_trials.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions and both
 metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.

@@ -88,8 +88,10 @@ proc scan_flops_by_clock {block} {
   return $domains
 }
 
-# Mark synchronizer first stages: a flop whose data cone, three cells deep, holds a flop on another clock
+# Mark synchronizer first stages: a flop whose data cone, three logic cells deep, holds a flop on another clock
 # The cone is searched through any logic, since a synchronous reset puts a gate in front of the first stage.
+# Buffers, inverters and delay cells do not count toward the depth, because timing repair strings them into the
+# path after the tree, and the chains are ordered again then.
 proc synchronizer_first_stages {domains} {
   set domain [dict create]
   dict for {port insts} $domains {
@@ -99,31 +101,35 @@ proc synchronizer_first_stages {domains} {
   }
   set first_stage [dict create]
   dict for {inst port} $domain {
-    set nets [list [[$inst findITerm D] getNet]]
-    for {set depth 0} {$depth < 3 && [llength $nets] && ![dict exists $first_stage $inst]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        if {$net eq "NULL"} {
-          continue
+    set queue [list [list [[$inst findITerm D] getNet] 0]]
+    set seen [dict create]
+    while {[llength $queue] && ![dict exists $first_stage $inst]} {
+      lassign [lindex $queue 0] net depth
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $domain $source]} {
+        if {[dict get $domain $source] ne $port} {
+          dict set first_stage $inst 1
         }
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-          continue
-        }
-        set source [$driver getInst]
-        if {[dict exists $domain $source]} {
-          if {[dict get $domain $source] ne $port} {
-            dict set first_stage $inst 1
-          }
-          continue
-        }
-        foreach iterm [$source getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend next [$iterm getNet]
-          }
+        continue
+      }
+      set next_depth [expr {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]] ? $depth : $depth + 1}]
+      if {$next_depth >= 3} {
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [list [$iterm getNet] $next_depth]
         }
       }
-      set nets $next
     }
   }
   return $first_stage

@@ -2,24 +2,22 @@ Handari-CORR integration guide
 ==============================
 
 Handari-CORR is a hardened block, ``handari_corr``, of 177.606 x 148.5 um in
-ASAP7. It holds 13 SRAM macros and 51,542 standard cells, runs its core at
+ASAP7. It holds 13 SRAM macros and 50,848 standard cells, runs its core at
 1.125 GHz and its APB slave at 200 MHz, and has full scan in 16 chains. This
 guide gives what you need to place it in the modem's top level, connect its
 supplies, clocks and resets, and time and test it there. The ports, registers
 and reports themselves are in the interface description.
 
-This guide is for release 1.4. Run 23 built both revisions and the first
-metal fix of each from commit 1e3ac91 with one ``make signoff``, and the
-1.25 GHz speed grade of the base from commit 98cf283, which differs only in
-how the patched copies are made. All five gave SIGNOFF PASS under the release
-bars. The figures below are from run 23, and the cell count above is the
-base's.
+This guide is for release 1.5. Run 25 built both revisions, the first metal
+fix of each and the 1.25 GHz speed grade of the base from commit 9df43e6 with
+one ``make signoff``, and all five gave SIGNOFF PASS under the release bars.
+The figures below are from run 25, and the cell count above is the base's.
 
-Release 1.4 has the same outline, pins, supply pins and views as releases 1.0
-to 1.3, so a top built on their views takes 1.4's views in their place. What
-changed inside is the core's RTL, and with it the placement, clock tree, hold
-buffers, scan chains and timing figures below. Take all of a revision's views
-from the same release, or from the same metal fix.
+Release 1.5 has the same outline, pins, supply pins and views as releases 1.0
+to 1.4, so a top built on their views takes 1.5's views in their place. What
+changed inside is the pass sequencer's RTL, and with it the placement, clock
+tree, hold buffers, scan chains and timing figures below. Take all of a
+revision's views from the same release, or from the same metal fix.
 
 Outline and pins
 ----------------
@@ -167,24 +165,24 @@ stopped, and completes once it runs.
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Figure, run 23
+   * - Figure, run 25
      - Base
      - Multipath
    * - ``core_clk`` mean arrival at the registers, slow and fast corner
-     - 286.1 ps and 156.6 ps
-     - 290.6 ps and 159.5 ps
+     - 237.5 ps and 140.6 ps
+     - 293.8 ps and 161.6 ps
    * - ``apb_pclk`` mean arrival at the registers, slow and fast corner
-     - 80.2 ps and 42.0 ps
-     - 76.4 ps and 40.2 ps
+     - 74.1 ps and 41.6 ps
+     - 112.7 ps and 59.9 ps
    * - ``core_clk`` skew, sign-off
-     - 28.6 ps, port registers within 8.5 ps of the mean
-     - 24.1 ps, port registers within 7.4 ps of the mean
+     - 21.9 ps, port registers within 5.6 ps of the mean
+     - 21.1 ps, port registers within 5.6 ps of the mean
    * - ``apb_pclk`` skew, clock report check
-     - 1.4 ps
-     - 1.1 ps
+     - 1.7 ps
+     - 4.5 ps
 
 The arrivals are from the block's clock pin to its registers, measured on the
-routed layouts of run 23 when their hand-off views were written. A metal fix
+routed layouts of run 25 when their hand-off views were written. A metal fix
 keeps its revision's tree and arrivals. Balance your tree so that the registers that exchange data with the block are
 clocked at the mean arrival of the revision you place. The port budgets below
 count from that arrival.
@@ -273,7 +271,7 @@ There are 16 chains, and chain ``N`` runs from ``scan_in[N]`` to
 ``apb_pclk``. No chain mixes clocks. ASAP7's scan flop has only an inverted
 output, so an inverting chain delivers at ``scan_out`` the complement of what
 entered at ``scan_in``. The revisions differ in their lengths and inversions.
-The figures are from the stitching reports of run 23, and the project's scan
+The figures are from the stitching reports of run 25, and the project's scan
 shift check shifted every chain of both routed netlists end to end and matched
 them.
 
@@ -289,93 +287,93 @@ them.
      - Inverting, multipath
    * - 0
      - ``core_clk``
-     - 772
-     - no
-     - 787
+     - 823
      - yes
+     - 838
+     - no
    * - 1
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 2
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 3
      - ``core_clk``
-     - 772
-     - no
-     - 787
+     - 823
      - yes
+     - 838
+     - no
    * - 4
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 5
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 6
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 7
      - ``core_clk``
-     - 772
-     - no
-     - 787
+     - 823
      - yes
+     - 838
+     - no
    * - 8
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 9
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 10
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 11
      - ``core_clk``
-     - 772
-     - no
-     - 787
+     - 823
      - yes
+     - 838
+     - no
    * - 12
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 13
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 14
      - ``core_clk``
-     - 772
+     - 824
      - no
-     - 787
+     - 839
      - yes
    * - 15
      - ``apb_pclk``
@@ -384,13 +382,13 @@ them.
      - 72
      - no
 
-The base's chains hold 11,652 flops and the multipath revision's 11,877. The
+The base's chains hold 12,428 flops and the multipath revision's 12,653. The
 four flops of the two reset synchronizers are in no chain. The chains follow
 the clock tree, so their order differs from release 1.0's, and the patterns
 must be generated from the netlist of the release you place. The spare flops
 are on no chain.
 
-The chains contain lockup latches, 33 in the base and 25 in the
+The chains contain lockup latches, 20 in the base and 16 in the
 multipath revision, all on ``core_clk`` chains. Each is a ``DLLx1`` on a link
 between two leaves of the clock tree, transparent while the launching flop's
 clock is low, so that the capturing flop takes the data half a cycle later.
@@ -451,18 +449,18 @@ each output that sees more load.
 The reset ports have no hold check, since their synchronizers release on the
 clock. Inside the block, setup was closed with 27 ps of clock uncertainty and
 5% of on-chip variation on cells and nets, 10% on the macros, and hold with
-8 ps. Run 23 left +35.9 ps of setup slack and +11.1 ps of hold slack on the
-base, and +34.4 ps and +11.5 ps on the multipath revision, worst over both
+8 ps. Run 25 left +26.8 ps of setup slack and +12.0 ps of hold slack on the
+base, and +24.8 ps and +11.7 ps on the multipath revision, worst over both
 modes and corners. That hold margin is small, so time the block flat in the
 top, with its netlist and the parasitics of each corner, before you rely on
 the timing models for hold.
 
 Sign-off launches an input at the early clock arrival of a register inside the
 block, and the hand-off constraints launch it at the mean arrival, so the
-constraints leave more hold on the input paths than sign-off found. Run 23
+constraints leave more hold on the input paths than sign-off found. Run 25
 read its hand-off views back with the netlist and the fast corner's
-parasitics: the port paths kept 14.7 ps of hold on the base and 14.9 ps on
-the multipath revision, against +11.1 ps and +11.5 ps over the whole block in
+parasitics: the port paths kept 15.2 ps of hold on the base and 16.6 ps on
+the multipath revision, against +12.0 ps and +11.7 ps over the whole block in
 sign-off. Keep the difference in hand when you close hold at the block's inputs.
 
 Hand-off views
@@ -514,20 +512,20 @@ Power and clock gating
      - Base
      - Multipath
    * - Power on the workload, typical corner
-     - 47.3 mW (run 23)
-     - 48.3 mW (run 23)
+     - 47.2 mW (run 25)
+     - 47.9 mW (run 25)
    * - Static IR drop, VDD
-     - 0.25% (run 23)
-     - 0.22% (run 23)
+     - 0.30% (run 25)
+     - 0.27% (run 25)
    * - Static IR drop, VSS
-     - 0.42% (run 23)
-     - 0.35% (run 23)
+     - 0.32% (run 25)
+     - 0.42% (run 25)
    * - Flops behind a clock gate
-     - 57.8%, 6,738 of 11,656 (run 23 netlist)
-     - 56.7%, 6,738 of 11,881 (run 23 netlist)
+     - 60.3%, 7,492 of 12,432 (run 25 netlist)
+     - 59.2%, 7,492 of 12,657 (run 25 netlist)
    * - SLVT share of the standard cells
-     - 0%, 9,003 LVT and 42,539 RVT (run 23 layout)
-     - 0%, 13,108 LVT and 40,283 RVT (run 23 layout)
+     - 0%, 9,389 LVT and 41,459 RVT (run 25 layout)
+     - 0%, 13,679 LVT and 39,678 RVT (run 25 layout)
 
 The power comes from the bench's workload run on the final netlist, with the
 extracted parasitics, at the typical corner and 0.7 V. The macros have only a
@@ -537,9 +535,9 @@ assumption. The drop limit is 3% per rail. It was computed with ideal supplies
 at all 64 pin shapes of each net, so the drop of your grid and bumps comes on
 top.
 
-The 6,738 gated flops are all on ``core_clk``, behind the 20 clock gates of the
-RTL, which is 58.2% of that domain in the base (6,738 of 11,582) and 57.1% in
-the multipath revision (6,738 of 11,807). The block has 24 clock gates, the 20
+The 7,492 gated flops are all on ``core_clk``, behind the 23 clock gates of the
+RTL, which is 60.6% of that domain in the base (7,492 of 12,358) and 59.5% in
+the multipath revision (7,492 of 12,583). The block has 27 clock gates, the 23
 of the RTL and 4 clones. Each SRAM group's gate is cloned one level up the
 clock tree, and the clone clocks that group's macros alone. The 74 flops on
 ``apb_pclk`` are not gated, and the clock pins of all 13 macros are.
@@ -574,14 +572,14 @@ with the second path and the width of the earliest peak.
      - ``build/handoff/multipath``, with metal fix 1
        ``build/handoff/multipath_fix``
    * - Sign-off
-     - SIGNOFF PASS, run 23, and with metal fix 1
-     - SIGNOFF PASS, run 23, and with metal fix 1
+     - SIGNOFF PASS, run 25, and with metal fix 1
+     - SIGNOFF PASS, run 25, and with metal fix 1
    * - Utilization of the core
-     - 51.25%, run 23
-     - 53.00%, run 23
+     - 52.37%, run 25
+     - 54.26%, run 25
    * - Setup and hold slack
-     - +35.9 ps and +11.1 ps, run 23, the same with metal fix 1
-     - +34.4 ps and +11.5 ps, run 23, the same with metal fix 1
+     - +26.8 ps and +12.0 ps, run 25, the same with metal fix 1
+     - +24.8 ps and +11.7 ps, run 25, the same with metal fix 1
 
 Software tells the revisions apart by the lower four bits of the revision
 byte of the ID register.
@@ -609,8 +607,8 @@ What differs from the base:
    :widths: 34 33 33
 
    * - Item
-     - Base, release 1.4
-     - Speed grade, release 1.4
+     - Base, release 1.5
+     - Speed grade, release 1.5
    * - ``core_clk``
      - 1.125 GHz (888.9 ps)
      - 1.25 GHz (800 ps); ``apb_pclk`` 200 MHz and ``shift`` 100 MHz as the
@@ -628,38 +626,38 @@ What differs from the base:
      - ``build/handoff/grade``, the same file names, timing models and
        constraints written at 800 ps
    * - ``core_clk`` mean arrival at the registers, slow and fast
-     - 286.1 and 156.6 ps
-     - 223.3 and 133.1 ps
+     - 237.5 and 140.6 ps
+     - 288.4 and 157.4 ps
    * - ``apb_pclk`` mean arrival, slow and fast
-     - 80.2 and 42.0 ps
-     - 105.3 and 58.2 ps
+     - 74.1 and 41.6 ps
+     - 113.7 and 58.8 ps
    * - Setup and hold slack, sign-off
-     - +35.9 ps and +11.1 ps
-     - +25.4 ps and +8.9 ps
+     - +26.8 ps and +12.0 ps
+     - +29.0 ps and +13.5 ps
    * - Power on the workload, typical corner
-     - 47.3 mW at 1.125 GHz
-     - 50.4 mW at 1.25 GHz
+     - 47.2 mW at 1.125 GHz
+     - 50.5 mW at 1.25 GHz
    * - Leakage at the typical corner, macros included
-     - 1.692 mW
-     - 1.698 mW
+     - 1.693 mW
+     - 1.696 mW
    * - Static IR drop, worse rail
-     - 0.42%
-     - 0.31%
+     - 0.32%
+     - 0.36%
    * - LVT share of the standard cells, of their area; SLVT
-     - 17.5%, 13.5%; none
-     - 27.2%, 20.2%; none
+     - 18.5%, 13.7%; none
+     - 25.0%, 16.7%; none
    * - Hold buffers
-     - 845
-     - 763
+     - 832
+     - 620
    * - Lockup latches on scan links
-     - 33
-     - 15
+     - 20
+     - 53
    * - ID register (0x000)
      - 0x4843_3801; 0x4843_3811 with metal fix 1
      - 0x4843_3811
 
 Take all of the speed grade's views from ``build/handoff/grade``, and balance
-your tree to its mean arrival, which is 62.8 ps earlier than the base's at the
+your tree to its mean arrival, which is 50.9 ps later than the base's at the
 slow corner: a top built for the base must move its registers that exchange
 data with the block. The speed grade's scan chains, lockup latches and
 stitching come from the same scripts as the base's but from its own placement,
@@ -677,7 +675,7 @@ its own tie-high and tie-low cell. NAND2 and OAI22 inputs are tied high and
 every other input low, and the flop's clock is held low. The groups lie on a
 16 um diamond lattice over every row outside the macros, so that no standard
 cell is more than 20 um from a complete group (the farthest is 18.06 um on
-the base and 17.60 um on the multipath revision). The base has 74 groups and the multipath revision 72, named
+the base and 17.82 um on the multipath revision). The base has 71 groups and the multipath revision 76, named
 ``spare_NNN_kind``. The spare flops are on no scan chain, and their cells are
 held FIRM, so that your top's repair must not move or resize them. The gates
 and tie cells are dont_touch in the block's database.

@@ -892,8 +892,9 @@ new database. ID keeps its values. The targets are release 1.4's.
 The two added sets hold 754 flops, and with the queue's fourth entry the block
 has 776 more registers than release 1.4, about 1.7 points of utilization in
 the frozen core once they are scan flops. The base and the speed grade,
-whose target is 52%, therefore miss it in release 1.5 (run 24 gives the
-trials). The layout settings change as follows, from the trials of run 24:
+whose target is 52%, therefore miss it in release 1.5, at 52.37% and 53.99%
+(run 25; run 24 gives the trials). The layout settings change as follows, from the trials of run 24 and the
+release run:
 
 - Synthesis runs at high effort in every configuration. It left the base 0.4
   points below the default effort.
@@ -905,6 +906,10 @@ trials). The layout settings change as follows, from the trials of run 24:
   to 100 rounds, as the speed grade does, because its draw 4 overflowed there.
 - The speed grade's hold repair keeps 14 ps, 2 ps more than the base, because
   release 1.4 ended 0.1 ps short of its hold target.
+- The search that keeps synchronizer first stages off a chain's end counts
+  logic cells alone, because repair after the tree put buffers between the
+  APB bridge's acknowledge flop and its synchronizer, and the base's APB chain
+  ended on that first stage (run 25).
 
 Speed grade
 -----------

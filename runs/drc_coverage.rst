@@ -632,3 +632,10 @@ not stand for them. Each was judged only by its sign-off runs, which draw the
 54 windows of seed 0 (runs 22 and 23), with no judged marker. That is 20% of
 the die, far short of the 75% that the draws above aimed at, and no further
 draws have been made.
+
+Release 1.5
+-----------
+
+Release 1.5's five layouts are new all-layer databases again. Each was judged
+only by its sign-off run in run 25, which draws the 54 windows of seed 0, with
+no judged marker: 20% of the die, and no further draws have been made.

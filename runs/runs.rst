@@ -274,6 +274,19 @@ give the paths, the diagnosis and the fix.
      - 0 on the chosen layouts, 1 to 8 on five others
      - n/a
      - 52.33% / 54.26% / 53.88%
+   * - 25
+     - Release 1.5: one ``make signoff`` with the release bars from a clean
+       checkout of 9df43e6, after a call refused for ``--record``, a run of
+       the figure checks that wrote ``runs/signoff.csv``, and a call whose
+       base failed the crossings check on the APB chain's end
+     - SIGNOFF PASS on all five; own checks and fault cases passed, the
+       utilization of the base and the speed grade open in the pending list
+     - +26.8 / +24.8 / +29.0
+     - 0
+     - +12.0 / +11.7 / +13.5
+     - 0
+     - 0
+     - 52.37% / 54.26% / 53.99%
 
 Run records: ``01_lanes.rst``, ``02_first_placement.rst``,
 ``03_mutant_front_end.rst``, ``04_power_grid.rst``, ``05_first_route.rst``,
@@ -289,7 +302,7 @@ call, ``17_release_1_2_run.rst``, and release 1.3's speed grade trial
 the release runs of release 1.3, ``20_release_1_3_run.rst`` and
 ``21_release_1_3_run.rst``, and release 1.4's trials ``22_repaired_core_trials.rst``
 and release run ``23_release_1_4_run.rst``, and release 1.5's trials
-``24_active_set_trials.rst``.
+``24_active_set_trials.rst`` and release run ``25_release_1_5_run.rst``.
 ``drc_coverage.rst`` records the DRC windows of both revisions and both
 metal fixes, and
 ``handoff_views.rst`` the hand-off views' read-back.
